@@ -1,0 +1,650 @@
+Interface of the wave residency controller
+==========================================
+
+The ``wrc`` block takes wave-launch descriptors from the command processor,
+queues them per context, picks a compute unit (CU) with room, charges it and
+sends a launch command to the CU array. Retire and save-done events from the
+CU array give the room back. A preemption request blocks lower-priority
+contexts and makes the block send save commands for resident waves of lower
+priority. Everything a user of the block can observe is specified here: the
+ports, the packet layouts, the registers, the order of events where requests
+meet on one resource, and the behaviour across resets.
+
+The figures below are for ``NUM_CU`` = 16, the built configuration. Port
+widths do not depend on ``NUM_CU``.
+
+Terms
+-----
+
+context
+   One of 16 streams of descriptors (0 to 15). Each has a queue of 16 entries.
+priority
+   A 3-bit number, 7 is the most urgent. A context's priority is the priority
+   field of its most recently accepted descriptor.
+need
+   The register granules, scratchpad granules and wave slots of a descriptor.
+record
+   One of 32 entries per CU that hold a resident wave. A launched wave holds
+   exactly one record until its retire or save-done event.
+free counters
+   Per CU, the free register granules, scratchpad granules and wave slots.
+   They start at the CU's capacity, lose a wave's need at its launch and get
+   it back at its event.
+cycle *n* after X
+   The rising edge of ``fclk`` that is *n* edges after the edge at which X
+   happened (a handshake is the edge at which valid and ready are both high).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``fclk``
+     - in
+     - fabric clock, 937.5 MHz (1.066667 ns); every port except the TAP
+       is sampled and driven on its rising edge
+   * - ``rst_n``
+     - in
+     - active-low reset of the ``fclk`` domain, asynchronous assertion;
+       hold low for at least 4 ``fclk`` cycles
+   * - ``tck``
+     - in
+     - test clock, 50 MHz, asynchronous to ``fclk``
+   * - ``tap_trst_n``
+     - in
+     - active-low reset of the ``tck`` domain alone
+   * - ``scan_en``
+     - in
+     - scan shift enable; 0 in functional use and in memory BIST
+
+Ports
+-----
+
+All outputs are registered. Inputs are registered at the first ``fclk`` edge
+that samples them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``ld_valid``
+     - in
+     - 1
+     - a descriptor is offered
+   * - ``ld_ready``
+     - out
+     - 1
+     - the block takes the offered descriptor at this edge
+   * - ``ld_desc``
+     - in
+     - 128
+     - the descriptor (layout below)
+   * - ``pq_valid``
+     - in
+     - 1
+     - a preemption request is offered
+   * - ``pq_ready``
+     - out
+     - 1
+     - the block takes the request at this edge
+   * - ``pq_req``
+     - in
+     - 32
+     - the request (layout below)
+   * - ``lc_valid``
+     - out
+     - 1
+     - a launch command, valid for one cycle; there is no back-pressure
+   * - ``lc_cu``
+     - out
+     - 5
+     - the CU of the launch
+   * - ``lc_record``
+     - out
+     - 5
+     - the record on that CU
+   * - ``lc_desc``
+     - out
+     - 128
+     - the descriptor, unchanged
+   * - ``sv_valid``
+     - out
+     - 1
+     - a save command is offered; held with ``sv_cmd`` unchanged until taken
+   * - ``sv_ready``
+     - in
+     - 1
+     - the CU array takes the save command at this edge
+   * - ``sv_cmd``
+     - out
+     - 64
+     - the save command (layout below)
+   * - ``rt_valid``
+     - in
+     - 4
+     - one event on retire lane *q*; each cycle with bit *q* high spends one
+       credit of lane *q*
+   * - ``rt_event``
+     - in
+     - 96
+     - bits 24q+23:24q carry lane *q*'s event (layout below)
+   * - ``rt_credit``
+     - out
+     - 4
+     - a one-cycle pulse on bit *q* returns one credit of lane *q*
+   * - ``ahb_hsel`` ... ``ahb_hrdata``
+     - 
+     - 
+     - AHB-Lite subordinate, 32-bit data, 16-bit address (``ahb_haddr``),
+       ``ahb_htrans`` 2, ``ahb_hsize`` 3, ``ahb_hburst`` 3, ``ahb_hprot`` 4,
+       ``ahb_hresp`` 1; ``ahb_hready`` is the bus's HREADY input and
+       ``ahb_hreadyout`` this block's HREADYOUT
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - in, in, out
+     - 1
+     - test access port on ``tck``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 48
+     - scan chain inputs and outputs; ``scan_out`` is 0 until the chains are
+       stitched in the layout
+
+When its valid is low, an output bus is 0: ``lc_cu``, ``lc_record``,
+``lc_desc`` while ``lc_valid`` is low, ``sv_cmd`` while ``sv_valid`` is low,
+``ahb_hrdata`` outside the data phase of a read, and ``tap_tdo`` outside the
+Shift-IR and Shift-DR states. ``ahb_hresp`` is always 0 (OKAY).
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - context
+     - 0 to 15
+   * - 6:4
+     - priority
+     - 0 to 7, 7 the highest
+   * - 7
+     - reserved
+     - carried to ``lc_desc``
+   * - 23:8
+     - deadline
+     - 16-bit time in cycles of the timestamp counter (``TIME``)
+   * - 28:24
+     - register granules
+     - 0 to 31
+   * - 32:29
+     - scratchpad granules
+     - 0 to 15
+   * - 34:33
+     - slots minus one
+     - the wave takes 1 to 4 wave slots
+   * - 42:35
+     - save cost
+     - 0 to 255, the cost of saving this wave
+   * - 127:43
+     - payload
+     - carried to ``lc_desc`` unchanged
+
+Launch command
+~~~~~~~~~~~~~~
+
+``lc_desc`` is the accepted descriptor, bit for bit. ``lc_cu`` names a CU
+below ``NUM_CU`` and ``lc_record`` the record given to the wave, which is the
+lowest-numbered record of that CU that was free when the wave was picked.
+
+Preemption request
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - context
+     - the requesting context
+   * - 6:4
+     - priority
+     - the request's priority
+   * - 7
+     - reserved
+     - ignored
+   * - 11:8
+     - saves
+     - number of waves to save, 0 to 15
+   * - 31:12
+     - CU mask
+     - bit 12+i stands for CU i; bits for CUs at or above ``NUM_CU`` are
+       ignored
+
+Save command
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 4:0
+     - CU
+   * - 9:5
+     - record
+   * - 13:10
+     - context of the wave
+   * - 16:14
+     - priority of the wave
+   * - 20:17
+     - requesting context
+   * - 23:21
+     - request priority
+   * - 39:24
+     - slack: the wave's deadline minus ``TIME`` when the command was formed,
+       modulo 2\ :sup:`16`
+   * - 47:40
+     - save cost of the wave
+   * - 63:48
+     - 0
+
+Retire event
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - kind
+     - 0 retire, 1 save-done
+   * - 3:1
+     - CU within the lane
+     - the CU is ``lane * NUM_CU/4 + this field``
+   * - 8:4
+     - record
+     - 
+   * - 10:9
+     - slots minus one
+     - as launched
+   * - 14:11
+     - context
+     - as launched
+   * - 19:15
+     - register granules
+     - as launched
+   * - 23:20
+     - scratchpad granules
+     - as launched
+
+Lane *q* carries the events of CUs ``q*NUM_CU/4`` to ``(q+1)*NUM_CU/4 - 1``
+(CUs 4q to 4q+3 at 16 CUs). The CU array sends exactly one event for every
+launched wave, with the amounts of its descriptor. The block takes the
+amounts from the event. An event for a record that is not resident, or with
+amounts other than the launch's, is a protocol error whose effect is not
+specified.
+
+Launch operation
+----------------
+
+A descriptor is taken when ``ld_valid`` and ``ld_ready`` are high at an edge.
+It joins the tail of its context's queue. The block picks a context each
+cycle among those that have a queued descriptor, are not blocked by a
+preemption request and are not waiting for room. A higher-priority context
+is picked before a lower one; among contexts of one priority the choice is
+round robin. The head descriptor of the picked context then goes to the fit
+stage, where every CU is compared at once.
+
+A CU fits the descriptor when its free register granules, free scratchpad
+granules and free wave slots are each at least the descriptor's need. One of
+the fitting CUs is chosen (round robin in this design; which fitting CU is
+used is free for a user), its free counters are charged, and the record is
+allocated. The launch command follows.
+
+Rules that hold at every moment:
+
+* Descriptors of one context launch in the order they were accepted. None is
+  skipped, lost or launched twice.
+* A wave is launched only on a CU whose free counters, as seen by this block,
+  cover its need. Successive launches see each other's charges.
+* A record is never given to a second wave before the event of the first
+  has been taken.
+* A context whose head descriptor fits no CU waits, and none of its later
+  descriptors launch before that head. It is picked again once some CU's
+  free counters cover the waiting need. A release alone, whatever its size,
+  does not make it compete for picks unless the need is then covered.
+* The block sustains one launch per cycle from a single context, and from
+  several, while every head fits.
+
+The launch latency, from the handshake on the ``ld_`` port to ``lc_valid``,
+is at most 8 cycles (7 in this design) when the context's queue was empty,
+no higher-priority context was picked in between, the context was not
+blocked and some CU fitted.
+
+A descriptor whose context's queue already holds 16 descriptors stays in
+the port register, and ``ld_ready`` is low until that queue has room. A
+descriptor counts against its queue from its acceptance until its launch
+command is formed. While that descriptor waits, no other descriptor is taken,
+whatever its context.
+
+Retire lanes and credits
+------------------------
+
+Each lane has an 8-entry event buffer and takes one event per cycle. The
+sender holds a credit count per lane that is 0 after reset. After the
+``fclk`` reset and the bank clear (below), the block returns 8 credits on
+``rt_credit[q]``, one per cycle, and then one more for each event that it
+takes out of the buffer. The sender spends one credit for each cycle with
+``rt_valid[q]`` high. With a sender that sends as soon as it holds a credit,
+each lane carries one event per cycle, so the block takes four events per
+cycle. The credit round trip is shorter than 8 cycles.
+
+An event adds the wave's amounts back to its CU's free counters, frees the
+record and counts the release in the release bank (below). A lane may pause
+for one cycle when a register read uses its release bank, or when it applies
+a release that was held for a save (see Preemption).
+
+Preemption
+----------
+
+A request is taken when ``pq_valid`` and ``pq_ready`` are high at an edge.
+``pq_ready`` is high only when no request is active and the block from the
+previous request has lifted.
+
+From the cycle after the handshake, every context whose priority is below
+the request priority is blocked, except the requesting context. Blocked
+contexts are not picked. Descriptors of a blocked context that were picked
+before the block (at most 3 cycles after the handshake) still launch.
+
+The block then sends save commands, at most one per cycle and at most one
+outstanding per CU, until the request's number of saves has been sent. A
+save names a record that is eligible at the moment the command is formed:
+
+* the record holds a resident wave on a CU in the request's mask,
+* the wave's priority is below the request priority,
+* no save is outstanding for it, and its event is not being taken in that
+  cycle.
+
+Which eligible record is chosen is free for a user. This design prefers the
+lowest wave priority, then the lowest weight, the save cost minus four times
+the deadline (both taken as unsigned numbers). A save stays outstanding until
+the save-done or retire event of its record is taken; a retire answers it as
+well as a save-done does.
+
+The request is complete when every save it sent has been answered and either
+the number asked for was sent or a full sweep of the masked CUs finds no
+eligible record. The second case sets the shortfall bit in ``STATUS``, and
+is found at most 140 cycles after the last change on the masked CUs (a
+launch, an event or the handshake itself), also on an idle block. A
+request for 0 saves is complete at once. The block lifts in the first cycle
+in which the request is complete and the requesting context has no queued or
+waiting descriptor, or when ``PREEMPT_CLEAR`` is written. ``pq_ready`` rises
+after the block lifts.
+
+Save latency: when an eligible record on a masked CU was launched at least
+1 cycle before the request handshake, and its CU has seen at most one
+release in the 70 cycles before the handshake, ``sv_valid`` is high at most
+6 cycles after the handshake (3 in this design), given ``sv_ready`` high.
+
+A save command held by a low ``sv_ready`` keeps its record allocated even if
+the record's retire is taken meanwhile. That retire's release is applied
+once the save is taken, so the record cannot be given to a new wave that the
+late save would hit. The CU array ignores a save for a wave that has already
+retired, and sends no event for it.
+
+Registers
+---------
+
+The AHB-Lite subordinate decodes ``ahb_haddr[15:0]``. Every access is
+treated as a 32-bit access to the word at ``ahb_haddr[15:2]``, whatever
+``ahb_hsize``. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a burst is a
+sequence of single transfers; BUSY and IDLE transfers do nothing. Reads of
+unmapped addresses return 0 and writes to them are ignored. ``ahb_hresp`` is
+always OKAY. A transfer has no wait state except reads of the CHARGE and
+RELEASE windows. A RELEASE read takes the lane's release bank for one cycle
+and has at most 4 wait states. A CHARGE read waits for a cycle in which no
+launch reads that charge bank, and then has at most 4 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x0000
+     - ``ID``
+     - R
+     - 31:16 0x5752, 15:8 version 0x01, 7:0 ``NUM_CU``
+   * - 0x0004
+     - ``STATUS``
+     - R
+     - 0 BIST running, 1 BIST done, 2 BIST start refused, 3 BIST failed (a
+       macro failed), 4 request active, 5 block active, 6 shortfall,
+       10:8 block level (request priority), 15:12 requesting context,
+       16 quiescent
+   * - 0x0008
+     - ``BIST_START``
+     - W
+     - writing 1 to bit 0 requests a memory BIST run; reads 0
+   * - 0x000C
+     - ``BIST_PASS``
+     - R
+     - bit *m* is 1 when macro *m* passed the last BIST run (macro numbers
+       below); 0 before any run
+   * - 0x0010
+     - ``PREEMPT_CLEAR``
+     - W
+     - writing 1 to bit 0 ends the active request and lifts the block;
+       saves already sent are still answered and counted as releases
+   * - 0x0014
+     - ``PREEMPT_COUNT``
+     - R
+     - 7:0 saves sent, 15:8 saves answered, for the active or last request
+   * - 0x0018
+     - ``TIME``
+     - R
+     - 15:0 the timestamp counter, which counts ``fclk`` cycles from reset
+   * - 0x001C
+     - ``LAUNCH_COUNT``
+     - R
+     - launch commands sent since reset, modulo 2\ :sup:`32`
+   * - 0x0020
+     - ``EVENT_COUNT``
+     - R
+     - events taken on all lanes since reset, modulo 2\ :sup:`32`
+   * - 0x0100 + 4c
+     - ``CU_CAP[c]``
+     - RW
+     - capacity of CU *c*: 7:0 register granules (reset 128), 14:8
+       scratchpad granules (reset 64), 21:16 wave slots (reset 32); a slot
+       value above 32 is stored as 32; other bits read 0
+   * - 0x0180 + 4c
+     - ``CU_FREE[c]``
+     - R
+     - free counters of CU *c*, each two's complement: 15:0 register
+       granules, 23:16 scratchpad granules, 31:24 wave slots
+   * - 0x0200 + 4c
+     - ``CU_RESIDENT[c]``
+     - R
+     - bit *r* is 1 while record *r* of CU *c* is allocated
+   * - 0x2000 + 0x100k + 8c
+     - ``CHARGE[k][c]``, low word
+     - R
+     - for context *k* and CU *c*: 15:0 register granules, 31:16 scratchpad
+       granules charged since reset, modulo 2\ :sup:`16`
+   * - 0x2004 + 0x100k + 8c
+     - ``CHARGE[k][c]``, high word
+     - R
+     - 15:0 wave slots, 31:16 waves charged since reset
+   * - 0x3000 + 0x100k + 8c
+     - ``RELEASE[k][c]``
+     - R
+     - the same four sums for events taken, in the same layout
+
+Writing ``CU_CAP[c]`` adds the difference between the new and the old
+capacity to each free counter of CU *c*. A free counter can therefore become
+negative when a capacity is lowered below what is in use; a negative counter
+fits nothing. The occupancy of (context *k*, CU *c*) is CHARGE minus RELEASE
+modulo 2\ :sup:`16`, field by field.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a launch and an event on one CU in the same cycle
+     - both apply to the free counters; a pick sees an event's release at
+       most 2 cycles after the event is taken; the order is otherwise free
+   * - a launch and an event on one (context, CU) entry, at any distance
+     - both count exactly once in CHARGE and RELEASE
+   * - several events on one entry in successive cycles, or 1, 2 or 3
+       cycles apart
+     - each counts exactly once
+   * - a register read of CHARGE or RELEASE and an update of that entry
+     - the read returns the entry before or after the update (the order is
+       free); no update is lost
+   * - a ``CU_CAP`` write and a launch on that CU in the same cycle
+     - the pick uses the counters before the write; the launch's charge and
+       the capacity difference both apply
+   * - a save and a retire of one record
+     - a save is never formed for a record whose event is being taken; a
+       retire taken while the save waits for ``sv_ready`` is held until the
+       save is taken (see Preemption)
+   * - ``BIST_START`` over AHB-Lite and a BIST start over the TAP together
+     - one BIST run starts; both sides see its status
+   * - a BIST start while the block is not quiescent
+     - refused: the ``STATUS`` refused bit is set and nothing else changes
+   * - ``PREEMPT_CLEAR`` and a request handshake in the same cycle
+     - cannot happen, since ``pq_ready`` is low while a request is active
+
+Quiescent means that no descriptor is queued or held in the port register,
+no record is allocated on any CU, no request is active, no block is up and
+every lane's event buffer is empty.
+
+Memory BIST
+-----------
+
+A BIST run is requested by writing ``BIST_START`` or through the TAP. It
+starts only when the block is quiescent; otherwise the refused bit is set.
+During a run, ``ld_ready`` and ``pq_ready`` are low and no credit is
+returned. All 20 macros run March C- at once: {up or down (w0); up (r0, w1);
+up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)}, with all-zero
+and all-one words. A run takes at most 1,500 cycles from the ``BIST_START``
+write to the done bit. After it, every macro holds zeros, which leaves the
+charge and release banks cleared. Done, running, refused and the pass bits
+stay until the next request or ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - contents
+     - instance
+     - controller
+   * - 0, 1
+     - descriptor bits 63:0, contexts 0-7 and 8-15
+     - ``u_intake.u_ram_low0``, ``u_intake.u_ram_low1``
+     - north
+   * - 2, 3
+     - descriptor bits 127:64, contexts 0-7 and 8-15
+     - ``u_intake.u_ram_high0``, ``u_intake.u_ram_high1``
+     - north
+   * - 4 to 7
+     - charge bank of lane 0 to 3
+     - ``u_tracker.g_charge[q].u_ram``
+     - north
+   * - 8 to 11
+     - release bank of lane 0 to 3
+     - ``g_lane[q].u_lane.u_ram``
+     - south-west (lanes 0, 1), south-east (lanes 2, 3)
+   * - 12 to 19
+     - wave table bank 0 to 7 (CUs 2b and 2b+1)
+     - ``u_wave_table.g_bank[b].u_ram``
+     - south-west (banks 0-3), south-east (banks 4-7)
+
+Each instance above is a ``wrc_sram_1r1w`` wrapper whose macro is its
+``u_macro``.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The TAP follows the IEEE 1149.1 state machine, sampling ``tap_tms`` and
+``tap_tdi`` on the rising edge of ``tck`` and changing ``tap_tdo`` on the
+falling edge. ``tap_trst_n`` low, or five cycles with ``tap_tms`` high, puts it
+in Test-Logic-Reset with IDCODE selected. The instruction register has 4 bits
+and captures 0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x0A770001
+   * - BIST_START
+     - 1000
+     - 1 bit; Update-DR with 1 requests a BIST run
+   * - BIST_STATUS
+     - 1001
+     - 24 bits, captured in Capture-DR: 19:0 pass bits, 20 done,
+       21 running, 22 refused, 23 0
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit, captures 0
+
+Data registers shift least significant bit first. The status bits reach the
+TAP through synchronizers, so a capture shows the ``fclk`` state of at most
+4 ``tck`` cycles before.
+
+Resets
+------
+
+``rst_n`` low resets the ``fclk`` domain at once: at the first ``fclk`` edge
+after it falls, ``ld_ready``, ``pq_ready``, ``lc_valid``, ``sv_valid``,
+``rt_credit`` and ``ahb_hreadyout`` are 0. Queues, records, free counters
+(back to the reset capacities), requests, the block, counters, the BIST
+status and a BIST run in progress are cleared. The TAP is not affected; its
+BIST_STATUS then shows the cleared status.
+
+After ``rst_n`` rises, the internal reset stays active for 2 more cycles.
+An AHB-Lite address phase in that time, or in any cycle after ``rst_n``
+rises, is captured and completes once the internal reset ends;
+``ahb_hreadyout`` stays low until then. The block then clears the charge and
+release banks by writing zeros through the BIST controllers, which takes
+128 cycles. ``ld_ready`` and ``pq_ready`` first rise, and the first credit is
+returned, in the same cycle, at most 140 cycles after ``rst_n`` rises. No transfer is taken on any port before that cycle,
+except the AHB-Lite transfers above. The sender's credit counts start at 0
+with the reset.
+
+``tap_trst_n`` low resets the TAP alone. Traffic on the other ports goes on.
+A BIST request from the TAP that the ``fclk`` side has not yet taken is
+withdrawn. A BIST start is taken by the ``fclk`` side only as a new request
+seen after its own reset ends, so neither reset alone can start a BIST run.
+
+Test hooks of the memory models
+-------------------------------
+
+The simulation models of the macros return an unknown word when a read and a
+write of one entry happen at the same edge. The plusarg
+``+sram_fault=NAME`` makes bit 9 of word 5 stick at 1 in every macro whose
+instance path contains NAME, compared on letters and digits alone (for
+example ``+sram_fault=u_wave_table.g_bank[3]``).
