@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it and recomputing its budgets. Rows R1 to R15 come from that review, and
+rows S1 to S6 from a second reading of the plan once its fixes were in.
+Every fix below is in the plan and the interface specification. The last
+column names where each finding is covered, either a run of the top-level
+testbench (its ``test=`` plusarg) or a run of the flow. Results are in the
+run records (``runs/``) and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - One context: D0 needs 4 slots and no CU has 4, D1 to D3 need 1. D0
+       fails F while D1 is in R2, D2 in R1 and D3 leaves P. Only R1 and R2
+       were squashed, so D3 launched ahead of D0 and again after the
+       rewind.
+     - serious
+     - All three younger picks of the context are squashed, and the
+       rollback wins over that cycle's advance.
+     - ``test=hazards``
+   * - R2
+     - A save for CU 5 record 7 waits with ``sv_ready`` low. The wave
+       retires, the record goes to the waiting context's next wave, and the
+       late save hits that wave.
+     - serious
+     - The record stays allocated while its save waits. The lane parks that
+       one release and applies it when the save is taken.
+     - ``test=preempt``
+   * - R3
+     - A request asks for 4 saves on CU 3, which holds two waves below its
+       priority. Lower contexts are blocked, no more victims appear and the
+       block never lifts.
+     - serious
+     - The request also completes when a full sweep of its masked CUs finds
+       no eligible victim, and sets the shortfall bit.
+     - ``test=preempt``
+   * - R4
+     - A wave written just after the scanner passed its record is unseen
+       for up to 64 cycles, and a freed kept victim leaves its CU empty as
+       long, so the first save waits far past 6 cycles.
+     - serious
+     - The W stage offers each new record to its CU's compare, and the
+       runner-up replaces a freed kept victim.
+     - ``test=latency``
+   * - R5
+     - Context A's head needs 4 slots. Four releases a cycle re-wake A,
+       whose picks fill P and fail again, and the other contexts get about
+       0.25 launches a cycle.
+     - serious
+     - A waiting context keeps its failed need, and a registered checker
+       outside the F loop wakes it only when some CU covers that need.
+     - ``test=hazards``
+   * - R6
+     - At power-up the root gates' enables come from unknown flops, so the
+       gated flops see no edge during the synchronous reset, and
+       ``sv_valid``, ``lc_valid`` and the registers leave reset unknown.
+     - serious
+     - The synchronized reset is ORed into every root gate's enable.
+     - four-state simulation after reset, the project's script, with the
+       first routed netlist
+   * - R7
+     - Lane 2 is gated off when an event reaches its pins. Its gate would
+       need the raw pin in the same cycle, across the block, and the first
+       event is lost.
+     - serious
+     - Port registers are never gated, and each enable is computed from
+       registered inputs.
+     - ``test=idle``
+   * - R8
+     - With ``scan_en`` = 1 and the BIST select at 1 by case analysis,
+       clock gates held enabled pass no edge in the timer, so the flow never
+       repairs shift hold or the BIST paths into the macros.
+     - serious
+     - The flow repairs with one SDC that leaves ``scan_en`` and the BIST
+       selects free, and the sign-off modes hold no clock gate's enable.
+     - sign-off timing of shift and bist on the first routed layout
+   * - R9
+     - A BIST start over the TAP leaves its request at 1. A later ``rst_n``
+       pulse clears the ``fclk`` edge register, which then sees the 1 and
+       starts BIST over the first descriptor.
+     - serious
+     - Starts are requests that both resets clear, taken only as a change
+       after the ``fclk`` reset and only while the block is quiescent, and
+       refused with a status bit otherwise.
+     - ``test=reset_fclk``, ``test=reset_tck``
+   * - R10
+     - An AHB-Lite address phase in the cycle after ``rst_n`` rises is
+       sampled while the internal reset is active, and its data phase
+       completes with ``ahb_hreadyout`` at 1.
+     - serious
+     - ``ahb_hreadyout`` stays low while the internal reset is active.
+     - ``test=reset_fclk``
+   * - R11
+     - Events on release-bank entry (3, 1) in cycles k and k+2, another
+       entry between: the second read misses the first write, which has
+       left the write register. The charge bank fails alike.
+     - serious
+     - Bypass from every result still in flight. The memory models return
+       X for a read and a write of one entry on one edge.
+     - ``test=hazards``
+   * - R12
+     - Eight free-running scanners and the ungated launch stage are about
+       20% of the leaf clock load in idle, which puts idle near 25% of full
+       load against 15%.
+     - serious
+     - The weight is linear in slack, so the order does not change with time
+       alone. A scanner stops after a complete sweep with no write and
+       restarts on the next one. The launch stage has a root gate.
+     - idle and workload power on the first routed layout
+   * - R13
+     - The north BIST controller compares the two intake halves from one
+       shared read register, so they take two passes, about 2,660 cycles.
+     - minor
+     - Superseded: every wrapper has its own read register and compare, so
+       the north controller tests its 8 macros in one pass, about
+       10 x 128 cycles plus overhead, under 1,500 against 6,000.
+     - ``test=bist``
+   * - R14
+     - 20 macros of about 78 driven inputs each, at about 50 ps of hold,
+       need 6,000 to 8,000 buffers against 4,000 planned for all repair.
+     - minor
+     - The estimate is now 53,000 cells, under the 100,000 limit.
+     - cell count at the first routed layout
+   * - R15
+     - The queue write address comes from a 16-way select of tail pointers,
+       which the rule of only the BIST mux before a macro input forbade.
+     - minor
+     - The rule now allows a few gates, as the specification does. The path
+       keeps about 650 ps of slack in the plan's estimate.
+     - placed timing of the macro input paths
+   * - S1
+     - In shift, ``scan_en`` held at 1 reaches every root gate's test
+       enable, so the timer gives no clock to the scan flops behind the
+       root gates and their shift hold goes unchecked.
+     - serious
+     - The shift SDC holds the scan flops' own scan-enable pins, never a
+       clock gate's pin, so every scan flop keeps a propagated clock.
+     - sign-off timing of shift on the first routed layout
+   * - S2
+     - Context 3 (priority 2) requests at priority 5. It blocks itself, its
+       queue never empties, and the block, which waits for that queue,
+       never lifts.
+     - serious
+     - The requesting context is exempt from its own block.
+     - ``test=preempt``
+   * - S3
+     - A request for 2 saves on CU 6, which holds no eligible wave, arrives
+       after the scanners have stopped. No sweep ever completes, so the
+       shortfall is never found and the request hangs.
+     - serious
+     - A stopped scanner counts as a complete sweep, so such a request ends
+       with a shortfall on an idle block too.
+     - ``test=preempt``
+   * - S4
+     - CU 9's kept victim (priority 1) is freed. The runner-up names record
+       12, which has retired and gone to a priority-6 wave, and a priority-5
+       request saves that wave.
+     - serious
+     - A freed record also invalidates the runner-up and the sweep
+       candidates that name it.
+     - ``test=preempt``
+   * - S5
+     - Events on one release-bank entry in cycles k and k+3: the second
+       read is sampled on the edge of the first write, and the bypass
+       covered only 1 and 2 cycles.
+     - serious
+     - The bypass covers events 1, 2 and 3 cycles apart, including the
+       write on the read's own edge.
+     - ``test=hazards``
+   * - S6
+     - A write to ``CU_CAP[0]`` starts in the cycle after ``rst_n`` rises.
+       ``ahb_hreadyout`` is low, but the address phase was dropped in reset,
+       so the data phase ends without a write.
+     - serious
+     - The address phase is captured while the internal reset is active
+       and served when it ends, with ``ahb_hreadyout`` low until then.
+     - ``test=reset_fclk``
