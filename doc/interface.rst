@@ -336,8 +336,8 @@ blocked and some CU fitted.
 
 A descriptor whose context's queue already holds 16 descriptors stays in
 the port register, and ``ld_ready`` is low until that queue has room. A
-descriptor counts against its queue from its acceptance until its launch
-command is formed. While that descriptor waits, no other descriptor is taken,
+descriptor counts against its queue from its acceptance until its CU has
+been chosen, 2 cycles before its launch command. While that descriptor waits, no other descriptor is taken,
 whatever its context.
 
 Retire lanes and credits
@@ -413,10 +413,13 @@ treated as a 32-bit access to the word at ``ahb_haddr[15:2]``, whatever
 ``ahb_hsize``. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a burst is a
 sequence of single transfers; BUSY and IDLE transfers do nothing. Reads of
 unmapped addresses return 0 and writes to them are ignored. ``ahb_hresp`` is
-always OKAY. A transfer has no wait state except reads of the CHARGE and
-RELEASE windows. A RELEASE read takes the lane's release bank for one cycle
-and has at most 4 wait states. A CHARGE read waits for a cycle in which no
-launch reads that charge bank, and then has at most 4 more.
+always OKAY. The address phase is registered at the pins, so a write has no
+wait state and a read has one. Reads of the CHARGE and RELEASE windows have
+more. A RELEASE read takes the lane's release bank for one cycle and has at
+most 6 wait states. A CHARGE read waits for a cycle in which no launch reads
+that charge bank, and then has at most 6 more. While the banks
+are cleared after reset and during a BIST run, reads of both windows return 0
+after the one wait state of every read, because the macros then belong to the BIST controllers.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +499,8 @@ launch reads that charge bank, and then has at most 4 more.
      - the same four sums for events taken, in the same layout
 
 Writing ``CU_CAP[c]`` adds the difference between the new and the old
-capacity to each free counter of CU *c*. A free counter can therefore become
+capacity to each free counter of CU *c*. ``CU_FREE[c]`` shows the change at
+most 4 cycles after the write's data phase. A free counter can therefore become
 negative when a capacity is lowered below what is in use; a negative counter
 fits nothing. The occupancy of (context *k*, CU *c*) is CHARGE minus RELEASE
 modulo 2\ :sup:`16`, field by field.

@@ -262,17 +262,18 @@ module wrc_lane #(
       result_entry <= '0;
       result_sum <= '0;
       bank_write_enable <= 1'b0;
-      release_read_done <= 1'b0;
-      release_read_data <= '0;
     end else begin
       result_valid <= {result_valid[1:0], step_valid[2] && step_write[2]};
       result_entry <= {result_entry[1:0], step_entry[2]};
       result_sum <= {result_sum[1:0], sum};
       bank_write_enable <= step_valid[2] && step_write[2];
-      release_read_done <= step_valid[2] && !step_write[2];
-      release_read_data <= base;
     end
   end
+
+  // Register read: the word is valid in the cycle of done only, and the
+  // register file takes it into its own read data register
+  assign release_read_done = step_valid[2] && !step_write[2];
+  assign release_read_data = base;
 
   wrc_sram_1r1w #(
     .Depth (BankDepth)
@@ -293,6 +294,6 @@ module wrc_lane #(
                 !(|result_valid);
 
   assign clock_enable = arrived || buffer_count != 4'd0 || taken_valid || parked_ready || (|step_valid) ||
-                        (|result_valid) || credit_return || read_issue || release_read_done;
+                        (|result_valid) || credit_return || read_issue;
 
 endmodule

@@ -565,8 +565,6 @@ module wrc_tracker #(
       result_entry <= '0;
       result_sum <= '0;
       bank_write_enable <= '0;
-      charge_read_done <= 1'b0;
-      charge_read_data <= '0;
     end else begin
       result_valid <= {result_valid[1:0], launch_valid[2]};
       result_lane <= {result_lane[1:0], launch_lane[2]};
@@ -574,10 +572,13 @@ module wrc_tracker #(
       result_sum <= {result_sum[1:0], launch_sum};
       for (int q = 0; q < 4; q++)
         bank_write_enable[q] <= launch_valid[2] && launch_lane[2] == 2'(q);
-      charge_read_done <= probe_valid[2];
-      charge_read_data <= probe_base;
     end
   end
+
+  // Register read: the word is valid in the cycle of done only, and the
+  // register file takes it into its own read data register
+  assign charge_read_done = probe_valid[2];
+  assign charge_read_data = probe_base;
 
   for (genvar q = 0; q < 4; q++) begin : g_charge
     wrc_sram_1r1w #(
