@@ -1,0 +1,103 @@
+# Tools of the flow: gatesyn synthesizes, laypnr places, eqcheck proves the
+# netlist against the RTL and openroad draws pictures.
+# Included by the Makefile, which names the stages and their inputs.
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+PICTURE_TOOL ?= openroad
+
+# $(call synthesize,rtl files,sdc,output folder)
+define synthesize
+	@mkdir -p $(3)
+	WRC_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM WRC_SYNTH_DIR=$(3) WRC_THREADS=$(THREADS) \
+	WRC_SDC=$(2) WRC_RTL="$(1)" WRC_KEEP_UNITS=$(KEEP_UNITS) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(3)/synth.log || true
+endef
+
+# $(call layout_stage,script,input,output)
+define layout_stage
+	@mkdir -p $(dir $(3)) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_NETLIST=$(2) FLOW_SDC=$(FLOW_SDC) FLOW_REPORTS=$(FLOW_DIR)/reports \
+	$(LAYOUT_TOOL) -exit $(1) > $(FLOW_DIR)/logs/$(basename $(notdir $(3))).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/$(basename $(notdir $(3))).log; exit 1; }
+	@$(call unmatched_constraints,$(FLOW_DIR)/logs/$(basename $(notdir $(3))).log)
+endef
+
+# The timer's warnings for an SDC object or exception that matches nothing
+define unmatched_constraints
+	if grep -E "STA-03(49|63|66|67)|STA-0471" $(1); then \
+	  echo "flow: a constraint in $(FLOW_SDC) matches nothing (see $(1))"; exit 1; fi
+endef
+
+# $(call picture,def,png)
+define picture
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(abspath $(1)) FLOW_PICTURE=$(abspath $(2)) \
+	$(PICTURE_TOOL) -no_splash -exit -gui flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+endef
+
+# Equivalence of the global-placement netlist with the RTL
+EQUIV_TOOL ?= eqcheck
+EQUIV_DIR := $(FLOW_DIR)/equiv
+EQUIV_WALL := 900
+EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
+                $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+                $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)) \
+              $(wildcard $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib)
+space := $(subst ,, )
+comma := ,
+
+# $(call equiv_job,file)
+define equiv_job
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/wrc.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'wrc'"; \
+	  echo "verilog_design2_top: 'wrc'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['fclk', 'tck']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(1)
+endef
+
+equiv: $(GLOBAL_PLACE_NETLIST) $(SYNTH_NETLIST)
+	@test $(words $(EQUIV_LIBS)) -eq 17 || { echo "equiv: 17 Liberty files expected in $(PLATFORM_DIR)/lib/NLDM, $(words $(EQUIV_LIBS)) found"; exit 1; }
+	@test -f $(FLOW_DIR)/synth/stages/hints.lec || { echo "equiv: synthesis left no stages in $(FLOW_DIR)/synth/stages"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+
+# Reference without scan_out
+	$(SYNTH_TOOL) ref --top wrc $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+
+# Netlist copy with scan_out as a wire
+	sed -E -e '1,/\);/{/^ *scan_out,$$/d; s/, *scan_out\);/);/}' \
+	  -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' $(GLOBAL_PLACE_NETLIST) > $(EQUIV_DIR)/in/wrc.v
+	@if grep -qE "^ *(input|output) .*scan_out;|^ *scan_out[,)]" $(EQUIV_DIR)/in/wrc.v \
+	  || ! grep -qE "^ *wire (\[47:0\] )?scan_out;" $(EQUIV_DIR)/in/wrc.v; then \
+	  echo "equiv: scan_out is still a port of the netlist copy"; exit 1; fi
+	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
+	@$(call equiv_job,$(EQUIV_DIR)/job.yaml)
+
+# eqcheck refuses a path through a symbolic link, and build/ may be one, so it
+# runs in the resolved folder. Only exit 0 is a proof.
+	@cd "$$(realpath $(EQUIV_DIR))" || exit 1; start=$$(date +%s); \
+	  timeout $$(($(EQUIV_WALL) + 120)) $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	  grep -h "Verdict:" eqcheck.out | sed 's/^.*Verdict: /equiv: /'; \
+	  case $$status in \
+	    0) echo "equiv: the netlist equals the RTL ($$seconds s)";; \
+	    1) echo "equiv: the netlist differs from the RTL ($$seconds s), see $(EQUIV_DIR)/eqcheck.out"; exit 1;; \
+	    2) echo "equiv: no answer within the budget ($$seconds s)"; exit 1;; \
+	    124) echo "equiv: timed out after $$seconds s"; exit 1;; \
+	    *) tail -5 eqcheck.out; echo "equiv: eqcheck ended with $$status ($$seconds s)"; exit 1;; \
+	  esac
