@@ -1,0 +1,43 @@
+{
+  "top": "wrc",
+  "files": [
+    "rtl/wrc_pkg.sv",
+    "rtl/wrc_sram_1r1w.sv",
+    "rtl/wrc_clock_gate.sv",
+    "rtl/wrc_sync.sv",
+    "rtl/wrc_reset_sync.sv",
+    "rtl/wrc_intake.sv",
+    "rtl/wrc_tracker.sv",
+    "rtl/wrc_lane.sv",
+    "rtl/wrc_launch.sv",
+    "rtl/wrc_wave_table.sv",
+    "rtl/wrc_victim.sv",
+    "rtl/wrc_preempt.sv",
+    "rtl/wrc_regs.sv",
+    "rtl/wrc_mbist.sv",
+    "rtl/wrc_tap.sv",
+    "rtl/wrc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "fclk", "period_ns": 1.066667, "target_ns": 1.066667},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "tap_trst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "wrc_tb",
+    "files": [],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/wrc_model.sv",
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/wrc_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,33 @@
+# Repair and detailed placement, then timing at the slow corner
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $::env(FLOW_INPUT)
+set reports $::env(FLOW_REPORTS)
+estimate_parasitics -placement
+
+# Ties and ports
+# Each scan input gets its own tie cell beside its flop until the chains are stitched.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+buffer_ports -inputs -outputs
+
+# Electrical and setup repair, ideal clocks
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Legal placement
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/placed_timing.rpt
+report_tns -digits 1 >> $reports/placed_timing.rpt
+report_checks -path_delay max -group_path_count 20 -format summary >> $reports/placed_timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/placed_paths.rpt
+check_setup -verbose > $reports/placed_check_setup.rpt
+report_design_area > $reports/placed_area.rpt
+report_cell_usage > $reports/placed_cells.rpt
+
+write_db $::env(FLOW_OUTPUT)
+write_def [file join [file dirname $::env(FLOW_OUTPUT)] wrc_placed.def]

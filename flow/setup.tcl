@@ -1,0 +1,37 @@
+# Libraries and wire values, read by every stage
+source [file join [file dirname [info script]] settings.tcl]
+set platform $::env(PLATFORM_DIR)
+set_thread_count $thread_count
+
+# Physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+    read_lef $platform/lef/$macro.lef
+}
+
+# Timing views, slow corner
+# The register files have a typical view only.
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+proc load_stage {odb} {
+    read_db $odb
+    read_sdc $::env(FLOW_SDC)
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+}
+
+# Cells kept out of repair
+# DFFHQx4 has no scan twin. The platform's narrowest cells crowd the pins.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DFF*_R DFF*_SL}

@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+"""Hold a placed wrc layout and the flow's settings to the floorplan and scan targets."""
+import argparse
+import glob
+import os
+import re
+import sys
+
+UTILIZATION_START = 0.52
+UTILIZATION_BAND = (0.48, 0.64)
+ASPECT = 2.0
+ASPECT_TOLERANCE = 0.01
+CHANNEL_RANGE = (8.0, 12.0)
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+TOP_SIGNAL_LAYER = "M7"
+CHAINS = 48
+CHAIN_LENGTH = 200
+
+EDGES = [
+    ("north", ("ld_", "pq_", "fclk", "rst_n"), "M5"),
+    ("south", ("lc_", "sv_", "rt_"), "M5"),
+    ("west", ("ahb_", "tck", "tap_", "scan_"), "M4"),
+]
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_sizes(platform):
+    sizes = {}
+    for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                    macro = None
+    return sizes
+
+
+def read_def(path):
+    layout = {"components": [], "pins": {}, "rows": [], "chains": []}
+    section = None
+    with open(path) as handle:
+        text = handle.read()
+    layout["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    layout["die"] = tuple(int(value) for value in die.groups())
+    for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
+        layout["rows"].append((x, y, x + count_x * step_x, y + max(count_y, 1) * max(step_y, 270)))
+    statement = []
+    for line in text.splitlines():
+        header = re.match(r"(COMPONENTS|PINS|SCANCHAINS)\s+\d+\s*;", line)
+        if header:
+            section = header.group(1).lower()
+            if section == "scanchains":
+                section = "chains"
+            continue
+        if re.match(r"END\s+(COMPONENTS|PINS|SCANCHAINS)", line):
+            section = None
+            continue
+        if section is None:
+            continue
+        if line.strip().startswith("- "):
+            statement = [line.strip()]
+        elif statement:
+            statement.append(line.strip())
+        if statement and line.rstrip().endswith(";"):
+            parse_statement(layout, section, " ".join(statement))
+            statement = []
+    return layout
+
+
+def parse_statement(layout, section, stripped):
+    if section == "components":
+        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", stripped)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            layout["components"].append((name, master, status, int(x), int(y), orient))
+        else:
+            name, master = stripped.split()[1:3]
+            layout["components"].append((name, master, "UNPLACED", 0, 0, "N"))
+    elif section == "pins":
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)", stripped):
+            return
+        name = stripped.split()[1]
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", stripped)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", stripped)
+        layout["pins"][name] = (layer.group(1) if layer else None,
+                                (int(place.group(1)), int(place.group(2))) if place else None)
+    elif section == "chains":
+        layout["chains"].append(len(re.findall(r"\(\s*\S+\s+SI\b", stripped)))
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.failed += 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
+    parser.add_argument("--global", dest="global_only", action="store_true", help="the layout is globally placed only")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    sizes = read_sizes(arguments.platform)
+    layout = read_def(arguments.def_path)
+    report = Report()
+    dbu = layout["dbu"]
+    die_x0, die_y0, die_x1, die_y1 = layout["die"]
+    die_width = (die_x1 - die_x0) / dbu
+    die_height = (die_y1 - die_y0) / dbu
+    margin = float(settings["core_margin"])
+    core = (die_x0 / dbu + margin, die_y0 / dbu + margin, die_x1 / dbu - margin, die_y1 / dbu - margin)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    # Outline
+    aspect = die_width / die_height
+    report.check("outline", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
+                 f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} (target {ASPECT})")
+
+    # Utilization
+    macros = []
+    cell_area = 0.0
+    unknown = set()
+    for name, master, status, x, y, orient in layout["components"]:
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        width, height = sizes[master]
+        if master.startswith("fakeregfile"):
+            if orient in ("N", "S", "FN", "FS"):
+                box = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
+            else:
+                box = (x / dbu, y / dbu, x / dbu + height, y / dbu + width)
+            macros.append((name, master, orient, box))
+        elif not master.startswith(("FILLER", "DECAP")):
+            cell_area += width * height
+    report.check("cell views", not unknown, f"{len(unknown)} masters without a LEF size" + (f": {sorted(unknown)[:5]}" if unknown else ""))
+    macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, _, _, box in macros)
+    utilization = (cell_area + macro_area) / core_area
+    report.check("utilization", UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1],
+                 f"{utilization:.1%} of {core_area:.0f} um2 (cells {cell_area:.0f}, macros {macro_area:.0f}; "
+                 f"start {UTILIZATION_START:.0%}, placed band {UTILIZATION_BAND[0]:.0%} to {UTILIZATION_BAND[1]:.0%})")
+
+    # Macros: count, inside the core, upright, mirrored pairs across a pin channel
+    report.check("macro count", len(macros) == 20, f"{len(macros)} register files")
+    outside = [name for name, _, _, box in macros
+               if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6]
+    report.check("macros inside core", not outside, ", ".join(outside) or "all inside")
+    turned = [f"{name} ({orient})" for name, _, orient, _ in macros if orient not in ("N", "FN")]
+    report.check("macro orientation", not turned, ", ".join(turned) or "all upright (N or FN)")
+    unpaired = []
+    for name, master, orient, box in macros:
+        partners = []
+        for other, _, other_orient, other_box in macros:
+            if other == name or other_box[1] >= box[3] or box[1] >= other_box[3]:
+                continue
+            if orient == "FN" and other_orient == "N":
+                gap = other_box[0] - box[2]
+            elif orient == "N" and other_orient == "FN":
+                gap = box[0] - other_box[2]
+            else:
+                continue
+            if CHANNEL_RANGE[0] <= gap <= CHANNEL_RANGE[1]:
+                partners.append(other)
+        if len(partners) != 1:
+            unpaired.append(name)
+    report.check("pin channels", not unpaired,
+                 ", ".join(unpaired) or f"every macro faces one partner across {CHANNEL_RANGE[0]:.0f} to {CHANNEL_RANGE[1]:.0f} um")
+    middle = (core[1] + core[3]) / 2
+    north = sum(1 for _, _, _, box in macros if box[1] > middle)
+    report.check("macro rows", north == 8 and len(macros) - north == 12, f"{north} north, {len(macros) - north} south")
+
+    # Keep-outs
+    halo = float(settings["macro_halo"])
+    blocked = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for _, _, _, box in macros]
+
+    def overlaps(box, other):
+        return box[0] < other[2] - 1e-6 and other[0] < box[2] - 1e-6 and box[1] < other[3] - 1e-6 and other[1] < box[3] - 1e-6
+
+    rows_in = sum(1 for row in layout["rows"] for keep in blocked
+                  if overlaps(tuple(value / dbu for value in row[:2]) + (row[2] / dbu, row[1] / dbu + 0.27), keep))
+    report.check("keep-out rows", rows_in == 0, f"{rows_in} rows reach into a {halo} um macro halo")
+    if not arguments.global_only:
+        intruders = []
+        for name, master, status, x, y, orient in layout["components"]:
+            if master.startswith("fakeregfile") or master not in sizes:
+                continue
+            width, height = sizes[master]
+            box = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
+            if any(overlaps(box, keep) for keep in blocked):
+                intruders.append(name)
+        report.check("keep-out cells", not intruders, f"{len(intruders)} cells inside a macro halo" + (f", such as {intruders[0]}" if intruders else ""))
+
+    # Pins
+    def edge_of(point):
+        x, y = point[0] / dbu, point[1] / dbu
+        distances = {"west": x - die_x0 / dbu, "east": die_x1 / dbu - x, "south": y - die_y0 / dbu, "north": die_y1 / dbu - y}
+        return min(distances, key=distances.get)
+
+    wrong = []
+    for name, (layer, point) in sorted(layout["pins"].items()):
+        for edge, prefixes, pin_layer in EDGES:
+            if name.startswith(prefixes):
+                break
+        else:
+            wrong.append(f"{name} belongs to no edge")
+            continue
+        if point is None:
+            wrong.append(f"{name} is not placed")
+        elif edge_of(point) != edge or layer != pin_layer:
+            wrong.append(f"{name} on {edge_of(point)} {layer}, wants {edge} {pin_layer}")
+    report.check("pin sides", not wrong, "; ".join(wrong[:6]) + (f" and {len(wrong) - 6} more" if len(wrong) > 6 else "") if wrong else f"{len(layout['pins'])} pins on their edges")
+
+    lanes = []
+    width = core[2] - core[0]
+    for name, (layer, point) in layout["pins"].items():
+        match = re.match(r"rt_(?:valid|credit)\[(\d)\]|rt_event\[(\d+)\]", name)
+        if match and point:
+            lane = int(match.group(1)) if match.group(1) else int(match.group(2)) // 24
+            x = point[0] / dbu
+            if not core[0] + lane * width / 4 - 1 <= x <= core[0] + (lane + 1) * width / 4 + 1:
+                lanes.append(name)
+    report.check("lane pins", not lanes, ", ".join(sorted(lanes)[:6]) or "each lane's rt_ pins under its tile")
+    centre = (core[0] + core[2]) / 2
+    off_centre = [name for name in ("fclk", "rst_n") if name in layout["pins"] and layout["pins"][name][1]
+                  and abs(layout["pins"][name][1][0] / dbu - centre) > 0.05 * width]
+    report.check("clock pin", not off_centre, ", ".join(off_centre) or "fclk and rst_n at the north centre")
+
+    # Routing layers
+    low = settings.get("min_routing_layer")
+    high = settings.get("max_routing_layer")
+    ok = low in LAYERS and high == TOP_SIGNAL_LAYER and LAYERS.index(low) <= LAYERS.index(high)
+    high_pins = [name for name, (layer, _) in layout["pins"].items() if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(TOP_SIGNAL_LAYER)]
+    report.check("routing layers", ok and not high_pins, f"signal on {low} to {high}, top allowed {TOP_SIGNAL_LAYER}" + (f"; pins above it: {high_pins[:3]}" if high_pins else ""))
+
+    # Scan
+    plain = [name for name, master, *_ in layout["components"] if re.match(r"DFF[HL]QNx", master)]
+    scan = sum(1 for _, master, *_ in layout["components"] if master.startswith("SDF"))
+    report.check("scan flops", scan > 0 and not plain, f"{scan} scan flops, {len(plain)} plain" + (f", such as {plain[0]}" if plain else ""))
+    if layout["chains"]:
+        long_chains = [length for length in layout["chains"] if length > CHAIN_LENGTH]
+        report.check("scan chains", len(layout["chains"]) == CHAINS and not long_chains,
+                     f"{len(layout['chains'])} chains, longest {max(layout['chains'])} flops (want {CHAINS}, at most {CHAIN_LENGTH})")
+    else:
+        print(f"NOTE scan chains: not stitched in this layout; {CHAINS} chains of at most {CHAIN_LENGTH} flops are checked once they are")
+
+    print(f"{report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
