@@ -174,7 +174,6 @@ module wrc #(
   logic                        bist_clear_start;
   logic [2:0]                  bist_busy;
   logic [BistMacros-1:0]       bist_fail;
-  logic [BistMacros-1:0]       bist_pass;
   logic                        bist_done;
   logic                        bist_running;
   logic                        bist_refused;
@@ -513,7 +512,6 @@ module wrc #(
     .bist_clear_start     (bist_clear_start),
     .bist_busy            (bist_busy),
     .bist_fail            (bist_fail),
-    .bist_pass            (bist_pass),
     .bist_done            (bist_done),
     .bist_running         (bist_running),
     .bist_refused         (bist_refused),
@@ -585,7 +583,7 @@ module wrc #(
     .tdo              (tap_tdo),
     .bist_request     (tap_request),
     .bist_acknowledge (tap_acknowledge),
-    .bist_pass        (bist_pass),
+    .bist_fail        (bist_fail),
     .bist_done        (bist_done),
     .bist_running     (bist_running),
     .bist_refused     (bist_refused)

@@ -64,7 +64,6 @@ module wrc_regs #(
   output logic                   bist_clear_start,
   input  logic [2:0]             bist_busy,
   input  logic [BistMacros-1:0]  bist_fail,
-  output logic [BistMacros-1:0]  bist_pass,
   output logic                   bist_done,
   output logic                   bist_running,
   output logic                   bist_refused,
@@ -122,6 +121,8 @@ module wrc_regs #(
 
   logic [15:0] time_q;
   logic [31:0] event_count_q;
+
+  logic [BistMacros-1:0] bist_pass;
 
   // BIST control state
   logic        clearing_q;

@@ -14,7 +14,7 @@ module wrc_tap #(
 
   output logic                bist_request,
   input  logic                bist_acknowledge,
-  input  logic [PassBits-1:0] bist_pass,
+  input  logic [PassBits-1:0] bist_fail,
   input  logic                bist_done,
   input  logic                bist_running,
   input  logic                bist_refused
@@ -112,12 +112,14 @@ module wrc_tap #(
   ) u_status_sync (
     .clk      (tck),
     .reset_n  (reset_n),
-    .async_in ({bist_refused, bist_running, bist_done, bist_pass}),
+    .async_in ({bist_refused, bist_running, bist_done, bist_fail}),
     .sync_out (status_sync)
   );
 
+  // The fail bits come straight from the controllers' sticky flops, so each
+  // synchronizer sees one flop; a bit passes once done is seen and it is clear
   assign status_capture = {1'b0, status_sync[PassBits+2:PassBits],
-                           status_sync[PassBits-1:0] & {PassBits{status_sync[PassBits]}}};
+                           ~status_sync[PassBits-1:0] & {PassBits{status_sync[PassBits]}}};
 
   // Data registers share one shift register, cut to the selected length
   always_ff @(posedge tck) begin
