@@ -23,7 +23,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DFF*_R DHL*
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
 # Design
-read_rtl -top wrc {*}$::env(WRC_RTL)
+read_rtl -top wrc -parameter NumCu=$::env(WRC_NUM_CU) {*}$::env(WRC_RTL)
 
 # Registers
 # Registers keep their names and polarity so that sign-off's register

@@ -9,7 +9,7 @@ PICTURE_TOOL ?= openroad
 define synthesize
 	@mkdir -p $(3)
 	WRC_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM WRC_SYNTH_DIR=$(3) WRC_THREADS=$(THREADS) \
-	WRC_SDC=$(2) WRC_RTL="$(1)" WRC_KEEP_UNITS=$(KEEP_UNITS) \
+	WRC_SDC=$(2) WRC_RTL="$(1)" WRC_KEEP_UNITS=$(KEEP_UNITS) WRC_NUM_CU=$(NUM_CU) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(3)/synth.log || true
 endef
