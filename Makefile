@@ -10,6 +10,7 @@ FLOW_SDC := constraints/wrc_flow.sdc
 SDC_FILES := constraints/wrc_flow.sdc constraints/wrc_base.sdc
 THREADS := 8
 KEEP_UNITS := 0
+NUM_CU ?= 16
 
 SYNTH_NETLIST := $(FLOW_DIR)/synth/wrc.v
 FLOORPLAN_DB := $(FLOW_DIR)/2_1_floorplan.odb
@@ -23,7 +24,7 @@ GLOBAL_PLACE_NETLIST := $(FLOW_DIR)/3_1_global_place.v
 PLACED_DEF := $(FLOW_DIR)/wrc_placed.def
 PICTURE := $(FLOW_DIR)/wrc_placed.png
 
-.PHONY: all synth synth-counts floorplan pins power-grid scan global-place place ci-flow \
+.PHONY: all synth synth-counts synth-sizes floorplan pins power-grid scan global-place place ci-flow \
         check-floorplan check-floorplan-bad equiv early ci picture clean FORCE
 all: place
 
@@ -42,7 +43,7 @@ LAYOUT_COMMON := flow/setup.tcl $(SDC_FILES)
 
 # Synthesis
 $(FLOW_DIR)/synth.stamp: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
-	$(call stamp,,echo threads $(THREADS);)
+	$(call stamp,,echo threads $(THREADS) cus $(NUM_CU);)
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth.stamp
 	$(call synthesize,$(RTL_FILES),$(FLOW_SDC),$(FLOW_DIR)/synth)
@@ -53,6 +54,12 @@ synth: $(SYNTH_NETLIST)
 synth-counts:
 	$(MAKE) KEEP_UNITS=1 FLOW_DIR=$(BUILD)/counts $(BUILD)/counts/synth/wrc.v
 	@cat $(BUILD)/counts/synth/units.rpt
+
+# Cells at each accepted size (12, 16 and 20 CUs), for the choice of NUM_CU
+synth-sizes:
+	for size in 12 16 20; do \
+	  $(MAKE) NUM_CU=$$size FLOW_DIR=$(BUILD)/sizes/$$size $(BUILD)/sizes/$$size/synth/wrc.v || exit 1; \
+	done
 
 # Floorplan
 $(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) FORCE

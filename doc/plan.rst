@@ -729,43 +729,74 @@ interface specification, section "Memory BIST".
 Cell and flop budget
 --------------------
 
-.. list-table:: Estimates at 16 CUs
+The first syntheses of the full RTL measured the units below (``make
+synth-counts``, units kept apart, commit 9c39331; flops from the flat
+synthesis of run P4, commit c545c8d). Cells include the macros and exclude
+the clock tree, taps and the repair of later stages.
+
+.. list-table:: Measured at 16 CUs, slow-corner synthesis
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 50 15 15 20
 
    * - unit
      - flops
      - cells
-   * - intake
-     - 1,100
-     - 7,000
+     - plan estimate (cells)
    * - tracker with charge banks
-     - 1,500
+     - 2,530
+     - 14,206
      - 11,000
-   * - lanes (4)
-     - 1,300
-     - 6,000
-   * - wave table write and victims
-     - 1,300
-     - 7,000
-   * - preemption and launch
-     - 900
-     - 4,000
-   * - registers
-     - 600
-     - 3,500
-   * - BIST, TAP and muxes
-     - 700
-     - 6,500
-   * - clock tree, hold buffers at the macro inputs, repair
+   * - victim scanners
+     - 1,808
+     - 15,024
+     - 7,000 (with the wave table)
+   * - wave table
+     - 552
+     - 2,159
      -
-     - 8,000
+   * - lanes (4)
+     - 2,460
+     - 8,152
+     - 6,000
+   * - intake
+     - 767
+     - 4,370
+     - 7,000
+   * - preemption
+     - 560
+     - 7,103
+     - 4,000 (with launch)
+   * - launch
+     - 171
+     - 579
+     -
+   * - registers
+     - 168
+     - 1,583
+     - 3,500
+   * - BIST controllers, TAP, synchronizers, top
+     - 175
+     - 871
+     - 6,500
    * - total
-     - 7,400
-     - 53,000
+     - 9,191
+     - 54,047
+     - 53,000 with repair
 
-The limit is 100,000 cells. The cell count at the first routed layout
-replaces these figures.
+The victim scanners and the tracker are larger than planned. Each CU keeps a
+two-entry list (kept victim and runner-up) that merges four candidates a
+cycle, and the tracker computes both candidate counter values beside the
+fit compare so that the pick drives only a mux. The flop count sets the scan
+budget: 9,187 scan flops (the four reset-synchronizer flops are not
+scanned) fit 47 fabric chains and one test-clock chain of at most 200.
+
+``NUM_CU`` stays at 16. With the flow's synthesis settings (``make
+synth-sizes``, commit 9c39331 with the size parameter), 12 CUs give 44,323
+cells with 18 macros, 16 give 54,001 and 20 give 63,686 with 22 macros. 16 is
+the nearest to 50,000, and the only size with the 20 macros that the
+specification names. The cell count at the first routed layout, with the
+clock tree and hold buffers, replaces the totals above. The limit is 100,000
+cells.
 
 Targets and where they are measured
 -----------------------------------
