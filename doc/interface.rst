@@ -384,9 +384,9 @@ the deadline (both taken as unsigned numbers). A save stays outstanding until
 the save-done or retire event of its record is taken; a retire answers it as
 well as a save-done does.
 
-The request is complete when every save it sent has been answered and either
-the number asked for was sent or a full sweep of the masked CUs finds no
-eligible record. The second case sets the shortfall bit in ``STATUS``, and
+The request is complete when every save it sent has been taken by the CU
+array and answered, and either the number asked for was sent or a full sweep
+of the masked CUs finds no eligible record. The second case sets the shortfall bit in ``STATUS``, and
 is found at most 140 cycles after the last change on the masked CUs (a
 launch, an event or the handshake itself), also on an idle block. A
 request for 0 saves is complete at once. The block lifts in the first cycle
@@ -397,7 +397,7 @@ after the block lifts.
 Save latency: when an eligible record on a masked CU was launched at least
 1 cycle before the request handshake, and its CU has seen at most one
 release in the 70 cycles before the handshake, ``sv_valid`` is high at most
-6 cycles after the handshake (3 in this design), given ``sv_ready`` high.
+6 cycles after the handshake, given ``sv_ready`` high.
 
 A save command held by a low ``sv_ready`` keeps its record allocated even if
 the record's retire is taken meanwhile. That retire's release is applied

@@ -353,7 +353,8 @@ module wrc_preempt #(
 
   assign all_answered = !(|(outstanding & outstanding_current));
   assign all_sent     = saves_sent >= 8'(request_saves);
-  assign complete     = request_active && all_answered && !choice_valid && (all_sent || (no_eligible && !(|lane_valid)));
+  assign complete     = request_active && all_answered && !choice_valid && !sv_valid &&
+                        (all_sent || (no_eligible && !(|lane_valid)));
   assign lift         = block_active && (!request_active || complete) &&
                         !context_pending[block_context] && !waiting[block_context];
 

@@ -239,7 +239,7 @@ module wrc_regs #(
   assign status_word = {15'd0, quiescent,
                         block_context, 1'b0, block_level,
                         1'b0, shortfall, block_active, request_active,
-                        |bist_fail, refused_q, done_q, running_q};
+                        |bist_fail, refused_q, done_q, running_q || hold_q};
 
   // Read data of the starting transfer
   logic [31:0] read_value;
@@ -474,15 +474,19 @@ module wrc_regs #(
 
       // A request made during the clear waits for it to end. One made
       // during a hold or a run joins that run.
-      pending_q <= start_request || (pending_q && clearing_q);
+      pending_q <= (start_request || pending_q) && clearing_q;
 
       if (tap_first_look && tap_request_sync)
         refused_q <= 1'b1;
 
-      if (pending_q && controllers_idle) begin
+      // A request taken on a quiescent block ends the last run's status at
+      // once, so a poll right after the request never sees the old done bit
+      if ((start_request || pending_q) && controllers_idle) begin
         if (quiescent) begin
           hold_q       <= 1'b1;
           hold_count_q <= '0;
+          done_q       <= 1'b0;
+          refused_q    <= 1'b0;
         end else begin
           refused_q <= 1'b1;
         end
@@ -519,7 +523,7 @@ module wrc_regs #(
   assign bist_clear_start = clear_start_q;
   assign bist_pass        = done_q ? ~bist_fail : '0;
   assign bist_done        = done_q;
-  assign bist_running     = running_q;
+  assign bist_running     = running_q || hold_q;
   assign bist_refused     = refused_q;
 
   // Gated clock enable

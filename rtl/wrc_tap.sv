@@ -171,6 +171,8 @@ module wrc_tap #(
       tdo_q <= 1'b0;
   end
 
-  assign tdo = tdo_q;
+  // The test reset asserts without a tck edge, so it also forces tdo low at
+  // once, as an asynchronous TRST would
+  assign tdo = tdo_q && reset_n;
 
 endmodule
