@@ -20,24 +20,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "fclk", "period_ns": 1.066667, "target_ns": 1.066667},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "fclk",
+      "period_ns": 1.066667,
+      "target_ns": 1.066667
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "tap_trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wrc_tb",
-    "files": [],
+    "files": [
+      "model/wrc_defs_pkg.sv",
+      "model/wrc_model.sv",
+      "tb/wrc_ld_source.sv",
+      "tb/wrc_pq_source.sv",
+      "tb/wrc_cu_array.sv",
+      "tb/wrc_ahb_manager.sv",
+      "tb/wrc_tap_driver.sv",
+      "tb/wrc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_wave_table.g_bank[3]",
+      "+test=preempt",
+      "+test=registers",
+      "+test=limits",
+      "+test=reset_fclk",
+      "+test=reset_tck",
+      "+test=hazards",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/wrc_model.sv",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/wrc_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/wrc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
