@@ -325,7 +325,9 @@ Rules that hold at every moment:
 * A context whose head descriptor fits no CU waits, and none of its later
   descriptors launch before that head. It is picked again once some CU's
   free counters cover the waiting need. A release alone, whatever its size,
-  does not make it compete for picks unless the need is then covered.
+  does not make it compete for picks unless the need is then covered. When
+  the room freed covers the needs of several waiting contexts, the
+  highest-priority one is woken first.
 * The block sustains one launch per cycle from a single context, and from
   several, while every head fits.
 
@@ -592,7 +594,9 @@ Test access port
 The TAP follows the IEEE 1149.1 state machine, sampling ``tap_tms`` and
 ``tap_tdi`` on the rising edge of ``tck`` and changing ``tap_tdo`` on the
 falling edge. ``tap_trst_n`` low, or five cycles with ``tap_tms`` high, puts it
-in Test-Logic-Reset with IDCODE selected. The instruction register has 4 bits
+in Test-Logic-Reset with IDCODE selected. After ``tap_trst_n`` rises, the TAP
+stays in Test-Logic-Reset for the first two rising edges of ``tck`` whatever
+``tap_tms`` is, because its reset is released through a synchronizer. The instruction register has 4 bits
 and captures 0001.
 
 .. list-table::
@@ -651,4 +655,5 @@ The simulation models of the macros return an unknown word when a read and a
 write of one entry happen at the same edge. The plusarg
 ``+sram_fault=NAME`` makes bit 9 of word 5 stick at 1 in every macro whose
 instance path contains NAME, compared on letters and digits alone (for
-example ``+sram_fault=u_wave_table.g_bank[3]``).
+example ``+sram_fault=u_wave_table.g_bank[3]``). ``+sram_fault_everywhere_ns=T``
+plants the same fault in every macro from simulation time T (in ns) on.

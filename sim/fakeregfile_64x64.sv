@@ -13,13 +13,23 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
   logic        faulty;
+  realtime     everywhere_from;
+  bit          everywhere;
 
-  // Planted fault for the BIST bench: bit 9 of word 5 sticks at 1
+  // Planted fault for the BIST bench: bit 9 of word 5 sticks at 1, in the
+  // named macros from the start and in every macro from a given time on
   initial begin
     string wanted;
+    real from_ns;
     faulty = 1'b0;
+    everywhere = 1'b0;
+    everywhere_from = 0;
     if ($value$plusargs("sram_fault=%s", wanted))
       faulty = wrc_model_name_match($sformatf("%m"), wanted);
+    if ($value$plusargs("sram_fault_everywhere_ns=%f", from_ns)) begin
+      everywhere = 1'b1;
+      everywhere_from = from_ns * 1ns;
+    end
   end
 
   always_ff @(posedge wclk) begin
@@ -35,7 +45,7 @@ module fakeregfile_64x64 (
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in)
         rdata_out <= 'x;
-      else if (faulty && raddr_in == 6'd5)
+      else if ((faulty || (everywhere && $realtime >= everywhere_from)) && raddr_in == 6'd5)
         rdata_out <= memory[raddr_in] | 64'h200;
       else
         rdata_out <= memory[raddr_in];
