@@ -157,7 +157,10 @@ module wrc_tap #(
       request_q <= 1'b1;
   end
 
-  assign bist_request = request_q;
+  // The request flop clears only on a tck edge, so the test reset also holds
+  // the request low at once: the fabric side must never see an unknown or
+  // stale request before tck has run
+  assign bist_request = request_q && reset_n;
 
   // Test data out on the falling edge
   always_ff @(negedge tck) begin
