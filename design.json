@@ -63,7 +63,7 @@
       "+test=idle",
       "+test=latency",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_wave_table.g_bank[3]",
+      "+test=bist_fault +sram_fault=u_wave_table.g_bank[3] +sram_fault_everywhere_ns=4000",
       "+test=preempt",
       "+test=registers",
       "+test=limits",

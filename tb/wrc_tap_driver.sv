@@ -47,16 +47,24 @@ module wrc_tap_driver (
     endcase
   endfunction
 
+  // The TAP ignores tap_tms at the first two tck edges after tap_trst_n
+  // rises, because its reset is released through a synchronizer.
+  int edges_after_reset = 0;
+
   // tdo is 0 outside Shift-IR and Shift-DR
   always @(posedge tck or negedge tap_trst_n)
     if (!tap_trst_n) begin
       state <= RESET;
+      edges_after_reset <= 0;
     end else begin
       if (checking && tap_tdo !== 1'b0 && tap_tdo !== 1'b1)
         fail("tap_tdo is unknown");
       if (checking && state != SHIFT_IR && state != SHIFT_DR && tap_tdo !== 1'b0)
         fail($sformatf("tap_tdo is 1 in state %s", state.name()));
-      state <= next(state, tap_tms);
+      if (edges_after_reset < 2)
+        edges_after_reset <= edges_after_reset + 1;
+      else
+        state <= next(state, tap_tms);
     end
 
   // One process runs every access, so its code exists once.

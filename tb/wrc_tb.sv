@@ -1,4 +1,5 @@
 // Top-level testbench of the wave residency controller
+`timescale 1ns/1ps
 module wrc_tb;
   import wrc_defs_pkg::*;
   import wrc_model_pkg::*;
@@ -563,9 +564,14 @@ module wrc_tb;
       end
     endtask
 
+    // The TAP's flops take their reset on tck edges. rst_n is held until two
+    // have passed under tap_trst_n, so that from a random start the fclk side
+    // never sees a TAP request left over from before the reset.
     task power_up();
       drive_reset(1'b0);
       cycles(8);
+      repeat (2) @(posedge tck);
+      @(negedge fclk);
       drive_reset(1'b1);
       wait_accepting();
       calibrate_time();
@@ -756,6 +762,25 @@ module wrc_tb;
       int latency;
       worst_launch = 0;
       worst_save = 0;
+
+      // one resident wave per CU, with the request masked to that CU
+      for (int c = 0; c < num_cu; c++) begin
+        restrict_cus(16'(1) << c);
+        u_cu.hold = 1'b1;
+        push(small_descriptor(c % 8, 1));
+        wait_launched(100, "latency on every CU");
+        cycles(75);
+        request(15, 7, 1, 20'(1) << c, handshake);
+        wait_save(100, $sformatf("latency on CU %0d", c));
+        latency = int'(model.first_save_time - handshake);
+        check(latency <= 6, $sformatf("save on CU %0d came %0d cycles after the request", c, latency));
+        if (latency > worst_save)
+          worst_save = latency;
+        wait_lifted(500, "latency on every CU");
+        cycles(20);
+      end
+      restore_caps();
+      drain("latency on every CU");
 
       // single descriptors on an empty block
       for (int i = 0; i < 8; i++) begin
@@ -950,6 +975,7 @@ module wrc_tb;
 
     task test_bist_fault();
       int taken;
+      real everywhere_ns;
       logic [NUM_MACROS-1:0] faulty;
       faulty = wrc_bench_util::fault_mask(fault_name);
       if (fault_name == "" || faulty == '0)
@@ -958,11 +984,161 @@ module wrc_tb;
       bist_over_ahb(taken);
       check(taken <= 1500, $sformatf("BIST took %0d cycles, more than 1500", taken));
       check_bist_result(~faulty, "BIST with a planted fault");
+
+      // from +sram_fault_everywhere_ns on, every macro fails; this run starts over the TAP
+      if ($value$plusargs("sram_fault_everywhere_ns=%f", everywhere_ns)) begin
+        logic [23:0] status;
+        longint start;
+        $display("bench: fault planted in every macro from %0.0f ns", everywhere_ns);
+        check($realtime < everywhere_ns * 1ns, "the fault in every macro was planted before the first run ended");
+        while ($realtime < everywhere_ns * 1ns + 100ns)
+          cycles(1);
+        bist_active = 1'b1;
+        tap_start(1'b1);
+        start = model.now;
+        do begin
+          tap_status(status);
+          check(model.now - start < 20000, "TAP-started BIST never done");
+        end while (!status[20]);
+        bist_active = 1'b0;
+        model.bist_done();
+        check_bist_result('0, "BIST with a fault in every macro");
+      end
+    endtask
+
+    // wave of one slot with a given deadline and save cost
+    function logic [127:0] weighted(int ctx, int prio, int deadline, int cost);
+      logic [95:0] payload;
+      payload = {wrc_bench_util::random_word(), wrc_bench_util::random_word(), wrc_bench_util::random_word()};
+      return make_desc(ctx, prio, deadline, 1, 0, 1, cost, payload[84:0]);
+    endfunction
+
+    // lowest record of the CU that the model holds free
+    function int lowest_free_record(int cu);
+      for (int r = 0; r < num_records; r++)
+        if (!model.records[cu][r].busy)
+          return r;
+      return -1;
+    endfunction
+
+    // One low-priority wave in record 0 among waves of priority 6. A request of
+    // priority 5 may save only record 0, and its save is held by sv_ready while
+    // record 0 retires. A negative delay retires it once the save is seen; any
+    // other races the retire against the forming of the save. The save is then
+    // taken while the lane carries an event every cycle.
+    task held_save(int cu, int delay);
+      longint handshake;
+      longint count;
+      int ignored;
+      int next_record;
+      string what;
+      what = $sformatf("held save on CU %0d", cu);
+
+      restrict_cus(16'(1) << cu);
+      u_cu.hold = 1'b1;
+      push(descriptor(1, 1, 1, 0, 1));
+      for (int i = 0; i < 15; i++)
+        push(descriptor(2, 6, 1, 0, 1));
+      wait_launched(200, what);
+      cycles(80);
+      ignored = u_cu.saves_ignored;
+
+      u_cu.sv_mode = SV_HELD;
+      request(9, 5, 1, 20'(1) << cu, handshake);
+      if (delay < 0) begin
+        wait_save(50, what);
+        check(save_record(sv_cmd) == 0, $sformatf("%s: the save names record %0d, not record 0", what,
+                                                 save_record(sv_cmd)));
+      end else
+        cycles(delay);
+      u_cu.retire(cu, 0);
+      cycles(30);
+      check(delay >= 0 || model.records[cu][0].parked, $sformatf("%s: retire not held behind the save", what));
+      check_read(addr_cu_resident(cu), model.expected_resident(cu), '1, {what, ": CU_RESIDENT"});
+      check_read(addr_cu_free(cu), model.expected_free(cu), '1, {what, ": CU_FREE"});
+      if (model.formed == 1)
+        check_read(ADDR_STATUS, (32'd9 << 12) | (32'd5 << 8) | (32'h3 << STATUS_REQUEST_ACTIVE), 32'h0000_F770,
+                   {what, ": STATUS while a save is held"});
+
+      // a new wave takes the lowest free record, never the held one
+      next_record = lowest_free_record(cu);
+      count = model.launch_count;
+      push(descriptor(9, 5, 1, 0, 1));
+      wait_launches(count + 1, 100, what);
+      check(model.last_cu == cu && model.last_record == next_record,
+            $sformatf("%s: the wave went to CU %0d record %0d, not record %0d", what, model.last_cu,
+                      model.last_record, next_record));
+
+      // events on the same lane in every cycle around the save handshake
+      count = model.event_count;
+      for (int r = 1; r <= 12; r++)
+        u_cu.retire(cu, r);
+      wait_events(count + 2, 50, what);
+      u_cu.sv_mode = SV_READY;
+      wait_lifted(500, what);
+      if (model.formed == 1) begin
+        check(delay >= 0 || u_cu.saves_ignored > ignored,
+              $sformatf("%s: the CU array did not see the late save of a retired wave", what));
+        check_read(ADDR_PREEMPT_COUNT, 32'h0000_0101, 32'h0000_FFFF, {what, ": PREEMPT_COUNT"});
+      end
+      cycles(60);
+      check_read(addr_cu_resident(cu), model.expected_resident(cu), '1, {what, ": CU_RESIDENT after the save"});
+      check_read(addr_cu_free(cu), model.expected_free(cu), '1, {what, ": CU_FREE after the save"});
+      for (int word = 0; word < 2; word++)
+        check_read(addr_release(1, cu, word), model.expected_sum(RELEASE, 1, cu, word), '1,
+                   {what, ": RELEASE after the save"});
+
+      // two more waves on that CU take the lowest free records in turn
+      for (int i = 0; i < 2; i++) begin
+        next_record = lowest_free_record(cu);
+        count = model.launch_count;
+        push(descriptor(1, 1, 1, 0, 1));
+        wait_launches(count + 1, 100, what);
+        check(model.last_record == next_record, $sformatf("%s: record %0d given out, not record %0d", what,
+                                                         model.last_record, next_record));
+        cycles(4);
+      end
+      restore_caps();
+      drain(what);
+      verify(what);
+    endtask
+
+    // Two cheap waves are kept as victim and runner-up; a third, dearer one is
+    // launched first (record 0) or last. Once both kept waves retire, a request
+    // masked to the CU must still find the third one, whether it comes just
+    // after the events are taken or after the CU has settled.
+    task victim_after_frees(int cu, bit dear_last, bit request_at_once);
+      longint handshake;
+      longint count;
+      string what;
+      what = $sformatf("victim after frees on CU %0d", cu);
+
+      restrict_cus(16'(1) << cu);
+      u_cu.hold = 1'b1;
+      if (!dear_last)
+        push(descriptor(3, 2, 1, 0, 1));
+      push(descriptor(4, 1, 1, 0, 1));
+      push(descriptor(5, 1, 1, 0, 1));
+      if (dear_last)
+        push(descriptor(3, 2, 1, 0, 1));
+      wait_launched(100, what);
+      cycles(100);
+
+      count = model.event_count;
+      for (int r = 0; r < 3; r++)
+        if (u_cu.alive[cu][r] && desc_context(u_cu.wave[cu][r]) != 3)
+          u_cu.retire(cu, r);
+      wait_events(count + 2, 50, what);
+      cycles(request_at_once ? 4 : 150);
+      request(12, 5, 1, 20'(1) << cu, handshake);
+      wait_lifted(600, what);
+      check(model.formed == 1, $sformatf("%s: %0d saves, although a wave of priority 2 stayed resident", what,
+                                         model.formed));
+      drain(what);
     endtask
 
     task test_preempt();
       longint handshake;
-      int rec;
       longint count;
 
       // saves, blocked contexts and the lift
@@ -984,39 +1160,18 @@ module wrc_tb;
       drain("preempt basic");
       verify("preempt basic");
 
-      // a save held by sv_ready keeps its record across the retire
-      restrict_cus(16'h0004);
-      u_cu.hold = 1'b1;
-      for (int i = 0; i < 4; i++)
-        push(descriptor(1, 1, 1, 0, 1));
-      wait_launched(200, "held save residents");
-      cycles(80);
-      u_cu.sv_mode = SV_HELD;
-      request(9, 5, 1, 20'h0004, handshake);
-      wait_save(50, "held save");
-      rec = save_record(sv_cmd);
-      u_cu.retire(2, rec);
-      cycles(30);
-      check_read(addr_cu_resident(2), 32'hF, '1, "CU_RESIDENT while a retired wave's save is held");
-      check_read(ADDR_STATUS, (32'd9 << 12) | (32'd5 << 8) | (32'h3 << STATUS_REQUEST_ACTIVE), 32'h0000_F770,
-                 "STATUS while a save is held");
-      count = model.launch_count;
-      push(descriptor(9, 5, 1, 0, 1));
-      wait_launches(count + 1, 100, "held save launch");
-      check(model.last_cu == 2 && model.last_record == 4,
-            $sformatf("the wave went to CU %0d record %0d, not CU 2 record 4", model.last_cu, model.last_record));
-      cycles(20);
-      u_cu.sv_mode = SV_READY;
-      wait_lifted(500, "held save");
-      check(u_cu.saves_ignored > 0, "the CU array did not see the late save of a retired wave");
-      check_read(ADDR_PREEMPT_COUNT, 32'h0000_0101, 32'h0000_FFFF, "PREEMPT_COUNT after a held save");
-      cycles(60);
-      count = model.launch_count;
-      push(descriptor(1, 1, 1, 0, 1));
-      wait_launches(count + 1, 100, "record after a held save");
-      check(model.last_record == rec, $sformatf("record %0d not given out again after its save", rec));
-      drain("held save");
-      verify("held save");
+      // a save held by sv_ready keeps its record across the retire, on every CU
+      for (int c = 0; c < num_cu; c++)
+        held_save(c, -1);
+      for (int q = 0; q < num_lanes; q++)
+        held_save(q * CUS_PER_LANE + 3 - q % 2, q);
+
+      // the wave behind the kept victims, on every CU
+      for (int pass = 0; pass < 2; pass++)
+        for (int c = 0; c < num_cu; c++)
+          victim_after_frees(c, 1'((c + pass) % 2), 1'((c / 2 + pass) % 2));
+      restore_caps();
+      verify("victims after frees");
 
       // a request larger than the eligible waves; waves of its own priority are not eligible
       restrict_cus(16'h0008);
@@ -1305,6 +1460,42 @@ module wrc_tb;
       drain("waiting head");
       verify("waiting head");
 
+      // freed room for one of two waiting contexts goes to the higher priority
+      begin
+        int pairs[4][4];
+        pairs = '{'{3, 4, 10, 2}, '{12, 6, 5, 1}, '{7, 5, 0, 3}, '{14, 3, 2, 0}};
+        foreach (pairs[i]) begin
+          int high;
+          int low;
+          high = pairs[i][0];
+          low = pairs[i][2];
+          restrict_cus(16'h0200);
+          reg_write(addr_cu_cap(9), {10'b0, 6'd1, 1'b0, 7'(RESET_CAP_SCRATCH), 8'(RESET_CAP_REG)});
+          u_cu.hold = 1'b1;
+          push(descriptor(1, 4, 1, 0, 1));
+          wait_launched(100, "room for one");
+          push(descriptor(low, pairs[i][3], 1, 0, 1));
+          cycles(10);
+          push(descriptor(high, pairs[i][1], 1, 0, 1));
+          cycles(100);
+          check(model.queue[low].size() == 1 && model.queue[high].size() == 1,
+                "a context launched on a CU without room");
+          count = model.launch_count;
+          u_cu.retire(9, 0);
+          wait_launches(count + 1, 100, "room for one");
+          check(model.queue[high].size() == 0 && model.queue[low].size() == 1,
+                $sformatf("context %0d of priority %0d took the room before context %0d of priority %0d", low,
+                          pairs[i][3], high, pairs[i][1]));
+          cycles(50);
+          check(model.queue[low].size() == 1, "a context launched on a CU without room");
+          u_cu.retire(9, 0);
+          wait_launches(count + 2, 100, "room for the second");
+          restore_caps();
+          drain("room for one");
+        end
+      end
+      verify("room for one");
+
       // one CU filled exactly
       restrict_cus(16'h0080);
       reg_write(addr_cu_cap(7), {10'b0, 6'd8, 1'b0, 7'd30, 8'd62});
@@ -1458,6 +1649,24 @@ module wrc_tb;
         drain("after tap_trst_n");
         verify($sformatf("after tap_trst_n %0d", round));
 
+        // tap_tms is ignored at the first two tck edges after tap_trst_n rises.
+        // With 0 at edge 2 and 1 at edge 3 the TAP is still in Test-Logic-Reset
+        // and then goes to Run-Test/Idle; one that left reset an edge early
+        // would now be shifting IDCODE.
+        begin
+          logic out;
+          u_tap.pulse_reset();
+          u_tap.step(1'b0, 1'b0, out);
+          u_tap.step(1'b1, 1'b0, out);
+          u_tap.step(1'b0, 1'b0, out);
+          u_tap.step(1'b0, 1'b0, out);
+          for (int i = 0; i < 4; i++) begin
+            u_tap.step(1'b0, 1'b0, out);
+            check(out === 1'b0, "TAP left Test-Logic-Reset before the third tck edge after tap_trst_n");
+          end
+          tap_idcode();
+        end
+
         // a fresh TAP start still works, and leaves its request bit at 1
         if (round == 0) begin
           bist_active = 1'b1;
@@ -1472,11 +1681,53 @@ module wrc_tb;
       end
     endtask
 
+    // Frees at the end of a victim-list sweep. A retire of the kept victim
+    // (record 0) wakes the CU's idle scanner, which then reads the CU's 32
+    // records once. Records 1 and 2 hold the next two victims, record 2 the
+    // dearer by its deadline and cost, and record 2 is freed an offset later;
+    // the right offset puts that free on the last of those reads. The request
+    // that follows must save record 1 and then still find the dearer eligible
+    // wave in record 30.
+    task free_at_sweep_end(int cu, int offset);
+      longint handshake;
+      string what;
+      what = $sformatf("free %0d cycles into a sweep on CU %0d", offset, cu);
+
+      restrict_cus(16'(1) << cu);
+      u_cu.hold = 1'b1;
+      push(descriptor(8, 0, 1, 0, 1));
+      push(weighted(4, 1, 16'hFF00, 0));
+      push(weighted(5, 1, 16'h0100, 255));
+      for (int i = 0; i < 27; i++)
+        push(descriptor(6, 7, 0, 0, 1));
+      push(descriptor(3, 2, 1, 0, 1));
+      wait_launched(200, what);
+      cycles(250);
+
+      u_cu.retire(cu, 0);
+      cycles(offset);
+      u_cu.retire(cu, 2);
+      request(14, 7, 3, 20'(1) << cu, handshake);
+      wait_lifted(1000, what);
+      check(model.records[cu][1].save_formed && model.records[cu][30].save_formed,
+            $sformatf("%s: the waves in records 1 and 30 were not both saved", what));
+      restore_caps();
+      drain(what);
+    endtask
+
     task test_hazards();
       longint count;
       real others;
       longint handshake;
       logic [31:0] data;
+
+      // frees at the end of a sweep, on every CU. In this design the scanner
+      // reads a bank's even CU first, and these offsets put the second free
+      // on the last read of the CU's records; the checks hold for any offset.
+      for (int c = 0; c < num_cu; c++)
+        for (int offset = -1; offset <= 1; offset++)
+          free_at_sweep_end(c, (c % 2 == 0 ? 34 : 66) + offset);
+      verify("frees at the end of a sweep");
 
       // a head that fits nowhere squashes every younger pick of its context
       write_caps('1, {10'b0, 6'd3, 1'b0, 7'(RESET_CAP_SCRATCH), 8'(RESET_CAP_REG)});
@@ -1507,9 +1758,10 @@ module wrc_tb;
       cycles(20);
       launch_edges.delete();
       log_on = 1'b1;
+      count = model.launch_count;
       for (int i = 0; i < 1400; i++)
         push(descriptor(i % 4, 2, wrc_bench_util::random_range(0, 2), wrc_bench_util::random_range(0, 1), 1));
-      wait_launches(1400, 4000, "others beside a starved context");
+      wait_launches(count + 1400, 4000, "others beside a starved context");
       log_on = 1'b0;
       others = rate(1200, launch_edges[100], launch_edges[1299]);
       $display("bench: other contexts launch %0.3f per cycle beside a waiting context", others);
