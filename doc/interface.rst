@@ -153,8 +153,9 @@ that samples them.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 48
-     - scan chain inputs and outputs; ``scan_out`` is 0 until the chains are
-       stitched in the layout
+     - scan chain inputs and outputs; with ``scan_en`` low the value of
+       ``scan_out`` is not specified (0 in the RTL, the last flop of each
+       chain once the chains are stitched in the layout)
 
 When its valid is low, an output bus is 0: ``lc_cu``, ``lc_record``,
 ``lc_desc`` while ``lc_valid`` is low, ``sv_cmd`` while ``sv_valid`` is low,

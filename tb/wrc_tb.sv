@@ -207,8 +207,6 @@ module wrc_tb;
       fail("ahb_hresp is not OKAY");
     if (!u_ahb.data_phase_read && ahb_hrdata !== '0)
       fail("ahb_hrdata is not 0 outside a read data phase");
-    if (scan_out !== '0)
-      fail("scan_out is not 0");
 
     // first acceptance after a reset
     if (awaiting_first && (ld_ready || pq_ready || rt_credit != 0)) begin
@@ -705,11 +703,16 @@ module wrc_tb;
         ctx = wrc_bench_util::random_range(0, 11);
         push(descriptor(ctx, 1 + ctx % 6, wrc_bench_util::random_range(0, 3), wrc_bench_util::random_range(0, 1), wrc_bench_util::random_chance(10) ? 2 : 1));
       end
-      cycles(700);
+      // The full-load window for power: launches near one a cycle with as
+      // many retires, once the resident waves have reached their steady count
+      cycles(400);
+      $display("FIGURE full_load_start_ns %0d", longint'($realtime / 1ns));
+      cycles(300);
       for (int i = 0; i < 4; i++)
         push(small_descriptor(15, 7));
       request(15, 7, 6, 20'hFFFF, handshake);
       wait_launched(8000, "workload mixed");
+      $display("FIGURE full_load_end_ns %0d", longint'($realtime / 1ns));
       drain("workload mixed");
       verify("workload mixed");
 
