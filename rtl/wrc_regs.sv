@@ -523,7 +523,7 @@ module wrc_regs #(
   assign bist_clear_start = clear_start_q;
   assign bist_pass        = done_q ? ~bist_fail : '0;
   assign bist_done        = done_q;
-  assign bist_running     = running_q || hold_q;
+  assign bist_running     = running_q;
   assign bist_refused     = refused_q;
 
   // Gated clock enable
