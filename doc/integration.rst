@@ -241,7 +241,8 @@ most 200 flops each. The chains are stitched in placement order in the
 layout, so their contents come from the scan map of each hand-off and not
 from the RTL. The ``tck`` flops are on a chain of their own, no chain mixes
 the two clocks, and no chain ends on the first stage of a synchronizer.
-Before stitching, ``scan_out`` is 0, which matters only in RTL simulation.
+In functional mode ``scan_out`` is not specified: the RTL drives 0, and the
+layout drives the last flop of each chain.
 
 To shift, hold ``scan_en`` at 1 and both resets high, and drive the
 100 MHz shift clock on ``fclk`` and ``tck``. Every root clock gate is then
