@@ -29,14 +29,14 @@ define unmatched_constraints
 	  echo "flow: a constraint in $(FLOW_SDC) matches nothing (see $(1))"; exit 1; fi
 endef
 
-# $(call picture,def,png)
+# $(call picture,def,png,layers to hide)
 define picture
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(abspath $(1)) FLOW_PICTURE=$(abspath $(2)) \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(abspath $(1)) FLOW_PICTURE=$(abspath $(2)) $(if $(3),FLOW_HIDDEN_LAYERS="$(3)") \
 	$(PICTURE_TOOL) -no_splash -exit -gui flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 endef
 
-# Equivalence of the global-placement netlist with the RTL
+# Equivalence of the stitched netlist with the RTL
 EQUIV_TOOL ?= eqcheck
 EQUIV_DIR := $(FLOW_DIR)/equiv
 EQUIV_WALL := 900
@@ -68,7 +68,7 @@ define equiv_job
 	  echo "log_file: eqcheck.log"; } > $(1)
 endef
 
-equiv: $(GLOBAL_PLACE_NETLIST) $(SYNTH_NETLIST)
+equiv: $(SCAN_CHAINS_NETLIST) $(SYNTH_NETLIST)
 	@test $(words $(EQUIV_LIBS)) -eq 17 || { echo "equiv: 17 Liberty files expected in $(PLATFORM_DIR)/lib/NLDM, $(words $(EQUIV_LIBS)) found"; exit 1; }
 	@test -f $(FLOW_DIR)/synth/stages/hints.lec || { echo "equiv: synthesis left no stages in $(FLOW_DIR)/synth/stages"; exit 1; }
 	rm -rf $(EQUIV_DIR)
@@ -81,7 +81,7 @@ equiv: $(GLOBAL_PLACE_NETLIST) $(SYNTH_NETLIST)
 
 # Netlist copy with scan_out as a wire
 	sed -E -e '1,/\);/{/^ *scan_out,$$/d; s/, *scan_out\);/);/}' \
-	  -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' $(GLOBAL_PLACE_NETLIST) > $(EQUIV_DIR)/in/wrc.v
+	  -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' $(SCAN_CHAINS_NETLIST) > $(EQUIV_DIR)/in/wrc.v
 	@if grep -qE "^ *(input|output) .*scan_out;|^ *scan_out[,)]" $(EQUIV_DIR)/in/wrc.v \
 	  || ! grep -qE "^ *wire (\[47:0\] )?scan_out;" $(EQUIV_DIR)/in/wrc.v; then \
 	  echo "equiv: scan_out is still a port of the netlist copy"; exit 1; fi
@@ -101,3 +101,26 @@ equiv: $(GLOBAL_PLACE_NETLIST) $(SYNTH_NETLIST)
 	    124) echo "equiv: timed out after $$seconds s"; exit 1;; \
 	    *) tail -5 eqcheck.out; echo "equiv: eqcheck ended with $$status ($$seconds s)"; exit 1;; \
 	  esac
+
+# GDS merge: KLayout streams the final DEF with the cells' own layouts. Its
+# technology file is copied into the build with the LEF paths made absolute,
+# because a relative path counts from the DEF's folder and a miss only warns.
+# The register files have no layout, so their cells may stay empty.
+GDS_TOOL ?= klayout
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# $(call merge_gds,def,gds)
+define merge_gds
+	@mkdir -p $(FLOW_DIR)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(abspath $(FLOW_DIR))/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(abspath $(FLOW_DIR)) \
+	  > $(FLOW_DIR)/logs/klayout_tech.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/klayout_tech.log; exit 1; }
+	GDS_ALLOW_EMPTY='fakeregfile_.*' QT_QPA_PLATFORM=offscreen $(GDS_TOOL) -zz \
+	  -rd design_name=wrc -rd in_def=$(abspath $(1)) -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	  -rd out_file=$(abspath $(2)) -rd tech_file=$(abspath $(FLOW_DIR))/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds_merge.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/gds_merge.log; exit 1; }
+	@grep -h "ERROR" $(FLOW_DIR)/logs/gds_merge.log && exit 1 || true
+endef
