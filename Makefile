@@ -1,4 +1,4 @@
-# wrc: synthesis to a placed design, and the checks of CI
+# wrc: synthesis to a routed GDS, the checks of CI and the sign-off run
 ROOT := $(CURDIR)
 BUILD := build
 FLOW_DIR := $(BUILD)/flow
@@ -18,15 +18,29 @@ PINS_DB := $(FLOW_DIR)/2_2_pins.odb
 POWER_GRID_DB := $(FLOW_DIR)/2_3_power_grid.odb
 SCAN_DB := $(FLOW_DIR)/2_4_scan.odb
 GLOBAL_PLACE_DB := $(FLOW_DIR)/3_1_global_place.odb
-PLACED_DB := $(FLOW_DIR)/3_2_detail_place.odb
+SCAN_CHAINS_DB := $(FLOW_DIR)/3_2_scan_chains.odb
+PLACED_DB := $(FLOW_DIR)/3_3_detail_place.odb
 GLOBAL_PLACE_DEF := $(FLOW_DIR)/3_1_global_place.def
 GLOBAL_PLACE_NETLIST := $(FLOW_DIR)/3_1_global_place.v
+SCAN_CHAINS_DEF := $(FLOW_DIR)/3_2_scan_chains.def
+SCAN_CHAINS_NETLIST := $(FLOW_DIR)/3_2_scan_chains.v
+SCAN_CHAINS_MAP := $(FLOW_DIR)/scan_chains.tsv
 PLACED_DEF := $(FLOW_DIR)/wrc_placed.def
 PICTURE := $(FLOW_DIR)/wrc_placed.png
+CLOCK_TREE_DB := $(FLOW_DIR)/4_1_clock_tree.odb
+GLOBAL_ROUTE_DB := $(FLOW_DIR)/5_1_global_route.odb
+ROUTED_DB := $(FLOW_DIR)/5_2_detail_route.odb
+ECO_DB := $(FLOW_DIR)/6_1_eco.odb
+FINAL_DB := $(FLOW_DIR)/6_2_final.odb
+FINAL_DEF := $(FLOW_DIR)/wrc_final.def
+FINAL_NETLIST := $(FLOW_DIR)/wrc_final.v
+FINAL_GDS := $(FLOW_DIR)/wrc_final.gds
+ROUTED_PICTURE := $(FLOW_DIR)/wrc_routed.png
 
-.PHONY: all synth synth-counts synth-sizes floorplan pins power-grid scan global-place place ci-flow \
-        check-floorplan check-floorplan-bad equiv early ci picture clean FORCE
-all: place
+.PHONY: all synth synth-counts synth-sizes floorplan pins power-grid scan global-place scan-chains place \
+        ci-flow check-floorplan check-floorplan-bad check-scan-bad equiv early ci picture clock-tree \
+        global-route route eco final gds routed-picture signoff clean FORCE
+all: gds
 
 include tools/tools.mk
 
@@ -106,14 +120,74 @@ $(GLOBAL_PLACE_DB) $(GLOBAL_PLACE_DEF) $(GLOBAL_PLACE_NETLIST) &: $(FLOW_DIR)/gl
 
 global-place: $(GLOBAL_PLACE_DB)
 
+# Scan chains
+$(FLOW_DIR)/scan_chains.stamp: $(GLOBAL_PLACE_DB) flow/scan_chains.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,,$(call settings,Run); $(call settings,Routing); $(call settings,Scan);)
+
+$(SCAN_CHAINS_DB) $(SCAN_CHAINS_DEF) $(SCAN_CHAINS_NETLIST) $(SCAN_CHAINS_MAP) &: $(FLOW_DIR)/scan_chains.stamp
+	$(call layout_stage,flow/scan_chains.tcl,$(GLOBAL_PLACE_DB),$(SCAN_CHAINS_DB))
+
+scan-chains: $(SCAN_CHAINS_DB)
+
 # Repair and detailed placement
-$(FLOW_DIR)/detail_place.stamp: $(GLOBAL_PLACE_DB) flow/detail_place.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW_DIR)/detail_place.stamp: $(SCAN_CHAINS_DB) flow/detail_place.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,,$(call settings,Run); $(call settings,Routing); $(call settings,Placement);)
 
 $(PLACED_DB) $(PLACED_DEF) &: $(FLOW_DIR)/detail_place.stamp
-	$(call layout_stage,flow/detail_place.tcl,$(GLOBAL_PLACE_DB),$(PLACED_DB))
+	$(call layout_stage,flow/detail_place.tcl,$(SCAN_CHAINS_DB),$(PLACED_DB))
 
 place: $(PLACED_DEF)
+
+# Clock tree, then timing repair on the built tree
+$(FLOW_DIR)/clock_tree.stamp: $(PLACED_DB) flow/clock_tree.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,,$(call settings,Run); $(call settings,Routing); $(call settings,Placement); $(call settings,Clock tree);)
+
+$(CLOCK_TREE_DB): $(FLOW_DIR)/clock_tree.stamp
+	$(call layout_stage,flow/clock_tree.tcl,$(PLACED_DB),$@)
+
+clock-tree: $(CLOCK_TREE_DB)
+
+# Global route
+$(FLOW_DIR)/global_route.stamp: $(CLOCK_TREE_DB) flow/global_route.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,,$(call settings,Run); $(call settings,Routing); $(call settings,Placement); $(call settings,Clock tree);)
+
+$(GLOBAL_ROUTE_DB): $(FLOW_DIR)/global_route.stamp
+	$(call layout_stage,flow/global_route.tcl,$(CLOCK_TREE_DB),$@)
+
+global-route: $(GLOBAL_ROUTE_DB)
+
+# Detailed route and fill
+$(FLOW_DIR)/detail_route.stamp: $(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,,$(call settings,Run); $(call settings,Routing); $(call settings,Clock tree);)
+
+$(ROUTED_DB): $(FLOW_DIR)/detail_route.stamp
+	$(call layout_stage,flow/detail_route.tcl,$(GLOBAL_ROUTE_DB),$@)
+
+route: $(ROUTED_DB)
+
+# Changes on the routed design
+$(FLOW_DIR)/eco.stamp: $(ROUTED_DB) flow/eco.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,,$(call settings,Run); $(call settings,Routing); $(call settings,Placement); $(call settings,Clock tree);)
+
+$(ECO_DB): $(FLOW_DIR)/eco.stamp
+	$(call layout_stage,flow/eco.tcl,$(ROUTED_DB),$@)
+
+eco: $(ECO_DB)
+
+# Final reports, DEF and netlist
+$(FLOW_DIR)/final.stamp: $(ECO_DB) flow/final.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,,$(call settings,Run); $(call settings,Routing); $(call settings,Clock tree);)
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW_DIR)/final.stamp
+	$(call layout_stage,flow/final.tcl,$(ECO_DB),$(FINAL_DB))
+
+final: $(FINAL_DEF)
+
+# GDS of the final layout
+$(FINAL_GDS): $(FINAL_DEF)
+	$(call merge_gds,$(FINAL_DEF),$@)
+
+gds: $(FINAL_GDS)
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
@@ -121,7 +195,7 @@ check-floorplan: $(PLACED_DEF)
 
 # The same check must refuse a copy of the layout with one intake macro turned
 # upside down and ld_valid moved to the south edge, and name both faults.
-BAD_SOURCE_DEF ?= $(GLOBAL_PLACE_DEF)
+BAD_SOURCE_DEF ?= $(SCAN_CHAINS_DEF)
 BAD_DEF := $(FLOW_DIR)/bad_floorplan.def
 check-floorplan-bad: $(BAD_SOURCE_DEF)
 	sed -e '/u_ram_low0/s/ FN ;/ S ;/' \
@@ -133,27 +207,64 @@ check-floorplan-bad: $(BAD_SOURCE_DEF)
 	  || { echo "check-floorplan-bad: refused for the wrong reasons"; exit 1; }
 	@echo "check-floorplan-bad: refused as expected"
 
-# CI: synthesis through global placement
-ci-flow: $(GLOBAL_PLACE_DEF)
-	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACE_DEF) --settings flow/settings.tcl --global
+# The same check must refuse a copy of the stitched design with chains 0 and 1
+# joined into one chain, and name that fault.
+BAD_SCAN_DEF := $(FLOW_DIR)/bad_scan_chains.def
+check-scan-bad: $(SCAN_CHAINS_DB)
+	$(call layout_stage,scripts/join_scan_chains.tcl,$(SCAN_CHAINS_DB),$(BAD_SCAN_DEF))
+	@if python3 scripts/check_floorplan.py --def $(BAD_SCAN_DEF) --settings flow/settings.tcl --global > $(BAD_SCAN_DEF).log; then \
+	  cat $(BAD_SCAN_DEF).log; echo "check-scan-bad: the bad chains passed"; exit 1; fi
+	@grep "^FAIL" $(BAD_SCAN_DEF).log
+	@grep -q "^FAIL scan chains:.*47 chains" $(BAD_SCAN_DEF).log && grep -q "^FAIL scan chain length:.*chain 0 " $(BAD_SCAN_DEF).log \
+	  || { echo "check-scan-bad: refused for the wrong reasons"; exit 1; }
+	@echo "check-scan-bad: refused as expected"
+
+# CI: synthesis through scan stitching
+ci-flow: $(SCAN_CHAINS_DEF)
+	python3 scripts/check_floorplan.py --def $(SCAN_CHAINS_DEF) --settings flow/settings.tcl --global
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-scan-bad
 
 # Constraints and taps of the global placement, in every mode
 SIGNOFF_CONFIG := signoff/wrc.toml
-early: $(GLOBAL_PLACE_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACE_DEF) --out $(BUILD)/signoff/wrc.early -j $(THREADS)
+early: $(SCAN_CHAINS_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(SCAN_CHAINS_DEF) --out $(BUILD)/signoff/wrc.early -j $(THREADS)
 
 # Every check of a landing; SIGNOFF_ONLY names the sign-off groups it runs
-SIGNOFF_ONLY ?= lock,design,bench
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_ONLY=$(SIGNOFF_ONLY) \
 	bash scripts/ci.sh
 
-# Picture of the placed design
+# Every check of sign-off on the final layout, then the project's own checks.
+# The whole output goes to a log, and the verdicts are printed at the end.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_JOBS := 4
+SIGNOFF_DIR := $(FLOW_DIR)/signoff
+SIGNOFF_LOG := $(FLOW_DIR)/logs/signoff.log
+SIGNOFF_RECORD ?=
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "signoff: running, log in $(SIGNOFF_LOG)"
+	@signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
+	  status=$$?; grep -E "^(FAIL|OPEN|ERROR)|^SIGNOFF" $(SIGNOFF_LOG); \
+	  $(MAKE) --no-print-directory checks FLOW_DIR=$(FLOW_DIR) || status=1; \
+	  exit $$status
+
+# Pictures of the placed and routed designs
 picture: $(PICTURE)
 
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	$(call picture,$(PLACED_DEF),$@)
 
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	$(call picture,$(FINAL_DEF),$@,M5 M6 M7 V5 V6)
+
 clean:
 	rm -rf $(FLOW_DIR) $(BUILD)/counts
+
+# Own checks
+include scripts/checks.mk

@@ -97,8 +97,17 @@ set_output_delay {*}$fabric -max $ahb_delay $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # West edge: scan
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# Chain 47 holds the tck flops, so its ports are timed on tck.
+set fabric_scan_inputs scan_en
+set fabric_scan_outputs {}
+for {set chain 0} {$chain < 47} {incr chain} {
+    lappend fabric_scan_inputs "scan_in\[$chain\]"
+    lappend fabric_scan_outputs "scan_out\[$chain\]"
+}
+set scan_inputs [get_ports $fabric_scan_inputs]
+set scan_outputs [get_ports $fabric_scan_outputs]
+set test_scan_inputs [get_ports {scan_in[47]}]
+set test_scan_outputs [get_ports {scan_out[47]}]
 set_input_delay {*}$fabric -max [expr {0.4 * $fclk_period}] $scan_inputs
 set_input_delay {*}$fabric -min 0 $scan_inputs
 set_output_delay {*}$fabric -max [expr {0.4 * $fclk_period}] $scan_outputs
@@ -112,6 +121,10 @@ set_input_delay {*}$test_clock -max [expr {0.4 * $tck_period}] $tap_inputs
 set_input_delay {*}$test_clock -min 0 $tap_inputs
 set_output_delay {*}$test_clock -max [expr {0.4 * $tck_period}] $tap_outputs
 set_output_delay {*}$test_clock -min 0 $tap_outputs
+set_input_delay {*}$test_clock -max [expr {0.4 * $tck_period}] $test_scan_inputs
+set_input_delay {*}$test_clock -min 0 $test_scan_inputs
+set_output_delay {*}$test_clock -max [expr {0.4 * $tck_period}] $test_scan_outputs
+set_output_delay {*}$test_clock -min 0 $test_scan_outputs
 
 # Asynchronous resets
 # rst_n and tap_trst_n only assert the reset synchronizers and are released

@@ -5,7 +5,6 @@ set reports $::env(FLOW_REPORTS)
 estimate_parasitics -placement
 
 # Ties and ports
-# Each scan input gets its own tie cell beside its flop until the chains are stitched.
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 buffer_ports -inputs -outputs

@@ -77,6 +77,25 @@ proc place_pair {pair centre row} {
     set width [um [$left_master getWidth]]
     set left_x [snap [expr {$centre - $::pin_channel / 2 - $width}] $::site_width]
     set right_x [snap [expr {$centre + $::pin_channel / 2}] $::site_width]
+
+    # The mirrored macro keeps the mirror image of the upright one's pin column
+    # against the M5 tracks, within a few sites. At other offsets the router's
+    # way into the 128x64 pins ran against the macro's own M4 supply bars.
+    set track_offset 0.012
+    set track_pitch 0.048
+    set outer [expr {fmod($right_x - $track_offset, $track_pitch)}]
+    set best_error inf
+    set nearest $left_x
+    for {set step -4} {$step <= 4} {incr step} {
+        set x [expr {$left_x + $step * $::site_width}]
+        set phase [expr {fmod($x + $width + $outer - $track_offset + 10 * $track_pitch, $track_pitch)}]
+        set error [expr {min($phase, $track_pitch - $phase)}]
+        if {$error < $best_error - 1e-6} {
+            set best_error $error
+            set nearest $x
+        }
+    }
+    set left_x $nearest
     foreach inst [list $left $right] x [list $left_x $right_x] orient {MY R0} {
         set height [um [[$inst getMaster] getHeight]]
         if {$row eq "north"} {

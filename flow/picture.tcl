@@ -13,6 +13,13 @@ read_def $::env(FLOW_DEF)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+
+# A routed design shows its lower layers only, so that the macros stay visible.
+if {[info exists ::env(FLOW_HIDDEN_LAYERS)]} {
+    foreach layer $::env(FLOW_HIDDEN_LAYERS) {
+        gui::set_display_controls "Layers/$layer" visible false
+    }
+}
 gui::fit
 
 set die [[ord::get_db_block] getDieArea]

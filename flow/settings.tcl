@@ -20,3 +20,19 @@ set clock_wire_layer M5
 # Placement
 set place_density 0.60
 set setup_margin 0.0
+
+# Scan
+set scan_chains 48
+set scan_chain_length 200
+set test_clock_chain 47
+set scan_enable_leaf 40
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set clock_max_slew 70
+set clock_max_skew 40
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set hold_margin 10

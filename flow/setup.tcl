@@ -12,16 +12,24 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
     read_lef $platform/lef/$macro.lef
 }
 
-# Timing views, slow corner
-# The register files have a typical view only.
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Timing views
+# Placement times the slow corner alone. From the clock tree on, a stage sets
+# corners to add the fast corner for hold and the typical one for clock slew.
+# The register files have a typical view only, which every corner reads.
+if {![info exists corners]} {
+    set corners SS
 }
-foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
+define_corners {*}$corners
+foreach corner $corners {
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
 }
 
 proc load_stage {odb} {

@@ -2,12 +2,17 @@ Runs
 ====
 
 Every run of the layout flow that decided something, with the commit of the
-RTL and scripts it ran on. Slack is at the slow corner (SS, 0.63 V, 100 C)
-with the flow's repair constraints, ideal clocks and placement-estimated
-wires, so it is an estimate until the clock tree and extraction exist. Cells
-count every placed instance except taps and tie cells; area is the standard
-cells and macros. Hold, overflow and DRC need the clock tree and routing and
-are not measured yet.
+RTL and scripts it ran on. Up to placement, slack is at the slow corner (SS,
+0.63 V, 100 C) with the flow's repair constraints, ideal clocks and
+placement-estimated wires, so it is an estimate. Cells count every placed
+instance except taps and tie cells; area is the standard cells and macros.
+
+Runs that reached routing give the sign-off command's figures where one ran
+on them: setup at SS and hold at FF, each the worst of the three modes, on
+extracted parasitics. DRC there is the router checker's marker count in
+sign-off. Without a sign-off run the figures are the flow's own, at the stage
+named. The RTL of the routed runs is that of be85274 with the changes then
+in the work tree.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +72,58 @@ are not measured yet.
      - 58,761
      - 13,721
      - :doc:`place-02-ports-and-flops`
+   * - S1
+     - be85274
+     - scan chains, detailed placement
+     - +56.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 59,202
+     - 13,340
+     - :doc:`scan-01-chains`
+   * - R1
+     - be85274, work tree
+     - detailed route, stopped at 647 markers
+     - +15.7 (global route)
+     - 0
+     - +10.2 (global route)
+     - 0
+     - 647
+     - not kept
+     - not kept
+     - :doc:`route-01-intake-pin-access`
+   * - R4
+     - be85274, work tree
+     - GDS, sign-off SO1
+     - +25.0
+     - 0
+     - +6.9
+     - 0
+     - 769
+     - 67,258
+     - 13,870
+     - :doc:`signoff-01-first-runs`
+   * - R5
+     - be85274, work tree
+     - final reports (flow)
+     - +25.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - :doc:`route-01-intake-pin-access`
+   * - R6
+     - be85274, work tree
+     - GDS, sign-off SO2
+     - +15.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 64,306
+     - 13,634
+     - :doc:`signoff-01-first-runs`

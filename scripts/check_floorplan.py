@@ -49,7 +49,7 @@ def read_sizes(platform):
 
 
 def read_def(path):
-    layout = {"components": [], "pins": {}, "rows": [], "chains": []}
+    layout = {"components": [], "pins": {}, "rows": [], "nets": {}}
     section = None
     with open(path) as handle:
         text = handle.read()
@@ -61,13 +61,11 @@ def read_def(path):
         layout["rows"].append((x, y, x + count_x * step_x, y + max(count_y, 1) * max(step_y, 270)))
     statement = []
     for line in text.splitlines():
-        header = re.match(r"(COMPONENTS|PINS|SCANCHAINS)\s+\d+\s*;", line)
+        header = re.match(r"(COMPONENTS|PINS|NETS)\s+\d+\s*;", line)
         if header:
             section = header.group(1).lower()
-            if section == "scanchains":
-                section = "chains"
             continue
-        if re.match(r"END\s+(COMPONENTS|PINS|SCANCHAINS)", line):
+        if re.match(r"END\s+(COMPONENTS|PINS|NETS)", line):
             section = None
             continue
         if section is None:
@@ -76,6 +74,11 @@ def read_def(path):
             statement = [line.strip()]
         elif statement:
             statement.append(line.strip())
+        if section == "nets" and statement and (line.lstrip().startswith(("+", "NEW")) or "ROUTED" in line):
+            # Wiring follows the connections; only these are needed.
+            parse_statement(layout, section, " ".join(statement).split(" + ")[0])
+            statement = []
+            continue
         if statement and line.rstrip().endswith(";"):
             parse_statement(layout, section, " ".join(statement))
             statement = []
@@ -99,8 +102,73 @@ def parse_statement(layout, section, stripped):
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", stripped)
         layout["pins"][name] = (layer.group(1) if layer else None,
                                 (int(place.group(1)), int(place.group(2))) if place else None)
-    elif section == "chains":
-        layout["chains"].append(len(re.findall(r"\(\s*\S+\s+SI\b", stripped)))
+    elif section == "nets":
+        name = stripped.split()[1]
+        layout["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", stripped.split(" + ")[0])
+
+
+def trace_chains(layout, chains):
+    """Follow each scan_in port through SI, QN and repeaters to a scan_out port."""
+    masters = {name: master for name, master, *_ in layout["components"]}
+    net_of = {}
+    port_net = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                port_net[pin] = net
+            else:
+                net_of[(inst, pin)] = net
+
+    def follow(net):
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in layout["nets"].get(current, []):
+                master = masters.get(inst, "")
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    found.append(("port", pin))
+                elif pin == "SI" and master.startswith("SDF"):
+                    found.append(("flop", inst))
+                elif pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", master) and (inst, "Y") in net_of:
+                    pending.append(net_of[(inst, "Y")])
+        return found
+
+    traced = {}
+    faults = []
+    for index in range(chains):
+        start = port_net.get(f"scan_in[{index}]")
+        if start is None:
+            faults.append(f"scan_in[{index}] has no net")
+            continue
+        flops = []
+        net = start
+        while True:
+            found = follow(net)
+            if len(found) != 1:
+                where = flops[-1] if flops else f"scan_in[{index}]"
+                if found or flops:
+                    faults.append(f"chain {index} {'forks' if found else 'stops'} after {where}")
+                break
+            kind, name = found[0]
+            if kind == "port":
+                if name != f"scan_out[{index}]":
+                    faults.append(f"chain {index} ends at {name}")
+                traced[index] = flops
+                break
+            if name in flops or len(flops) > 100000:
+                faults.append(f"chain {index} loops at {name}")
+                break
+            flops.append(name)
+            net = net_of.get((name, "QN"))
+            if net is None:
+                faults.append(f"chain {index} stops at {name}, whose QN is open")
+                break
+    return traced, faults
 
 
 class Report:
@@ -258,12 +326,30 @@ def main():
     plain = [name for name, master, *_ in layout["components"] if re.match(r"DFF[HL]QNx", master)]
     scan = sum(1 for _, master, *_ in layout["components"] if master.startswith("SDF"))
     report.check("scan flops", scan > 0 and not plain, f"{scan} scan flops, {len(plain)} plain" + (f", such as {plain[0]}" if plain else ""))
-    if layout["chains"]:
-        long_chains = [length for length in layout["chains"] if length > CHAIN_LENGTH]
-        report.check("scan chains", len(layout["chains"]) == CHAINS and not long_chains,
-                     f"{len(layout['chains'])} chains, longest {max(layout['chains'])} flops (want {CHAINS}, at most {CHAIN_LENGTH})")
-    else:
-        print(f"NOTE scan chains: not stitched in this layout; {CHAINS} chains of at most {CHAIN_LENGTH} flops are checked once they are")
+    chains = int(settings.get("scan_chains", CHAINS))
+    length = int(settings.get("scan_chain_length", CHAIN_LENGTH))
+    test_chain = int(settings.get("test_clock_chain", chains - 1))
+    traced, faults = trace_chains(layout, chains)
+    report.check("scan chains", len(traced) == CHAINS and chains == CHAINS and not faults,
+                 f"{len(traced)} chains from scan_in to scan_out (want {CHAINS})" + (f"; {'; '.join(faults[:4])}" if faults else ""))
+    long_chains = [f"chain {index} has {len(flops)}" for index, flops in sorted(traced.items()) if len(flops) > CHAIN_LENGTH]
+    longest = max((len(flops) for flops in traced.values()), default=0)
+    report.check("scan chain length", traced and length <= CHAIN_LENGTH and not long_chains,
+                 ", ".join(long_chains) + f" flops (at most {CHAIN_LENGTH})" if long_chains else f"longest {longest} flops (at most {CHAIN_LENGTH})")
+    chained = [flop for flops in traced.values() for flop in flops]
+    scan_flops = {name for name, master, *_ in layout["components"] if master.startswith("SDF")}
+    missing = sorted(scan_flops - set(chained))
+    twice = len(chained) - len(set(chained))
+    report.check("scan chain cover", not missing and not twice,
+                 f"{len(set(chained))} of {len(scan_flops)} scan flops chained" + (f", {twice} twice" if twice else "") + (f", such as {missing[0]} left out" if missing else ""))
+    mixed = []
+    for index, flops in sorted(traced.items()):
+        test_flops = sum(1 for flop in flops if flop.startswith("u_tap."))
+        if (index == test_chain and test_flops != len(flops)) or (index != test_chain and test_flops):
+            mixed.append(f"chain {index} ({test_flops} of {len(flops)} on tck)")
+    report.check("scan chain clocks", not mixed, ", ".join(mixed) or f"tck flops in chain {test_chain} alone")
+    first_stage_ends = [f"chain {index}" for index, flops in sorted(traced.items()) if flops and ".first_stage" in flops[-1]]
+    report.check("scan chain ends", not first_stage_ends, ", ".join(first_stage_ends) + " end on a synchronizer's first stage" if first_stage_ends else "no chain ends on a synchronizer's first stage")
 
     print(f"{report.failed} failed")
     return 1 if report.failed else 0

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 threads=${THREADS:-8}
 config=${SIGNOFF_CONFIG:-signoff/wrc.toml}
-only=${SIGNOFF_ONLY:-lock,design,bench}
+only=${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}
 
 if [ -z "${HOME:-}" ] || [ ! -w "${HOME}" ]; then
   HOME=$(mktemp -d)

@@ -1,8 +1,14 @@
 include = "signoff/wrc.limits.toml"
 design = "design.json"
 
+# The flow's folder; make signoff passes its own with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/wrc.v"
+synth = "$flow/synth/wrc.v"
+def = "$flow/wrc_final.def"
+gds = "$flow/wrc_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -51,6 +57,11 @@ to = ["u_regs.u_tap_request_sync.first_stage"]
 reason = "TAP start of a BIST run, a level held in tck until the fabric side acknowledges it"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_tap_reset_sync.reset_n"]
+reason = "the test reset holds the TAP's BIST request low at once, before tck has run; the request level enters the fabric only through u_regs.u_tap_request_sync"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.tap_acknowledge_q"]
 to = ["u_tap.u_acknowledge_sync.first_stage"]
@@ -61,3 +72,29 @@ scheme = "synchroniser"
 from = ["u_regs.done_q", "u_regs.running_q", "u_regs.refused_q", "u_mbist_north.fail", "u_mbist_west.fail", "u_mbist_east.fail"]
 to = ["u_tap.u_status_sync.first_stage"]
 reason = "BIST status into the TAP, one synchronizer a bit; the pass bits are read only while the synchronized done bit is high, and the fail bits stop moving before done rises"
+
+# Ports that are constant or unread by the specification
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every AHB-Lite transfer is answered OKAY, so HRESP is tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every access is a 32-bit access to the word at ahb_haddr[15:2]; size, burst and protection are ignored, and htrans[1] alone tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[15]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register has a bit there: CU_CAP uses bits 21:16 and 14:0, the other registers bit 0"
+
+[[allow]]
+what = "unread_input"
+names = ["pq_req[7]", "pq_req[28]", "pq_req[29]", "pq_req[30]", "pq_req[31]"]
+reason = "bit 7 is reserved, and mask bits 28 to 31 stand for CUs 16 to 19, which a 16-CU build does not have"
+
+[[allow]]
+what = "unread_input"
+names = ["rt_event[0]", "rt_event[24]", "rt_event[48]", "rt_event[72]"]
+reason = "the kind bit of each lane's event: a retire and a save-done free the record alike, and either answers a save"

@@ -1,0 +1,188 @@
+# The project's own checks of the targets that the sign-off command does not measure
+include tools/checks.mk
+
+CHECK_DIR := $(FLOW_DIR)/checks
+CELL_MODEL_DIR := $(CHECK_DIR)/cells
+MACRO_MODELS := sim/fakeregfile_64x64.sv sim/fakeregfile_128x64.sv
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECK_WALL := 600
+
+# Each check also runs on the final netlist once the flow has written it.
+FINAL_READY := $(wildcard $(FINAL_NETLIST))
+
+.PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-x-reset check-x-reset-bad \
+        check-slvt check-slvt-bad check-idle-power check-idle-power-bad
+
+# Cell models
+# The kit ships simulation models for RVT only. The LVT and SLVT cells behave
+# the same, so run-time copies take the other suffixes.
+KIT_CELL_MODELS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
+
+$(CELL_MODEL_DIR)/cells.f: $(KIT_CELL_MODELS)
+	@test $(words $(KIT_CELL_MODELS)) -eq 5 || { echo "cells: 5 RVT models expected in $(PLATFORM_DIR)/verilog/stdcell, $(words $(KIT_CELL_MODELS)) found"; exit 1; }
+	@mkdir -p $(CELL_MODEL_DIR)
+	@rm -f $@.new
+	@for model in $(KIT_CELL_MODELS); do \
+	  for vt in L R SL; do \
+	    copy=$(abspath $(CELL_MODEL_DIR))/$${vt}_$$(basename $$model); \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy || exit 1; \
+	    echo $$copy >> $@.new; \
+	  done; \
+	done
+	@mv $@.new $@
+
+# $(call file_list,list,files): the cell models, then the files
+define file_list
+	@mkdir -p $(dir $(1))
+	@{ cat $(CELL_MODEL_DIR)/cells.f; printf '%s\n' $(2); } > $(1)
+endef
+
+# Scan shift
+# Every chain of the stitched netlist, and of the final one, shifts a random
+# pattern from scan_in to scan_out at 100 MHz with scan_en high.
+SCAN_DIR := $(CHECK_DIR)/scan_shift
+SCAN_NETLISTS := $(SCAN_CHAINS_NETLIST) $(FINAL_READY)
+
+check-scan-shift: $(SCAN_NETLISTS) $(SCAN_CHAINS_MAP) $(CELL_MODEL_DIR)/cells.f
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(CHECK_DIR)/check-scan-shift.txt
+	python3 scripts/scan_lengths.py $(SCAN_CHAINS_MAP) $(SCAN_DIR)/lengths.hex
+	@runs=""; for netlist in $(SCAN_NETLISTS); do \
+	  name=$$(basename $$netlist .v); \
+	  { cat $(CELL_MODEL_DIR)/cells.f; printf '%s\n' $(MACRO_MODELS) $$netlist scripts/scan_shift_tb.sv; } > $(SCAN_DIR)/$$name.f; \
+	  echo "scan shift: $$netlist"; \
+	  timeout $(CHECK_WALL) $(call gate_sim,$(SCAN_DIR)/$$name.f,scan_shift_tb,+lengths=$(SCAN_DIR)/lengths.hex,$(SCAN_DIR)/$$name.log); \
+	  grep -E "^(chain|RESULT)" $(SCAN_DIR)/$$name.log | head -20; \
+	  runs="$$runs $$netlist=$(SCAN_DIR)/$$name.log"; \
+	done; \
+	python3 scripts/sim_verdict.py --check check-scan-shift --summary $(CHECK_DIR)/check-scan-shift.txt \
+	  --what "four-state shift of all 48 chains at 100 MHz, scan_en high, lengths from $(SCAN_CHAINS_MAP)" $$runs
+
+# A copy of the stitched netlist with the SI pins of chain 5's flop 20 and
+# chain 6's flop 100 swapped must fail on both chains.
+BAD_SCAN_NETLIST := $(SCAN_DIR)/bad/wrc_swapped.v
+check-scan-shift-bad: $(SCAN_CHAINS_NETLIST) $(SCAN_CHAINS_MAP) $(CELL_MODEL_DIR)/cells.f
+	@mkdir -p $(SCAN_DIR)/bad
+	python3 scripts/scan_lengths.py $(SCAN_CHAINS_MAP) $(SCAN_DIR)/bad/lengths.hex
+	python3 tests/cases/swap_scan_inputs.py $(SCAN_CHAINS_NETLIST) $(SCAN_CHAINS_MAP) $(BAD_SCAN_NETLIST) --flops 5:20 6:100
+	$(call file_list,$(SCAN_DIR)/bad/wrc_swapped.f,$(MACRO_MODELS) $(BAD_SCAN_NETLIST) scripts/scan_shift_tb.sv)
+	-timeout $(CHECK_WALL) $(call gate_sim,$(SCAN_DIR)/bad/wrc_swapped.f,scan_shift_tb,+lengths=$(SCAN_DIR)/bad/lengths.hex,$(SCAN_DIR)/bad/wrc_swapped.log)
+	@if python3 scripts/sim_verdict.py --check check-scan-shift --what "swapped SI pins" \
+	    $(BAD_SCAN_NETLIST)=$(SCAN_DIR)/bad/wrc_swapped.log; then \
+	  echo "check-scan-shift-bad: the broken chains passed"; exit 1; fi
+	@grep -E "^chain (5|6):" $(SCAN_DIR)/bad/wrc_swapped.log
+	@test $$(grep -cE "^chain (5|6):" $(SCAN_DIR)/bad/wrc_swapped.log) -eq 2 \
+	  || { echo "check-scan-shift-bad: refused, but not for chains 5 and 6"; exit 1; }
+	@echo "check-scan-shift-bad: refused as expected"
+
+# Unknown outputs after reset
+# Both resets start low from all-X state. Order tap_first releases tap_trst_n
+# after the TAP has seen tck edges and then rst_n. Order fabric_first releases
+# rst_n before the first tck edge, which the interface also allows.
+RESET_DIR := $(CHECK_DIR)/x_reset
+RESET_NETLISTS := $(SYNTH_NETLIST) $(FINAL_READY)
+RESET_ORDERS := tap_first fabric_first
+
+check-x-reset: $(RESET_NETLISTS) $(CELL_MODEL_DIR)/cells.f
+	@mkdir -p $(RESET_DIR)
+	@rm -f $(CHECK_DIR)/check-x-reset.txt
+	@runs=""; for netlist in $(RESET_NETLISTS); do \
+	  name=$$(basename $$netlist .v); \
+	  { cat $(CELL_MODEL_DIR)/cells.f; printf '%s\n' $(MACRO_MODELS) $$netlist scripts/reset_x_tb.sv; } > $(RESET_DIR)/$$name.f; \
+	  for order in $(RESET_ORDERS); do \
+	    echo "reset: $$netlist, order $$order"; \
+	    timeout $(CHECK_WALL) $(call gate_sim,$(RESET_DIR)/$$name.f,reset_x_tb,+order=$$order,$(RESET_DIR)/$$name.$$order.log); \
+	    runs="$$runs $$netlist($$order)=$(RESET_DIR)/$$name.$$order.log"; \
+	  done; \
+	done; \
+	python3 scripts/sim_verdict.py --check check-x-reset --summary $(CHECK_DIR)/check-x-reset.txt \
+	  --what "four-state run from all-X, rst_n low at least 8 fclk cycles and tap_trst_n low 4 tck cycles, outputs watched for 400 cycles" $$runs
+
+# A copy of the synthesized netlist whose preemption root gate stays closed
+# through reset must fail even in the order that the design passes.
+BAD_RESET_NETLIST := $(RESET_DIR)/bad/wrc_closed_gate.v
+check-x-reset-bad: $(SYNTH_NETLIST) $(CELL_MODEL_DIR)/cells.f
+	@mkdir -p $(RESET_DIR)/bad
+	python3 tests/cases/close_root_gate.py $(SYNTH_NETLIST) $(BAD_RESET_NETLIST) --gate u_gate_preempt.u_icg
+	$(call file_list,$(RESET_DIR)/bad/wrc_closed_gate.f,$(MACRO_MODELS) $(BAD_RESET_NETLIST) scripts/reset_x_tb.sv)
+	-timeout $(CHECK_WALL) $(call gate_sim,$(RESET_DIR)/bad/wrc_closed_gate.f,reset_x_tb,+order=tap_first,$(RESET_DIR)/bad/wrc_closed_gate.log)
+	@if python3 scripts/sim_verdict.py --check check-x-reset --what "closed root gate" \
+	    "$(BAD_RESET_NETLIST)(tap_first)=$(RESET_DIR)/bad/wrc_closed_gate.log"; then \
+	  echo "check-x-reset-bad: the closed gate passed"; exit 1; fi
+	@echo "check-x-reset-bad: refused as expected"
+
+# SLVT share
+# The final netlist once it exists, the placed design until then.
+SLVT_DESIGN := $(if $(FINAL_READY),$(FINAL_NETLIST),$(PLACED_DEF))
+SLVT_LIMIT := 32
+
+check-slvt: $(SLVT_DESIGN)
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/check-slvt.txt
+	python3 scripts/slvt_share.py $(SLVT_DESIGN) --limit $(SLVT_LIMIT) --summary $(CHECK_DIR)/check-slvt.txt
+
+# A copy of the placed DEF with every RVT cell turned SLVT must fail.
+BAD_SLVT_DEF := $(CHECK_DIR)/slvt/bad_slvt_heavy.def
+check-slvt-bad: $(PLACED_DEF)
+	@mkdir -p $(dir $(BAD_SLVT_DEF))
+	sed -f tests/cases/slvt_heavy.sed $(PLACED_DEF) > $(BAD_SLVT_DEF)
+	@if python3 scripts/slvt_share.py $(BAD_SLVT_DEF) --limit $(SLVT_LIMIT); then \
+	  echo "check-slvt-bad: the SLVT-heavy copy passed"; exit 1; fi
+	@echo "check-slvt-bad: refused as expected"
+
+# Idle power
+# The idle and workload runs of the top-level testbench on the netlist, with
+# the block's activity dumped, then the power of each window at the typical
+# corner. The final database once it exists, the placed one until then.
+POWER_STAGE := $(if $(wildcard $(FINAL_DB)),final,placed)
+POWER_DIR := $(CHECK_DIR)/power/$(POWER_STAGE)
+POWER_DB := $(if $(filter final,$(POWER_STAGE)),$(FINAL_DB),$(PLACED_DB))
+POWER_NETLIST := $(if $(filter final,$(POWER_STAGE)),$(FINAL_NETLIST),$(CHECK_DIR)/power/placed/wrc_placed.v)
+POWER_FIGURES := $(POWER_DIR)/power.txt
+IDLE_LIMIT := 15
+FCLK_PERIOD_NS := 1.066667
+
+$(CHECK_DIR)/power/placed/wrc_placed.v: $(PLACED_DB) scripts/write_netlist.tcl
+	$(call layout_stage,scripts/write_netlist.tcl,$(PLACED_DB),$@)
+
+$(POWER_FIGURES): export POWER_STAGE := $(POWER_STAGE)
+$(POWER_FIGURES): export POWER_SCOPE := power_dump_tb/bench/dut
+$(POWER_FIGURES): $(POWER_DB) $(POWER_NETLIST) $(CELL_MODEL_DIR)/cells.f $(MACRO_MODELS) $(BENCH_FILES) \
+                  scripts/power_dump_tb.sv scripts/idle_power.tcl scripts/power_windows.py
+	@rm -f $@ $(POWER_DIR)/windows.txt $(POWER_DIR)/*.vcd
+	$(call file_list,$(POWER_DIR)/power.f,$(MACRO_MODELS) $(POWER_NETLIST) $(BENCH_FILES) scripts/power_dump_tb.sv)
+	@echo "power: idle and workload runs on $(POWER_NETLIST)"
+	@timeout $(CHECK_WALL) $(call activity_sim,$(POWER_DIR)/power.f,power_dump_tb,+test=idle +period_ns=$(FCLK_PERIOD_NS) +dump=$(POWER_DIR)/idle.vcd,$(POWER_DIR)/idle.log) & idle=$$!; \
+	  timeout $(CHECK_WALL) $(call activity_sim,$(POWER_DIR)/power.f,power_dump_tb,+test=workload +period_ns=$(FCLK_PERIOD_NS) +dump=$(POWER_DIR)/workload.vcd,$(POWER_DIR)/workload.log); \
+	  workload=$$?; wait $$idle; idle=$$?; \
+	  echo "power: idle run exit $$idle, workload run exit $$workload"
+	python3 scripts/power_windows.py $(POWER_DIR)/idle.log $(POWER_DIR)/workload.log $(POWER_DIR)/windows.txt
+	$(call layout_stage,scripts/idle_power.tcl,$(POWER_DB),$@)
+	@rm -f $(POWER_DIR)/*.vcd
+
+check-idle-power: $(POWER_FIGURES)
+	@rm -f $(CHECK_DIR)/check-idle-power.txt
+	python3 scripts/idle_power_ratio.py $(POWER_FIGURES) --windows $(POWER_DIR)/windows.txt --period-ns $(FCLK_PERIOD_NS) --stage $(POWER_STAGE) --netlist $(POWER_NETLIST) \
+	  --limit $(IDLE_LIMIT) --summary $(CHECK_DIR)/check-idle-power.txt
+
+# The same figures against a limit of 1% must fail.
+check-idle-power-bad: $(POWER_FIGURES)
+	@if python3 scripts/idle_power_ratio.py $(POWER_FIGURES) --windows $(POWER_DIR)/windows.txt --period-ns $(FCLK_PERIOD_NS) --stage $(POWER_STAGE) --netlist $(POWER_NETLIST) --limit 1; then \
+	  echo "check-idle-power-bad: a 1% limit passed"; exit 1; fi
+	@echo "check-idle-power-bad: refused as expected"
+
+# Every check, then one summary line each in checks/summary.txt
+checks:
+	@rm -f $(CHECK_DIR)/check-*.txt
+	@failed=0; for check in check-scan-shift check-x-reset check-slvt check-idle-power; do \
+	  $(MAKE) --no-print-directory $$check FLOW_DIR=$(FLOW_DIR) || failed=$$((failed + 1)); \
+	done; \
+	mkdir -p $(CHECK_DIR); \
+	for check in check-scan-shift check-x-reset check-slvt check-idle-power; do \
+	  cat $(CHECK_DIR)/$$check.txt 2>/dev/null || echo "FAIL $$check: no result"; \
+	done > $(CHECK_DIR)/summary.txt; \
+	echo "checks: summary in $(CHECK_DIR)/summary.txt"; cat $(CHECK_DIR)/summary.txt; \
+	test $$failed -eq 0
+
+# Every check refuses its bad input
+checks-bad: check-scan-shift-bad check-x-reset-bad check-slvt-bad check-idle-power-bad
