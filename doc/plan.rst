@@ -449,28 +449,32 @@ Area and outline
 ~~~~~~~~~~~~~~~~
 
 The outline is a 2:1 rectangle at 52% starting utilization, counted with the
-macros. The first synthesis has not measured the cell area yet, so the
-outline below uses the planned estimate, and the outline will be fixed from
-the measured cell area at RTL freeze.
+macros. The floorplan stage computes it from the synthesized cell area, so
+it follows the RTL, and on the frozen RTL it no longer moves. On the frozen
+RTL (commit 98c8925) synthesis gives 7,154.5 um2 of cells:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - item
-     - um2
-   * - standard cells, about 53,000 with scan flops and hold buffers
-     - 8,000
+     - figure
+   * - standard cells from synthesis (54,000 cells before scan and repair)
+     - 7,154.5 um2
    * - 4 x 128x64 macros, 4 x 8.36 x 33.6
-     - 1,124
+     - 1,123.6 um2
    * - 16 x 64x64 macros, 16 x 8.36 x 28.0
-     - 3,745
+     - 3,745.3 um2
    * - total placed area
-     - 12,870
-   * - core at 52%
-     - 24,750
-   * - 2:1 outline, 2 x 111.2\ :sup:`2`
-     - 222 x 111 um
+     - 12,023.4 um2
+   * - core at 52%, on the row and site grid
+     - 216.00 x 106.92 um
+   * - die, with a 1.08 um margin
+     - 218.16 x 109.08 um, 23,796.9 um2
+
+The plan estimated 8,000 um2 of cells and a 222 x 111 um outline. Scan
+flops, the clock tree and hold buffers then take the placed utilization to
+about 60% (runs/signoff-01-first-runs.rst).
 
 As an example of how the outline moves, 1,000 um2 more of cells adds
 1,920 um2 of core, or about 9 um of width and 4 um of height.
@@ -832,6 +836,14 @@ Targets and where they are measured
      - the project's scan shift simulation and floorplan check
    * - 52% utilization, 2:1 outline, pin edges, layers
      - the project's floorplan check in CI
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 98c8925, the RTL of every file of ``rtl/`` that
+the whole sign-off run SO3 used. The outline above is the one that 52%
+gives on it. A later change to the RTL needs a reason from a report, a
+review or a failing test, and is recorded with that reason.
 
 Risks
 -----

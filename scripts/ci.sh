@@ -47,6 +47,7 @@ run_step flow 15 make ci-flow
 run_step equiv 20 make equiv
 run_step early 20 make early
 run_step floorplan 5 make check-floorplan
+run_step checks 15 make check-scan-shift check-x-reset check-slvt
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
