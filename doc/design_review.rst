@@ -184,3 +184,30 @@ run records (``runs/``) and the README.
      - The address phase is captured while the internal reset is active
        and served when it ends, with ``ahb_hreadyout`` low until then.
      - ``test=reset_fclk``
+
+Results
+-------
+
+Every bench run named above passes in the whole sign-off run SO3
+(``runs/signoff-02-pass.rst``). The runs named for the other rows gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - #
+     - result
+   * - R6
+     - ``check-x-reset`` passes on the synthesized and the final netlist in
+       both reset orders: no control output is unknown after reset.
+   * - R8, S1
+     - SO3 times the shift mode with the scan flops' enable pins held and
+       every root gate passing the clock: setup +618 ps at SS, hold +3.9 ps
+       at FF; the bist mode meets setup by +15.7 ps and hold by +3.9 ps.
+   * - R12
+     - Idle standard-cell power is 6.8% of full load (``check-idle-power``,
+       final netlist, typical corner, an estimate).
+   * - R14
+     - 65,586 placed cells after routing, against 53,931 from synthesis.
+   * - R15
+     - Every macro input path meets setup and hold in SO3.

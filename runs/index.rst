@@ -127,3 +127,14 @@ in the work tree.
      - 64,306
      - 13,634
      - :doc:`signoff-01-first-runs`
+   * - R7
+     - 98c8925 (RTL), 7027ecf
+     - GDS, sign-off SO3
+     - +15.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 65,586 (sign-off's count, tie cells in)
+     - 13,634
+     - :doc:`signoff-02-pass`
