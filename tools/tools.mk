@@ -124,3 +124,13 @@ define merge_gds
 	  || { tail -20 $(FLOW_DIR)/logs/gds_merge.log; exit 1; }
 	@grep -h "ERROR" $(FLOW_DIR)/logs/gds_merge.log && exit 1 || true
 endef
+
+# Hand-off views: one laypnr session a corner
+# $(call corner_views,corner,database,liberty,abstract)
+define corner_views
+	@mkdir -p $(dir $(3)) $(FLOW_DIR)/logs
+	FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_CORNER=$(1) FLOW_SDC=$(FLOW_SDC) $(if $(4),FLOW_ABSTRACT=$(4)) \
+	$(LAYOUT_TOOL) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/views_$(1).log; exit 1; }
+	@$(call unmatched_constraints,$(FLOW_DIR)/logs/views_$(1).log)
+endef
