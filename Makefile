@@ -268,3 +268,42 @@ clean:
 
 # Own checks
 include scripts/checks.mk
+
+# Hand-off views
+# Each corner's timing model comes from a session of its own: with several
+# corners loaded, every model takes the slow corner's clock-to-output times.
+# The models are written in functional mode without driving cells on the ports.
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEWS_SDC := constraints/wrc_views.sdc
+VIEW_CORNERS := SS TT FF
+VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wrc_$(corner).lib $(VIEWS_DIR)/wrc_$(corner).spef)
+VIEW_CONSTRAINTS := $(foreach mode,func shift bist base,$(VIEWS_DIR)/wrc_$(mode).sdc)
+VIEW_FILES := $(VIEWS_DIR)/wrc.gds $(VIEWS_DIR)/wrc.lef $(VIEW_TIMING) $(VIEWS_DIR)/wrc.v $(VIEW_CONSTRAINTS)
+
+$(VIEWS_DIR)/wrc.lef $(VIEW_TIMING): FLOW_SDC := $(VIEWS_SDC)
+
+$(VIEWS_DIR)/wrc.lef $(VIEWS_DIR)/wrc_SS.lib $(VIEWS_DIR)/wrc_SS.spef &: $(FINAL_DB) flow/views.tcl $(VIEWS_SDC) $(LAYOUT_COMMON)
+	$(call corner_views,SS,$(FINAL_DB),$(VIEWS_DIR)/wrc_SS.lib,$(VIEWS_DIR)/wrc.lef)
+
+$(VIEWS_DIR)/wrc_%.lib $(VIEWS_DIR)/wrc_%.spef: $(FINAL_DB) flow/views.tcl $(VIEWS_SDC) $(LAYOUT_COMMON)
+	$(call corner_views,$*,$(FINAL_DB),$(VIEWS_DIR)/wrc_$*.lib)
+
+$(VIEWS_DIR)/wrc.gds: $(FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/wrc.v: $(FINAL_NETLIST)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@for supply in VDD VSS; do \
+	  sed -n "/^  PIN $$supply$$/,/^  END $$supply$$/p" $(VIEWS_DIR)/wrc.lef | grep -q "LAYER M9" \
+	    || { echo "views: $$supply has no M9 pin in the abstract"; exit 1; }; \
+	done
+	@ls -l $(VIEW_FILES)
