@@ -665,8 +665,14 @@ SLVT scan flop leaks about 81 nW against 1.9 nW for RVT, so 16,000 SLVT
 cells, the 32% cap, at a third of a flop's leakage each, make about 0.4 mW.
 We therefore use SLVT only where a path needs it. The scanners stop after a
 complete sweep with no write, so they draw nothing in idle, and the TAP on
-``tck`` runs at 1/19 of the rate and is left out. The power run on the first
-routed layout replaces these shares.
+``tck`` runs at 1/19 of the rate and is left out.
+
+The power run on the routed layout (``check-idle-power`` in SO3, final
+netlist with extracted parasitics, typical corner) measured 1.314 mW in the
+idle window of ``test=idle`` against 19.24 mW over the full-load window of
+``test=workload``, where about one launch and one retire arrive each cycle:
+6.8%. Of the idle figure, 0.46 mW is the clock tree that stays on. The
+macros' own power is left out of both, and rests on a typical-only view.
 
 Test
 ----
