@@ -671,8 +671,8 @@ The power run on the routed layout (``check-idle-power`` in SO3, final
 netlist with extracted parasitics, typical corner) measured 1.314 mW in the
 idle window of ``test=idle`` against 19.24 mW over the full-load window of
 ``test=workload``, where about one launch and one retire arrive each cycle:
-6.8%. Of the idle figure, 0.46 mW is the clock tree that stays on. The
-macros' own power is left out of both, and rests on a typical-only view.
+6.8%. The macros' own power is left out of both, and rests on a
+typical-only view.
 
 Test
 ----
