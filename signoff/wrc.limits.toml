@@ -96,3 +96,16 @@ max = 6
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 5999
+
+# Outline, fixed at RTL freeze: the 2:1 die that 52% starting utilization
+# gives to the frozen RTL's cells and macros, 218.16 x 109.08 um.
+[[goal]]
+figure = "die_area_um2"
+min = 23790
+max = 23800
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
