@@ -194,16 +194,19 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
 
 # The same check must refuse a copy of the layout with one intake macro turned
-# upside down and ld_valid moved to the south edge, and name both faults.
+# upside down, ld_valid moved to the south edge and the die 0.54 um wider,
+# and name all three faults.
 BAD_SOURCE_DEF ?= $(SCAN_CHAINS_DEF)
 BAD_DEF := $(FLOW_DIR)/bad_floorplan.def
 check-floorplan-bad: $(BAD_SOURCE_DEF)
 	sed -e '/u_ram_low0/s/ FN ;/ S ;/' \
-	    -e '/- ld_valid /,/;/s/PLACED ( \([0-9]*\) [0-9]* ) N/PLACED ( \1 42 ) N/' $< > $(BAD_DEF)
+	    -e '/- ld_valid /,/;/s/PLACED ( \([0-9]*\) [0-9]* ) N/PLACED ( \1 42 ) N/' \
+	    -e 's/^DIEAREA ( 0 0 ) ( 218160 109080 ) ;/DIEAREA ( 0 0 ) ( 218700 109080 ) ;/' $< > $(BAD_DEF)
 	@if python3 scripts/check_floorplan.py --def $(BAD_DEF) --settings flow/settings.tcl --global > $(BAD_DEF).log; then \
 	  cat $(BAD_DEF).log; echo "check-floorplan-bad: the bad layout passed"; exit 1; fi
 	@grep "^FAIL" $(BAD_DEF).log
 	@grep -q "^FAIL macro orientation:.*u_ram_low0" $(BAD_DEF).log && grep -q "^FAIL pin sides:.*ld_valid on south" $(BAD_DEF).log \
+	  && grep -q "^FAIL outline: die 218.70 x 109.08" $(BAD_DEF).log \
 	  || { echo "check-floorplan-bad: refused for the wrong reasons"; exit 1; }
 	@echo "check-floorplan-bad: refused as expected"
 

@@ -4,9 +4,15 @@
 set thread_count 8
 
 # Floorplan
-set utilization 0.52
-set aspect_ratio 2.0
+# The outline is fixed at the RTL freeze (98c8925): the 2:1 die whose core,
+# inside a 1.08 um margin, held the frozen netlist's 7,154.5 um2 of cells and
+# 4,868.9 um2 of macros at 52% starting utilization, its height snapped to
+# four rows. Later netlists keep it; the floorplan reports their utilization
+# and stops when they no longer fit.
+set die_width 218.16
+set die_height 109.08
 set core_margin 1.08
+set max_utilization 0.60
 set macro_inset 10.8
 set pin_channel 10.0
 set macro_halo 1.0

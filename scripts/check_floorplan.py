@@ -8,8 +8,10 @@ import sys
 
 UTILIZATION_START = 0.52
 UTILIZATION_BAND = (0.48, 0.64)
-ASPECT = 2.0
-ASPECT_TOLERANCE = 0.01
+# The outline fixed at the RTL freeze (98c8925), in um; chip integration holds
+# a slot of this size, so any other die fails.
+FROZEN_DIE = (218.16, 109.08)
+FROZEN_CORE_MARGIN = 1.08
 CHANNEL_RANGE = (8.0, 12.0)
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_SIGNAL_LAYER = "M7"
@@ -201,10 +203,17 @@ def main():
     core = (die_x0 / dbu + margin, die_y0 / dbu + margin, die_x1 / dbu - margin, die_y1 / dbu - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    # Outline
+    # Outline: the frozen die, in the layout and in the settings
     aspect = die_width / die_height
-    report.check("outline", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-                 f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} (target {ASPECT})")
+    same_die = (die_x0, die_y0) == (0, 0) and all(
+        round(measured * dbu) == round(frozen * dbu) for measured, frozen in zip((die_width, die_height), FROZEN_DIE))
+    report.check("outline", same_die,
+                 f"die {die_width:.2f} x {die_height:.2f} um at ({die_x0 / dbu:g}, {die_y0 / dbu:g}), aspect {aspect:.3f} "
+                 f"(frozen {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um at the origin)")
+    set_die = tuple(float(settings.get(key, "nan")) for key in ("die_width", "die_height"))
+    report.check("outline settings", set_die == FROZEN_DIE and margin == FROZEN_CORE_MARGIN,
+                 f"settings die {set_die[0]:g} x {set_die[1]:g} um, margin {margin:g} um "
+                 f"(frozen {FROZEN_DIE[0]:g} x {FROZEN_DIE[1]:g} um, margin {FROZEN_CORE_MARGIN:g} um)")
 
     # Utilization
     macros = []
