@@ -65,10 +65,10 @@
       "+test=bist",
       "+test=bist_fault +sram_fault=u_wave_table.g_bank[3] +sram_fault_everywhere_ns=4000",
       "+test=preempt",
+      "+test=shortfall",
       "+test=registers",
       "+test=limits",
-      "+test=reset_fclk",
-      "+test=reset_tck",
+      "+test=reset_fclk,reset_tck",
       "+test=hazards",
       "+test=random +seed=1"
     ]

@@ -397,6 +397,34 @@ in which the request is complete and the requesting context has no queued or
 waiting descriptor, or when ``PREEMPT_CLEAR`` is written. ``pq_ready`` rises
 after the block lifts.
 
+A shortfall is found early on CUs whose cheapest wave the block already
+knows. For every CU the block keeps its two cheapest resident waves, in the
+order of preference above, and it knows both of them once the CU has seen no
+event for 140 cycles. Launches on the CU keep both known. When an event frees
+one of the two, only the other is still known. A later launch on the CU of a
+wave cheaper than that one makes two waves known again, as long as the CU
+sees no other event before it. If the one known wave is freed before such a
+launch, no wave of the CU is known until the CU has again seen no event for
+140 cycles. An event of any other wave of the CU may also leave it with no
+known wave for that long. A launch counts as later than an event when its
+``lc_valid`` comes 4 or more cycles after the edge at which the event was
+sent on ``rt_valid``, if that lane carried no other event in the 8 cycles
+before and no ``RELEASE`` read was waiting.
+
+When the cheapest wave of every masked CU is known, no masked CU holds a
+wave of lower priority than the request, no save is outstanding and the
+requesting context has no queued or waiting descriptor, ``pq_ready`` rises
+again at most 6 cycles after the handshake, with the shortfall bit set.
+
+For example, CU 5 holds waves A, B and C, cheapest first, and has seen no
+event for 140 cycles. A retires, and 4 cycles after A's event a wave D that
+is cheaper than B is launched on CU 5. Then D retires, with no other event
+on CU 5 in between. B is still known as the cheapest wave, so a request of
+priority at or below B's and C's, masked to CU 5, is answered with a
+shortfall within 6 cycles. Had D been launched 3 cycles after A's event, or
+had C retired between D's launch and D's retire, B could be unknown after
+D's retire, and the shortfall could take up to 140 cycles.
+
 Save latency: when an eligible record on a masked CU was launched at least
 1 cycle before the request handshake, and its CU has seen at most one
 release in the 70 cycles before the handshake, ``sv_valid`` is high at most
@@ -544,6 +572,28 @@ Where requests meet
 Quiescent means that no descriptor is queued or held in the port register,
 no record is allocated on any CU, no request is active, no block is up and
 every lane's event buffer is empty.
+
+Idle clocks
+-----------
+
+The block stops the clocks of its register files when it has nothing to do.
+It is idle from 140 cycles after the last of the following until the next
+one:
+
+* a transfer on the ``ld_``, ``pq_``, ``sv_`` or ``rt_`` port, or a launch
+  command,
+* a cycle in which a descriptor waits in the port register (``ld_valid``
+  high and ``ld_ready`` low),
+* an AHB-Lite transfer,
+* a BIST run or the bank clear after reset.
+
+While the block is idle, the clock pins ``rclk`` and ``wclk`` of the 20
+macros (the ``u_macro`` of each instance in the table under Memory BIST) do
+not rise. This holds whatever records are allocated, with queued descriptors
+waiting for room and with a save command waiting for ``sv_ready``. For
+example, when every record of every CU is allocated and the ports are then
+left alone, no macro clock rises from 140 cycles after the last launch
+command on.
 
 Memory BIST
 -----------

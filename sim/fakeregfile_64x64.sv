@@ -1,4 +1,16 @@
 // Simulation model of the 64x64 register file, with the LEF's pins
+
+// Clock rises of every macro model, read by the testbench's idle check. Both
+// models carry the package, so that either file may be compiled first, and
+// the guard keeps one copy of it.
+`ifndef WRC_MACRO_CLOCKS
+`define WRC_MACRO_CLOCKS
+package wrc_macro_clocks;
+  longint rises = 0;
+  string last_pin = "";
+endpackage
+`endif
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -30,6 +42,25 @@ module fakeregfile_64x64 (
       everywhere = 1'b1;
       everywhere_from = from_ns * 1ns;
     end
+  end
+
+  // clock rises
+  string rclk_name;
+  string wclk_name;
+
+  initial begin
+    rclk_name = $sformatf("%m.rclk");
+    wclk_name = $sformatf("%m.wclk");
+  end
+
+  always @(posedge rclk) begin
+    wrc_macro_clocks::rises++;
+    wrc_macro_clocks::last_pin = rclk_name;
+  end
+
+  always @(posedge wclk) begin
+    wrc_macro_clocks::rises++;
+    wrc_macro_clocks::last_pin = wclk_name;
   end
 
   always_ff @(posedge wclk) begin

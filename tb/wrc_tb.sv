@@ -11,6 +11,7 @@ module wrc_tb;
   localparam int SV_READY = 0;
   localparam int SV_RANDOM = 1;
   localparam int SV_HELD = 2;
+  localparam longint IDLE_AFTER = 140;
 
   // clocks and resets
   real period_ns = 1.066667;
@@ -162,8 +163,13 @@ module wrc_tb;
   bit bus_data = 1'b0;
   bit bus_write = 1'b0;
   logic [15:0] bus_addr = '0;
+  longint last_activity = 0;
+  bit idle_edge = 1'b0;
+  longint rises_seen = 0;
 
   always @(posedge fclk) begin
+    bit bus_active;
+    bus_active = bus_data || (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1);
     model.now = model.now + 1;
     cycle <= model.now;
     if (rst_n !== 1'b1) begin
@@ -189,7 +195,31 @@ module wrc_tb;
       if (checks_on)
         observe();
     end
+
+    // Edges from IDLE_AFTER cycles after the last activity on. The bank clear
+    // after reset and a BIST run count as activity until the bench sees them end.
+    if (rst_n !== 1'b1 || awaiting_first || bist_active || bus_active || port_activity())
+      last_activity = model.now;
+    idle_edge = model.now - last_activity >= IDLE_AFTER;
   end
+
+  // macro clocks while idle
+  always @(negedge fclk) begin
+    longint rises;
+    rises = wrc_macro_clocks::rises;
+    if (idle_edge && rises != rises_seen)
+      fail($sformatf("%s rose while the block was idle, %0d cycles after its last activity in cycle %0d",
+                     wrc_macro_clocks::last_pin, model.now - last_activity, last_activity));
+    rises_seen = rises;
+  end
+
+  // A descriptor held off by ld_ready counts as activity too. The interface
+  // names only transfers, but the block keeps a queue macro clocked while a
+  // descriptor waits in the port register for room in a full queue.
+  function automatic bit port_activity();
+    return ld_valid === 1'b1 || (pq_valid === 1'b1 && pq_ready === 1'b1) ||
+           (sv_valid === 1'b1 && sv_ready === 1'b1) || rt_valid !== 4'b0 || lc_valid !== 1'b0;
+  endfunction
 
   function automatic void observe();
     // outputs at rest
@@ -627,6 +657,19 @@ module wrc_tb;
         fail($sformatf("%s: TAP BIST_STATUS reads %h, expected pass %h and done", what, status, expected_pass));
     endtask
 
+    // settings that tests change, back to their initial values
+    function void defaults();
+      u_source.gap_percent = 0;
+      u_source.noise = 1'b0;
+      u_cu.hold = 1'b0;
+      u_cu.life_min = 20;
+      u_cu.life_max = 200;
+      u_cu.save_delay_min = 1;
+      u_cu.save_delay_max = 10;
+      u_cu.sv_mode = SV_READY;
+      u_cu.noise = 1'b0;
+    endfunction
+
     // runs
 
     function real rate(int count, longint first, longint last);
@@ -722,8 +765,20 @@ module wrc_tb;
       check(retire_rate >= 4.0, $sformatf("retire rate %0.3f is below four per cycle", retire_rate));
     endtask
 
+    // Macro clock rises from IDLE_AFTER cycles after a given edge, over a window
+    task count_idle_rises(longint after, int length, output longint rises);
+      longint first;
+      while (model.now < after + IDLE_AFTER - 1)
+        @(negedge fclk);
+      first = wrc_macro_clocks::rises;
+      cycles(length);
+      rises = wrc_macro_clocks::rises - first;
+    endtask
+
     task test_idle();
       longint handshake;
+      longint rises;
+      int waiting;
       logic [31:0] data;
       u_cu.hold = 1'b1;
 
@@ -732,13 +787,17 @@ module wrc_tb;
         push(descriptor(i % 8, 1 + i % 4, wrc_bench_util::random_range(0, 3), wrc_bench_util::random_range(0, 1), 1));
       wait_launched(3000, "idle fill");
       check(model.resident_total() == NUM_CU * NUM_RECORDS, "idle fill left records free");
-      cycles(40);
-      verify("idle fill");
 
-      // idle window: no launch, event, request or register access
+      // ports left alone after the last launch; this window also gives the idle power
+      @(negedge fclk);
+      while (model.now < model.last_launch + IDLE_AFTER - 1)
+        @(negedge fclk);
       $display("FIGURE idle_start_ns %0d", longint'($realtime / 1ns));
-      cycles(3000);
+      count_idle_rises(model.last_launch, 3000, rises);
       $display("FIGURE idle_end_ns %0d", longint'($realtime / 1ns));
+      $display("bench: %0d macro clock rises in 3000 cycles from %0d cycles after the last launch, every record resident",
+               rises, IDLE_AFTER);
+      check(rises == 0, $sformatf("%0d macro clock rises with every record resident and the ports left alone", rises));
 
       // traffic on every port in one cycle after the long idle
       push(descriptor(3, 2, 1, 0, 1));
@@ -753,6 +812,25 @@ module wrc_tb;
       wait_lifted(2000, "idle wake-up request");
       wait_launched(2000, "idle wake-up launch");
       check_read(ADDR_PREEMPT_COUNT, 32'h0000_0404, 32'h0000_FFFF, "PREEMPT_COUNT after wake-up");
+      verify("idle wake-up");
+
+      // full again, two descriptors waiting for room and a save waiting for sv_ready
+      waiting = NUM_CU * NUM_RECORDS - model.resident_total();
+      for (int i = 0; i < waiting + 2; i++)
+        push(descriptor(9, 2, 1, 0, 1));
+      while (model.queued_total() > 2 || u_source.backlog() > 0)
+        @(negedge fclk);
+      u_cu.sv_mode = SV_HELD;
+      request(13, 6, 1, 20'hFFFF, handshake);
+      wait_save(50, "idle with a held save");
+      count_idle_rises(last_activity, 600, rises);
+      $display("bench: %0d macro clock rises in 600 cycles from %0d cycles after the last activity, with a save held and 2 descriptors waiting",
+               rises, IDLE_AFTER);
+      check(rises == 0, $sformatf("%0d macro clock rises with a save held and descriptors waiting", rises));
+      check(model.queued_total() == 2 && model.formed == 1, "idle with a held save: the block moved");
+      verify("idle with a held save");
+      u_cu.sv_mode = SV_READY;
+      wait_lifted(500, "idle held save");
       drain("idle drain");
       verify("idle drain");
     endtask
@@ -1853,6 +1931,165 @@ module wrc_tb;
       verify("same-entry events on every lane");
     endtask
 
+    // An action taken now, at a rising edge, is seen by the block at the next
+    // edge. This waits for the edge before the given one.
+    task before_edge(longint target, string what);
+      @(negedge fclk);
+      if (model.now > target - 2)
+        fail($sformatf("%s: the bench missed edge %0d", what, target));
+      while (model.now < target - 2)
+        @(negedge fclk);
+      @(posedge fclk);
+    endtask
+
+    function int record_of(int cu, logic [127:0] desc);
+      for (int r = 0; r < num_records; r++)
+        if (u_cu.alive[cu][r] && u_cu.wave[cu][r] === desc)
+          return r;
+      fail($sformatf("wave %h is not resident on CU %0d", desc, cu));
+      return 0;
+    endfunction
+
+    int launch_latency;
+    int worst_answer;
+    int steps;
+
+    // Waves A, B and C (cheapest first) on a CU that has seen no event for
+    // 140 cycles plus settle. A retires, D (cheaper than B) launches gap
+    // cycles after A's event and retires. A request that finds no eligible
+    // wave must then be answered with a shortfall within 6 cycles, since B
+    // is still known as the cheapest wave.
+    task shortfall_step(int cu, int settle, int gap, int order, bit awake);
+      logic [127:0] waves[3];
+      logic [127:0] wave_d;
+      longint quiet_end;
+      longint event_a;
+      longint accept_d;
+      longint launch_d;
+      longint event_d;
+      longint handshake;
+      longint count;
+      int record_a;
+      int record_d;
+      int answer;
+      string what;
+      what = $sformatf("shortfall on CU %0d, A retired %0d cycles after the quiet period, D %0d cycles later",
+                       cu, settle, gap);
+
+      // A and D priority 1, B 2, C 3; in the even steps D is of B's priority but weighs less
+      waves[0] = weighted(1, 1, wrc_bench_util::random_range(0, 65535), wrc_bench_util::random_range(0, 255));
+      waves[1] = weighted(2, 2, 0, 200);
+      waves[2] = weighted(3, 3, wrc_bench_util::random_range(0, 65535), wrc_bench_util::random_range(0, 255));
+      wave_d = steps % 2 == 0 ? weighted(4, 2, 0, 10) : weighted(4, 1, 0, wrc_bench_util::random_range(0, 255));
+      count = model.launch_count;
+      for (int i = 0; i < 3; i++)
+        push(waves[(i + order) % 3]);
+      wait_launches(count + 3, 100, what);
+      record_a = record_of(cu, waves[0]);
+
+      // A's event, and D's descriptor early enough for its launch to come gap cycles later
+      quiet_end = model.last_event + IDLE_AFTER;
+      event_a = quiet_end + settle;
+      accept_d = event_a + gap - launch_latency;
+
+      // With awake set, ID reads keep the block out of its idle state, in which
+      // the scan stops, so that the scan phase moves with the settle time
+      if (awake)
+        while (model.now + 60 < event_a) begin
+          logic [31:0] data;
+          reg_read(ADDR_ID, data);
+          cycles(50);
+        end
+      if (accept_d < event_a) begin
+        before_edge(accept_d, what);
+        push(wave_d);
+      end
+      before_edge(event_a, what);
+      u_cu.retire(cu, record_a);
+      if (accept_d == event_a)
+        push(wave_d);
+      else if (accept_d > event_a) begin
+        before_edge(accept_d, what);
+        push(wave_d);
+      end
+      wait_launches(count + 4, 100, what);
+      launch_d = model.last_launch;
+      record_d = model.last_record;
+      check(model.last_event == event_a, $sformatf("%s: A's event went out in cycle %0d, not %0d", what,
+                                                   model.last_event, event_a));
+      check(launch_d - event_a >= 4, $sformatf("%s: D launched only %0d cycles after A's event", what,
+                                               launch_d - event_a));
+
+      // D retires, then the request of B's priority
+      event_d = launch_d + 10;
+      before_edge(event_d, what);
+      u_cu.retire(cu, record_d);
+      before_edge(event_d + 10, what);
+      count = u_request.taken_count;
+      u_request.push(make_request(15, 2, 1 + steps % 3, 20'(1) << cu));
+      while (u_request.taken_count == count)
+        @(negedge fclk);
+      wait_lifted(300, what);
+      handshake = model.request_time;
+      answer = int'(model.lifted_time - handshake);
+      check(answer <= 6, $sformatf("%s: pq_ready rose %0d cycles after the handshake, not within 6", what, answer));
+      check(model.formed == 0, $sformatf("%s: %0d saves for waves of the request's priority", what, model.formed));
+      check_read(ADDR_STATUS, 32'h1 << STATUS_SHORTFALL, 32'h0000_0070, {what, ": STATUS"});
+      if (answer > worst_answer)
+        worst_answer = answer;
+      steps++;
+
+      // B and C retire, which starts the next quiet period
+      count = model.event_count;
+      for (int r = 0; r < num_records; r++)
+        if (u_cu.alive[cu][r])
+          u_cu.retire(cu, r);
+      wait_events(count + 2, 50, what);
+    endtask
+
+    task test_shortfall();
+      logic [127:0] warm;
+      longint start;
+      int first_steps;
+      int gaps[3];
+      gaps = '{5, 8, 13};
+      worst_answer = 0;
+      steps = 0;
+
+      // one wave on an idle CU gives the launch latency and the CU's last event
+      restrict_cus(16'h0020);
+      u_cu.hold = 1'b1;
+      warm = weighted(6, 3, 0, 0);
+      before_edge(model.now + 4, "shortfall latency");
+      push(warm);
+      wait_launches(1, 100, "shortfall latency");
+      launch_latency = model.last_latency;
+      u_cu.retire(5, record_of(5, warm));
+      wait_events(1, 50, "shortfall latency");
+      $display("bench: launch latency %0d cycles on an idle block", launch_latency);
+
+      // every offset of A's retire from the quiet period, D at the earliest launch that counts
+      start = model.now;
+      for (int settle = 0; settle <= 130; settle++)
+        shortfall_step(5, settle, 4, 0, 1'b1);
+      $display("bench: shortfall on CU 5 with D 4 cycles after A's event, A at 0 to 130 cycles after the quiet period: %0d steps in %0d cycles, pq_ready again within %0d cycles",
+               steps, model.now - start, worst_answer);
+
+      // later launches of D and other orders of A, B and C, on an even CU left to go idle before A retires
+      restore_caps();
+      restrict_cus(16'h0400);
+      start = model.now;
+      first_steps = steps;
+      for (int g = 0; g < 3; g++)
+        for (int settle = g; settle <= 130; settle += 7)
+          shortfall_step(10, settle, gaps[g], settle % 3, 1'b0);
+      $display("bench: shortfall on CU 10 with D 5, 8 and 13 cycles after A's event: %0d steps in %0d cycles, pq_ready again within %0d cycles",
+               steps - first_steps, model.now - start, worst_answer);
+      restore_caps();
+      drain("shortfall");
+      verify("shortfall");
+    endtask
+
     task test_random();
       int duration;
       int hold_until;
@@ -1970,26 +2207,43 @@ module wrc_tb;
     wrc_bench_util::random_seed(seed);
     $display("bench: test %s, seed %0d, fclk period %0.6f ns", test, seed, period_ns);
 
-    fork
-      u_tap.pulse_reset();
-    join_none
-    runs.power_up();
+    // A run may name several tests, separated by commas, each from its own reset
+    begin
+      string names[$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= test.len(); i++)
+        if (i == test.len() || test[i] == ",") begin
+          names.push_back(test.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[n]) begin
+        if (n > 0)
+          runs.defaults();
+        fork
+          u_tap.pulse_reset();
+        join_none
+        runs.power_up();
 
-    case (test)
-      "workload": runs.test_workload();
-      "idle": runs.test_idle();
-      "latency": runs.test_latency();
-      "bist": runs.test_bist();
-      "bist_fault": runs.test_bist_fault();
-      "preempt": runs.test_preempt();
-      "registers": runs.test_registers();
-      "limits": runs.test_limits();
-      "reset_fclk": runs.test_reset_fclk();
-      "reset_tck": runs.test_reset_tck();
-      "hazards": runs.test_hazards();
-      "random": runs.test_random();
-      default: fail($sformatf("unknown test '%s'", test));
-    endcase
+        case (names[n])
+          "workload": runs.test_workload();
+          "idle": runs.test_idle();
+          "latency": runs.test_latency();
+          "bist": runs.test_bist();
+          "bist_fault": runs.test_bist_fault();
+          "preempt": runs.test_preempt();
+          "shortfall": runs.test_shortfall();
+          "registers": runs.test_registers();
+          "limits": runs.test_limits();
+          "reset_fclk": runs.test_reset_fclk();
+          "reset_tck": runs.test_reset_tck();
+          "hazards": runs.test_hazards();
+          "random": runs.test_random();
+          default: fail($sformatf("unknown test '%s'", names[n]));
+        endcase
+        $display("bench: %s done in cycle %0d", names[n], model.now);
+      end
+    end
 
     runs.cycles(20);
     if (wrc_bench_util::failed)
