@@ -26,13 +26,17 @@ set hold [sta::worst_slack -min]
 puts [format "eco: setup %.1f ps, hold %.1f ps before" $setup $hold]
 
 # Repair round
-# Fillers come out so that new cells find room, and the router goes on from the
-# wires that the edits left.
-if {$setup < 0 || $hold < 0} {
+# Hold is repaired up to its own margin on the extracted wires, since the
+# placement estimate before routing left scan links a few ps short of it.
+# Fillers come out so that new cells find room, and the router goes on from
+# the wires that the edits left.
+if {$setup < 0 || $hold < $eco_hold_margin} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -22,6 +22,11 @@ set tap_distance 25
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
+# The tree is balanced on M5's resistance, so its wires stay on M5 to M7.
+# Routed on M2 to M7 as well, short branches took the narrow layers and the
+# register clock arrivals spread over 27 ps.
+set clock_min_routing_layer M5
+set clock_max_routing_layer M7
 
 # Placement
 set place_density 0.60
@@ -39,6 +44,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_max_slew 70
-set clock_max_skew 40
+# The tree builder spends skew up to this limit on data paths; at 40 ps the
+# routed tree spread the register clock arrivals over 27 ps.
+set clock_max_skew 15
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 10
+# The ECO repairs hold on extracted wires to 12 ps, the 10 ps above plus
+# the 1.3 ps by which sign-off's extraction read the worst hold path
+# shorter than the flow's in SO3, rounded up.
+set eco_hold_margin 12

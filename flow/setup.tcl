@@ -37,7 +37,8 @@ proc load_stage {odb} {
     read_sdc $::env(FLOW_SDC)
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer $::clock_wire_layer
-    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+        -clock $::clock_min_routing_layer-$::clock_max_routing_layer
 }
 
 # Cells kept out of repair
