@@ -126,11 +126,78 @@ define merge_gds
 endef
 
 # Hand-off views: one laypnr session a corner
-# $(call corner_views,corner,database,liberty,abstract)
+# $(call corner_views,corner,database,liberty,sdc,abstract)
 define corner_views
 	@mkdir -p $(dir $(3)) $(FLOW_DIR)/logs
-	FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_CORNER=$(1) FLOW_SDC=$(FLOW_SDC) $(if $(4),FLOW_ABSTRACT=$(4)) \
+	FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_CORNER=$(1) FLOW_SDC=$(4) $(if $(5),FLOW_ABSTRACT=$(5)) \
 	$(LAYOUT_TOOL) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/views_$(1).log; exit 1; }
-	@$(call unmatched_constraints,$(FLOW_DIR)/logs/views_$(1).log)
+	@$(let FLOW_SDC,$(4),$(call unmatched_constraints,$(FLOW_DIR)/logs/views_$(1).log))
+endef
+
+# Hand-off reports: one laypnr session a mode and corner
+# $(call report_session,script,database,mode,corner,output,parasitics)
+define report_session
+	@mkdir -p $(dir $(5)) $(FLOW_DIR)/logs
+	FLOW_INPUT=$(2) FLOW_OUTPUT=$(5) FLOW_SDC=$(FLOW_SDC) FLOW_MODE=$(3) FLOW_CORNER=$(4) FLOW_SPEF=$(6) \
+	FLOW_THREADS=$(REPORT_THREADS) FLOW_PORT_GROUPS=$(REPORT_PORT_GROUPS) \
+	$(LAYOUT_TOOL) -exit $(1) > $(FLOW_DIR)/logs/reports_$(3)_$(4).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/reports_$(3)_$(4).log; exit 1; }
+	@$(call unmatched_constraints,$(FLOW_DIR)/logs/reports_$(3)_$(4).log)
+endef
+
+# Hand-off package and the checks of its views (scripts/handoff.mk)
+# $(call mode_views,mode,corner,database,spef,sdc,liberty)
+define mode_views
+	@mkdir -p $(dir $(6)) $(FLOW_DIR)/logs
+	FLOW_INPUT=$(3) FLOW_SPEF=$(4) FLOW_SDC=$(5) FLOW_CORNER=$(2) FLOW_LIBRARY=wrc_$(1)_$(2) FLOW_OUTPUT=$(6) \
+	$(LAYOUT_TOOL) -exit flow/mode_views.tcl > $(FLOW_DIR)/logs/views_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/views_$(1)_$(2).log; exit 1; }
+	@$(let FLOW_SDC,$(5),$(call unmatched_constraints,$(FLOW_DIR)/logs/views_$(1)_$(2).log))
+endef
+
+# $(call physical_netlist,database,netlist)
+define physical_netlist
+	@mkdir -p $(dir $(2)) $(FLOW_DIR)/logs
+	FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) $(LAYOUT_TOOL) -exit flow/physical_netlist.tcl > $(FLOW_DIR)/logs/physical_netlist.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/physical_netlist.log; exit 1; }
+endef
+
+# $(call port_slacks,side,mode,corner,output,settings)
+port_slacks_run = FLOW_SIDE=$(1) FLOW_MODE=$(2) FLOW_CORNER=$(3) FLOW_OUTPUT=$(4) $(5) \
+	$(LAYOUT_TOOL) -exit flow/port_slacks.tcl > $(basename $(4)).log 2>&1
+
+define port_slacks
+	@mkdir -p $(dir $(4))
+	@rm -f $(4)
+	$(call port_slacks_run,$(1),$(2),$(3),$(4),$(5)) || { tail -20 $(basename $(4)).log; exit 1; }
+	@test -s $(4) || { echo "port slacks: $(1) session wrote no $(4)"; exit 1; }
+endef
+
+# $(call read_abstract,lef,log)
+define read_abstract
+	@mkdir -p $(dir $(2))
+	FLOW_ABSTRACT=$(1) $(LAYOUT_TOOL) -exit flow/read_abstract.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	@if grep -E "^(Error|\[ERROR|\[WARNING)" $(2); then echo "read abstract: $(1) reads with errors or warnings"; exit 1; fi
+	@grep "^abstract:" $(2)
+endef
+
+# $(call sdc_on_netlist,netlist,sdc,log)
+sdc_on_netlist_run = FLOW_NETLIST=$(1) FLOW_SDC=$(2) $(LAYOUT_TOOL) -exit flow/check_sdc.tcl > $(3) 2>&1
+
+define sdc_on_netlist
+	@mkdir -p $(dir $(3))
+	$(call sdc_on_netlist_run,$(1),$(2),$(3)) || { tail -20 $(3); exit 1; }
+	@$(let FLOW_SDC,$(2),$(call unmatched_constraints,$(3)))
+endef
+
+# Idle-power check: one laypnr session a corner (scripts/checks.mk)
+# $(call power_session,database,output,corner,parasitics)
+define power_session
+	@mkdir -p $(dir $(2)) $(FLOW_DIR)/logs
+	FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) FLOW_SDC=$(POWER_SDC) FLOW_SPEF=$(4) FLOW_THREADS=$(POWER_THREADS) \
+	POWER_CORNER=$(3) POWER_STAGE=$(POWER_STAGE) POWER_SCOPE=$(POWER_SCOPE) \
+	$(LAYOUT_TOOL) -exit scripts/idle_power.tcl > $(FLOW_DIR)/logs/power_$(3).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/power_$(3).log; exit 1; }
+	@$(let FLOW_SDC,$(POWER_SDC),$(call unmatched_constraints,$(FLOW_DIR)/logs/power_$(3).log))
 endef
