@@ -247,7 +247,7 @@ SIGNOFF_JOBS := 4
 SIGNOFF_DIR := $(FLOW_DIR)/signoff
 SIGNOFF_LOG := $(FLOW_DIR)/logs/signoff.log
 SIGNOFF_RECORD ?=
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views-release
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "signoff: running, log in $(SIGNOFF_LOG)"
 	@signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
@@ -271,6 +271,8 @@ clean:
 
 # Own checks
 include scripts/checks.mk
+include scripts/handoff.mk
+include scripts/reports.mk
 
 # Hand-off views
 # Each corner's timing model comes from a session of its own: with several
@@ -283,13 +285,11 @@ VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wrc_$(corner).lib $
 VIEW_CONSTRAINTS := $(foreach mode,func shift bist base,$(VIEWS_DIR)/wrc_$(mode).sdc)
 VIEW_FILES := $(VIEWS_DIR)/wrc.gds $(VIEWS_DIR)/wrc.lef $(VIEW_TIMING) $(VIEWS_DIR)/wrc.v $(VIEW_CONSTRAINTS)
 
-$(VIEWS_DIR)/wrc.lef $(VIEW_TIMING): FLOW_SDC := $(VIEWS_SDC)
-
 $(VIEWS_DIR)/wrc.lef $(VIEWS_DIR)/wrc_SS.lib $(VIEWS_DIR)/wrc_SS.spef &: $(FINAL_DB) flow/views.tcl $(VIEWS_SDC) $(LAYOUT_COMMON)
-	$(call corner_views,SS,$(FINAL_DB),$(VIEWS_DIR)/wrc_SS.lib,$(VIEWS_DIR)/wrc.lef)
+	$(call corner_views,SS,$(FINAL_DB),$(VIEWS_DIR)/wrc_SS.lib,$(VIEWS_SDC),$(VIEWS_DIR)/wrc.lef)
 
 $(VIEWS_DIR)/wrc_%.lib $(VIEWS_DIR)/wrc_%.spef: $(FINAL_DB) flow/views.tcl $(VIEWS_SDC) $(LAYOUT_COMMON)
-	$(call corner_views,$*,$(FINAL_DB),$(VIEWS_DIR)/wrc_$*.lib)
+	$(call corner_views,$*,$(FINAL_DB),$(VIEWS_DIR)/wrc_$*.lib,$(VIEWS_SDC))
 
 $(VIEWS_DIR)/wrc.gds: $(FINAL_GDS)
 	@mkdir -p $(dir $@)

@@ -2,84 +2,167 @@ Integration notes
 =================
 
 The chip carries six ``wrc`` blocks, one for each shader engine of 16
-compute units. Each is a flat hard block with 20 register-file macros,
-placed between the command processor on its north edge and the CU array on
-its south edge, with the register bus, the TAP and scan on its west edge.
-The outline is a 2:1 rectangle, planned at about 222 x 111 um, and it will
-be fixed from the measured cell area at RTL freeze. The ports, packets,
-registers and reset behaviour are specified in the interface specification
-(*Interface of the wave residency controller*). This note covers what the
-chip needs beyond that: clocks, resets, modes, port timing, power, the
-hand-off views, and how to run BIST and scan.
+compute units. Each is a flat hard block with 20 register-file macros. It
+sits between the command processor, which faces its north edge, and the CU
+array, which faces its south edge. The register bus, the TAP and scan enter
+on its west edge. The ports, packets, registers and reset behaviour are
+specified in the interface specification (*Interface of the wave residency
+controller*). This note covers what the chip needs beyond that.
 
-The figures here are the specification's budgets or the plan's estimates.
-Measured figures, and the list of checks that have run, are in the README
-and the run records under ``runs/``.
+Figures marked as measured were read from one layout, the hand-off layout.
+It is named by its final DEF (sha256 ``831b834d...2eeb9c``) and final
+netlist (sha256 ``37354b1b...1d9dec``), whose full hashes stand at the head
+of ``doc/test_maps.rst``. Its sign-off report gave SIGNOFF PASS, and the
+manifest of a package built from it carries the same netlist hash. Other
+figures are the specification's budgets.
+
+Outline and pins
+----------------
+
+The outline is 218.16 x 109.08 um and was fixed at RTL freeze. The chip
+must reserve exactly this slot. The abstract obstructs the whole outline on
+M1 to M9, so no chip wire may cross the block. Signals connect only at the
+pins below, and the supplies at the M9 straps (see Power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 8 8 16 16
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - chip's share
+     - block's share
+   * - north
+     - ``ld_``, ``pq_``, ``fclk``, ``rst_n``
+     - 166
+     - M5
+     - 580 ps
+     - 454.7 ps
+   * - south
+     - ``lc_``, ``sv_``, ``rt_``
+     - 309
+     - M5
+     - 430 ps
+     - 604.7 ps
+   * - west
+     - ``ahb_``
+     - 97
+     - M4
+     - 530 ps
+     - 504.7 ps
+   * - west
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 97
+     - M4
+     - 40% of the period
+     - the rest, less 32 ps
+   * - west
+     - ``tck``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_trst_n``
+     - 5
+     - M4
+     - 8 ns (40%)
+     - 11.97 ns
+
+The pin counts are those of the hand-off layout's abstract. ``fclk`` and
+``rst_n`` are placed at the centre of the north edge.
+
+Every port is registered inside the block close to its pin. Budgets count
+from the mean clock arrival at the block's port registers. An input delay is
+the chip's share from that clock edge to the pin, and an output delay is the
+chip's share from the pin to the next edge. The block's share is the period
+less the chip's share and 32 ps of setup uncertainty. Hold is budgeted at
+zero on both sides: an input may change at the mean clock arrival, and an
+output does not change before it. ``scan_in[47]``, ``scan_out[47]`` and the
+TAP pins are timed on ``tck``, the other scan pins on ``fclk``. ``rst_n``
+and ``tap_trst_n`` are asynchronous and carry no budget.
+
+The block is signed off with every input driven by a ``BUFx2_ASAP7_75t_R``,
+the clock ports by a ``BUFx4_ASAP7_75t_R``, and 10 fF on every output. A
+weaker driver or a larger load needs a buffer at the chip level.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 24 48
+   :widths: 12 16 72
 
    * - port
      - frequency
-     - pin
      - notes
    * - ``fclk``
      - 937.5 MHz
-     - north edge, centre
-     - every port except the TAP is sampled and driven on its rising edge
+     - every port except the TAP and chain 47 is sampled and driven on its
+       rising edge
    * - ``tck``
      - 50 MHz
-     - west edge
      - asynchronous to ``fclk``, with ``tap_tdo`` changing on the falling
        edge
    * - both
      - 100 MHz
-     - as above
      - the scan shift clock, on both ports at once
 
-The block's own tree starts at the ``fclk`` pin. Its latency to the port
-registers is in the hand-off Liberty, and the chip balances its sender and
-receiver registers against that latency. Every crossing between ``fclk``
-and ``tck`` is inside the block and ends in a synchronizer.
+The block's own trees start at the ``fclk`` and ``tck`` pins. The chip
+balances its sender and receiver registers against the mean arrival at the
+block's registers, which the hand-off layout's sign-off measured as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``fclk``
+     - 215 ps
+     - 158 ps
+     - 127 ps
+   * - ``tck``
+     - 81 ps
+     - 58 ps
+     - 46 ps
+
+Every crossing between ``fclk`` and ``tck`` is inside the block and ends in
+a synchronizer.
 
 Resets
 ------
 
 ``rst_n`` resets the ``fclk`` domain and must be held low for at least 4
 ``fclk`` cycles. Assertion is asynchronous. After ``rst_n`` rises the block
-takes 2 cycles to leave reset and then clears its charge and release banks,
-and ``ld_ready``, ``pq_ready`` and the first credit rise together at most
-140 cycles after ``rst_n`` rises. An AHB-Lite transfer may start in any
-cycle after ``rst_n`` rises. It is held with ``ahb_hreadyout`` low until the
-internal reset ends.
+takes 2 cycles to leave reset and then clears its charge and release banks
+through the BIST controllers, which takes 128 cycles. ``ld_ready``,
+``pq_ready`` and the first credit rise together at most 140 cycles after
+``rst_n`` rises. An AHB-Lite transfer may start in any cycle after
+``rst_n`` rises. It is held with ``ahb_hreadyout`` low until the internal
+reset ends.
 
 The CU array's credit counters for the four retire lanes must start at 0
 with every ``rst_n`` reset of the block, because the block returns all 8
 credits of each lane after each reset.
 
 ``tap_trst_n`` resets the TAP alone, and traffic on the other ports goes on.
-Either reset may be applied alone, at any time. Neither can start a BIST
-run.
+After it rises, the TAP stays in Test-Logic-Reset for the first two rising
+edges of ``tck``. Either reset may be applied alone, at any time, and
+neither can start a BIST run.
 
 Modes
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 10 42 48
 
    * - mode
      - the chip drives
-     - the block's sign-off SDC holds
+     - the block's SDC holds
    * - func
      - ``scan_en`` = 0, ``fclk`` at 937.5 MHz, ``tck`` at 50 MHz
-     - ``scan_en`` at 0 and the BIST mux selects on the functional inputs
+     - ``scan_en`` at 0 and the BIST muxes on the functional inputs
    * - bist
-     - as func, with the run started over AHB-Lite or the TAP
+     - as func, and the run is started over AHB-Lite or the TAP
      - the select flop of each BIST controller (``select_q``) on the BIST
        inputs, and nothing else
    * - shift
@@ -88,125 +171,28 @@ Modes
      - the scan-enable pin of every scan flop at 1
 
 No mode's SDC holds a clock gate's enable or test enable, because the timer
-passes no edge through a gate whose enable is held at 1. In shift every
-root gate is transparent through its test enable, which is ``scan_en``.
+passes no edge through a gate whose enable is held at 1. In shift every root
+gate is transparent through its test enable, which is ``scan_en``.
 Chip-level timing should read the block's SDC of the same mode.
-
-Port timing
------------
-
-Every port is registered inside the block close to its pin. Budgets count
-from the mean clock arrival at the block's port registers. An input delay
-is the chip's share from that clock edge to the pin, and an output delay is
-the chip's share from the pin to the next edge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 14 14 28
-
-   * - ports
-     - chip's share
-     - block's share
-     - clock
-     - notes
-   * - north: ``ld_``, ``pq_``
-     - 580 ps
-     - 454.7 ps
-     - ``fclk``
-     - from and to the command processor
-   * - south: ``lc_``, ``sv_``, ``rt_``
-     - 430 ps
-     - 604.7 ps
-     - ``fclk``
-     - from and to the CU array
-   * - west: ``ahb_``
-     - 530 ps
-     - 504.7 ps
-     - ``fclk``
-     -
-   * - west: ``scan_``
-     - 40% of the period
-     - the rest, less 32 ps
-     - ``fclk``, or the shift clock
-     - in shift every port is at 40%
-   * - west: ``tap_tms``, ``tap_tdi``, ``tap_tdo``
-     - 8 ns (40%)
-     - 11.97 ns
-     - ``tck``
-     -
-
-The block's share is the period less the chip's share and 32 ps of setup
-uncertainty. Hold is budgeted at zero on both sides: an input may change
-at the mean clock arrival, and an output does not change before it. The
-block is timed with every input driven by a ``BUFx2_ASAP7_75t_R``, the clock
-ports by a ``BUFx4_ASAP7_75t_R``, and 10 fF on every output. A weaker driver
-or a larger load needs a buffer at the chip level. ``rst_n`` and
-``tap_trst_n`` are asynchronous and carry no budget.
-
-Power
------
-
-The block's supply pins are its M9 straps. Inside the block, M1 to M7 carry
-signals and M8 and M9 the power mesh. The block's static IR-drop limit is
-3% per rail, judged from its M9 straps with 2 mW for each macro. The drop
-of the chip's grid up to those straps adds to it, so the chip must budget
-its own share on top of the block's.
-
-An idle shader engine (no launches, every record resident, no preemption
-request) must draw at most 15% of the block's full-load standard-cell power.
-The block closes root clock gates on every unit that has nothing to do, and
-only the port registers, the gates' enables, the timestamp counter, the
-clock trunk and leakage keep drawing power.
-
-Hand-off views
---------------
-
-The views are built by make from a clean checkout, and none is kept in
-the repository. Until the flow reaches a routed layout, the README says
-which of them exist.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - view
-     - contents
-   * - GDS
-     - the routed block merged with the macros' layouts
-   * - LEF
-     - outline, pins (north and south on M5, west on M4), obstructions on
-       M1 to M7, supply straps on M9
-   * - Liberty
-     - timing model of the block at SS and FF, whose arcs through the
-       macros rest on their typical-only view and are estimates
-   * - netlist
-     - Verilog of the routed block, with the scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - one file per mode: func, shift and bist
-   * - scan and BIST map
-     - every chain's flops in shift order with its clock, and the
-       assignment of macros to BIST controllers
-   * - reports
-     - setup and hold per mode and corner, idle and workload power
-
-The flow also uses a repair SDC that leaves ``scan_en`` and the BIST selects
-free. It is not a sign-off view and the chip should not time with it. Until
-the block is signed off, the views come from the best routed layout, and
-the README says so.
 
 Memory BIST
 -----------
 
-BIST runs March C- on all 20 macros at once. A run starts only while the
-block is quiescent, as defined in the interface specification, section
-"Where requests meet". The usual times are right after a reset, once the
-ports accept, or after the CU array has drained. A start at any other time
-is refused and sets the refused bit, and nothing else changes. A run takes
-at most 1,500 ``fclk`` cycles (1.6 us), and during it ``ld_ready`` and
-``pq_ready`` stay low and no credits are returned. Afterwards every macro
-holds zeros, so the CHARGE and RELEASE windows read 0.
+BIST runs March C- on all 20 macros at once, in three controllers. Which
+macro sits on which controller, its position there and its pass bit are in
+the BIST map in ``doc/test_maps.rst``. The north controller walks 128
+addresses and is busy for 1,282 cycles, and the west and east controllers
+walk 64 addresses in 642 cycles. The specification allows at most 1,500
+``fclk`` cycles from the ``BIST_START`` write to the done bit, and the
+testbench of the hand-off layout's sign-off measured 1,293.
+
+A run starts only while the block is quiescent, as defined in the interface
+specification, section "Where requests meet". The usual times are right
+after a reset, once the ports accept, or after the CU array has drained. A
+start at any other time is refused and sets the refused bit, and nothing
+else changes. During a run ``ld_ready`` and ``pq_ready`` stay low and no
+credits are returned. Afterwards every macro holds zeros, so the CHARGE and
+RELEASE windows read 0.
 
 Over AHB-Lite:
 
@@ -229,25 +215,232 @@ Over the TAP:
    (done) must be 1, and bits 19:0 are the pass bits, all 1 when every
    macro passed. Capture again if bit 21 (running) is still 1.
 
-Bit *m* of the pass bits stands for macro *m*, numbered as in the interface
-specification, section "Memory BIST", which also gives each macro's
-instance and controller.
-
 Scan
 ----
 
-The block has 48 chains on ``scan_in[47:0]`` and ``scan_out[47:0]``, of at
-most 200 flops each. The chains are stitched in placement order in the
-layout, so their contents come from the scan map of each hand-off and not
-from the RTL. The ``tck`` flops are on a chain of their own, no chain mixes
-the two clocks, and no chain ends on the first stage of a synchronizer.
-In functional mode ``scan_out`` is not specified: the RTL drives 0, and the
-layout drives the last flop of each chain.
+The block has 48 chains on ``scan_in[47:0]`` and ``scan_out[47:0]``. In
+the hand-off layout chains 0 to 46 hold 193 or 194 ``fclk`` flops and chain
+47 holds the 94 ``tck`` flops. No chain mixes the two clocks, and no chain
+ends on the first stage of a synchronizer. The chains are stitched in
+placement order, so their contents come from the scan map of each hand-off
+and not from the RTL. The scan map in ``doc/test_maps.rst`` lists every
+chain's flops in shift order. Each flop feeds the next one from its
+inverting output, so the map also says which flops hold the complement of
+the bit shifted in.
 
 To shift, hold ``scan_en`` at 1 and both resets high, and drive the
 100 MHz shift clock on ``fclk`` and ``tck``. Every root clock gate is then
-transparent. A load of 200 flops takes 2.0 us.
+transparent. A load of the longest chain (194 flops) takes 1.94 us. In
+functional mode ``scan_out`` is not specified: the RTL drives 0, and the
+layout drives the last flop of each chain.
 
 The macros are not on the chains. In a capture cycle their read registers
 take whatever the macros return, so test generation must treat the macro
 outputs as unknown. BIST covers the macros themselves.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, 20 for ``VDD`` and 20 for
+``VSS``, running north to south across the outline. Inside the block M1 to
+M7 carry signals and M8 and M9 the power mesh. The chip connects its grid
+to these straps.
+
+The block's static IR-drop limit is 3% per rail, judged from its M9 straps
+with 2 mW for each macro. The hand-off layout's sign-off measured 1.50% on
+``VDD`` (10.5 mV) and 1.55% on ``VSS`` (10.9 mV). The drop of the chip's
+grid up to the straps adds to this, so the chip must budget its own share
+on top of the block's.
+
+The same sign-off put the block at 69.6 mW in the workload run at TT, of
+which 63.5 mW is the macros. That is 3.2 mW a macro on average, more than
+the 2 mW that the IR-drop limit assumes. The macro figure rests on a
+typical-only register-file view and is an estimate.
+
+An idle shader engine (no launches, every record resident, no preemption
+request) must draw at most 15% of the block's full-load standard-cell
+power. The block closes root clock gates on every unit that has nothing to
+do, and only the port registers, the gates' enables, the timestamp counter,
+the clock trunk and leakage keep drawing power.
+
+Hand-off package
+----------------
+
+``make handoff`` builds one folder, ``$(FLOW_DIR)/handoff``, from the final
+layout. Its ``MANIFEST.txt`` lists every file with its size and sha256, the
+commit of the checkout (marked dirty when the tree had changes), the flow
+folder and the time it was written. The manifest is written last, so a
+folder without one is incomplete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - file
+     - models
+     - leaves out
+   * - ``gds/wrc.gds``
+     - the routed block merged with the cells' layouts
+     - the register files, which have no layout in the kit and stay empty
+       cells on their LEF pins
+   * - ``netlist/wrc.v``
+     - the routed block with its scan chains, for simulation and timing
+     - taps, fillers and supply connections
+   * - ``netlist/wrc_physical.v``
+     - the same with every tap and filler and the ``VDD`` and ``VSS``
+       connections, for physical verification
+     -
+   * - ``lef/wrc.lef``
+     - outline, signal pins, supply straps, obstruction of the outline
+     - the block's inner wires
+   * - ``lib/wrc_<mode>_<corner>.lib``
+     - timing at the ports (below)
+     - power, and the reset bound
+   * - ``spef/wrc_<corner>.spef``
+     - parasitics of every net of the routed block at SS, TT and FF
+     -
+   * - ``sdc/wrc_<mode>.sdc``
+     - the sign-off constraints of func, shift and bist, and the base file
+       that each of them reads
+     -
+   * - ``maps/``
+     - scan map and BIST map, as tables and as ``test_maps.rst``
+     -
+   * - ``reports/timing``, ``reports/power``
+     - timing per mode and corner, idle and workload power
+     -
+   * - ``signoff/ir_drc_lvs.txt``
+     - the verdict, figures and items of the IR-drop, DRC and LVS checks,
+       copied from the sign-off report of the same layout
+     - nothing is rerun or judged again
+
+The GDS and DEF in the package must be the files that the sign-off report
+judged, or the build stops. DRC in that report ran the deck on 49 of the
+die's 242 windows, and LVS traced the metal to the cells' pins without
+extracting devices, because the kit has no LVS deck.
+
+Timing models
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode
+     - corners
+   * - ``wrc_func_SS.lib``, ``wrc_func_TT.lib``, ``wrc_func_FF.lib``
+     - func
+     - SS, TT, FF
+   * - ``wrc_shift_SS.lib``, ``wrc_shift_FF.lib``
+     - shift
+     - SS, FF
+
+Each model was written from the final layout with the same corner's SPEF,
+one session a corner, from the mode's SDC with ``set_driving_cell`` left
+out. The first line of each file names its mode, corner, netlist and
+parasitics. The models hold setup and hold at every input that the block
+reads, clock-to-output at every output, and the clocks' own checks. The
+inputs that the interface ignores and the constant ``ahb_hresp`` have no
+arc. There is no bist model. In bist only the macros' input muxes
+change, and they sit behind the port registers, so the func models should
+serve, but that has not been checked.
+
+The models carry no derate on their clock-to-output arcs, while their setup
+and hold already include the block's 5% derate. The chip must derate the
+``wrc`` instance like any other cell (0.95 early and 1.05 late), and the
+driving cell of each input is the chip's own. Read that way, every port's
+setup and hold slack in the hand-off layout's models lay within 0.8 ps of
+flat timing of the same layout (``make check-liberty``). Without the derate
+the outputs read up to 30 ps better than flat timing. The paths from
+``rst_n`` and ``tap_trst_n`` are bounded to 1 ns inside the block by an
+exception, which a model can't hold. The block's sign-off covers them, so
+the models' arcs from these two pins are no budget for the chip.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's file sets ``wrc_mode`` and reads ``wrc_base.sdc`` from its own
+folder. The base file begins with ``source /opt/signoff/sdc.tcl``, the SDC
+helper of the sign-off command. It defines ``at_mean_arrival``, which gives
+the port delays the options ``-clock CLOCK -reference_pin PIN`` for the
+register nearest the mean clock arrival once the tree is built
+(``clock_tree_built`` set to 1), and ``-clock CLOCK`` before. A user needs
+that file at that path, or a file there that defines ``at_mean_arrival``
+and ``mean_clock_arrival`` the same way. The SDCs name leaf pins inside the
+block, so they apply to the netlist (flat timing), not to the models.
+
+Checks of the views
+-------------------
+
+``make check-views`` runs the checks below, and ``make check-views-bad``
+shows that each one refuses a bad input. All passed on the hand-off
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - check
+     - holds
+     - bad input
+   * - ``check-lef``
+     - outline, every port of the netlist as a pin, each pin on the edge and
+       layer of its prefix, ``VDD`` and ``VSS`` with M9 straps, and a read
+       of the abstract by the layout tool
+     - ``ld_valid`` moved to M3 and the ``VSS`` pin removed
+   * - ``check-liberty``
+     - each model reads into the timer, and the worst setup and hold slack
+       of every port agrees with flat timing of the layout and its SPEF at
+       the model's corner within 2 ps, with the resets left out
+     - the FF model against the layout at SS, and a model cut short
+   * - ``check-sdc``
+     - each mode's SDC reads on the final netlist with no unmatched object
+     - the func SDC with a misspelt port and a pin that does not exist
+   * - ``test-maps``
+     - every chain traced in the netlist equals the scan stage's table, and
+       every macro has one controller and one pass bit
+     - the SI pins of two flops of chains 5 and 6 swapped
+
+The 2 ps tolerance covers the interpolation of the models' output tables at
+the 10 fF load, which falls between two characterized loads. It is 0.2% of
+the fabric period and a quarter of the hold uncertainty.
+
+Rebuilding the views
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make views``
+     - GDS, abstract, functional models and SPEF per corner, netlist and
+       SDC in ``$(FLOW_DIR)/views``
+   * - ``make views-release``
+     - the release views with their header lines in
+       ``$(FLOW_DIR)/views/release``, shift models included
+   * - ``make test-maps``
+     - scan and BIST maps in ``$(FLOW_DIR)/views/maps``
+   * - ``make handoff``
+     - the whole package, after ``timing-reports`` and ``power-reports``
+   * - ``make views-commit``
+     - copies the release views to ``views/`` and the maps to
+       ``doc/test_maps.rst``
+
+The committed views under ``views/`` are the abstract, the timing models
+and the SDCs of the hand-off layout. Their header lines hold no date, path
+or commit, so a rebuild of the same layout gives the same files.
+
+Known limitations and open items
+--------------------------------
+
+* The hold margin at FF is thin: 3.9 ps in the worst mode of the hand-off
+  layout's sign-off.
+* The register files have a typical-only view. Their timing carries a 10%
+  derate, and their power is an estimate that exceeds the 2 mW per macro of
+  the IR-drop limit.
+* The register files have no layout, so DRC and LVS treat them as black
+  boxes on their LEF pins.
+* The models leave out the reset bound, and no bist model is written.
+* The chip's own IR-drop share and its clock balancing to the arrivals above
+  are the chip's to close.

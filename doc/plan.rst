@@ -667,12 +667,34 @@ We therefore use SLVT only where a path needs it. The scanners stop after a
 complete sweep with no write, so they draw nothing in idle, and the TAP on
 ``tck`` runs at 1/19 of the rate and is left out.
 
-The power run on the routed layout (``check-idle-power`` in SO3, final
-netlist with extracted parasitics, typical corner) measured 1.314 mW in the
-idle window of ``test=idle`` against 19.24 mW over the full-load window of
-``test=workload``, where about one launch and one retire arrive each cycle:
-6.8%. The macros' own power is left out of both, and rests on a
-typical-only view.
+``check-idle-power`` holds the limit at the slow corner (SS, which the kit's
+Liberty gives as 0.63 V and 100 C) and reports the typical corner (TT,
+0.7 V and 25 C) beside it. Both take the final netlist with the sign-off
+extraction of their corner, the idle window of ``test=idle`` and the
+full-load window of ``test=workload``, where about one launch and one retire
+arrive each cycle. The macros' own power is left out of both windows, and
+rests on a typical-only view.
+
+.. list-table:: Idle power on the routed layout of run R7 (``check-idle-power``)
+   :header-rows: 1
+
+   * - corner
+     - idle
+     - full load
+     - idle share
+   * - SS (judged)
+     - 2.063 mW
+     - 19.09 mW
+     - 10.8%
+   * - TT
+     - 1.478 mW
+     - 22.58 mW
+     - 6.5%
+
+The slow corner has the larger share because leakage at 100 C reaches
+0.96 mW of the idle figure (0.13 mW at TT), while the lower supply cuts the
+switching power of full load. Leakage is 5% of full load at SS, more than
+the 2% of the estimate above.
 
 Test
 ----

@@ -132,57 +132,82 @@ check-slvt-bad: $(PLACED_DEF)
 
 # Idle power
 # The idle and workload runs of the top-level testbench on the netlist, with
-# the block's activity dumped, then the power of each window at the typical
-# corner. The final database once it exists, the placed one until then.
+# the block's activity dumped, then the power of each window at the slow and
+# typical corners, one layout session a corner. The slow corner is judged.
+# The final database once it exists, the placed one until then.
 POWER_STAGE := $(if $(wildcard $(FINAL_DB)),final,placed)
 POWER_DIR := $(CHECK_DIR)/power/$(POWER_STAGE)
 POWER_DB := $(if $(filter final,$(POWER_STAGE)),$(FINAL_DB),$(PLACED_DB))
 POWER_NETLIST := $(if $(filter final,$(POWER_STAGE)),$(FINAL_NETLIST),$(CHECK_DIR)/power/placed/wrc_placed.v)
-POWER_FIGURES := $(POWER_DIR)/power.txt
+POWER_ACTIVITY := $(POWER_DIR)/windows.txt
+POWER_DUMPS := $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd
+POWER_CORNERS := SS TT
+POWER_JUDGED := SS
+POWER_FIGURES := $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/power_$(corner).txt)
+POWER_THREADS := 2
 IDLE_LIMIT := 15
 FCLK_PERIOD_NS := 1.066667
 
 $(CHECK_DIR)/power/placed/wrc_placed.v: $(PLACED_DB) scripts/write_netlist.tcl
 	$(call layout_stage,scripts/write_netlist.tcl,$(PLACED_DB),$@)
 
-$(POWER_FIGURES): export POWER_STAGE := $(POWER_STAGE)
-$(POWER_FIGURES): export POWER_SCOPE := power_dump_tb/bench/dut
-$(POWER_FIGURES): $(POWER_DB) $(POWER_NETLIST) $(CELL_MODEL_DIR)/cells.f $(MACRO_MODELS) $(BENCH_FILES) \
-                  scripts/power_dump_tb.sv scripts/idle_power.tcl scripts/power_windows.py
-	@rm -f $@ $(POWER_DIR)/windows.txt $(POWER_DIR)/*.vcd
+# Activity runs
+# The dumps stay beside the figures, because the power reports read them too.
+$(POWER_ACTIVITY) $(POWER_DUMPS) &: $(POWER_NETLIST) $(CELL_MODEL_DIR)/cells.f $(MACRO_MODELS) $(BENCH_FILES) \
+                                     scripts/power_dump_tb.sv scripts/power_windows.py
+	@rm -f $(POWER_ACTIVITY) $(POWER_DUMPS)
 	$(call file_list,$(POWER_DIR)/power.f,$(MACRO_MODELS) $(POWER_NETLIST) $(BENCH_FILES) scripts/power_dump_tb.sv)
 	@echo "power: idle and workload runs on $(POWER_NETLIST)"
 	@timeout $(CHECK_WALL) $(call activity_sim,$(POWER_DIR)/power.f,power_dump_tb,+test=idle +period_ns=$(FCLK_PERIOD_NS) +dump=$(POWER_DIR)/idle.vcd,$(POWER_DIR)/idle.log) & idle=$$!; \
 	  timeout $(CHECK_WALL) $(call activity_sim,$(POWER_DIR)/power.f,power_dump_tb,+test=workload +period_ns=$(FCLK_PERIOD_NS) +dump=$(POWER_DIR)/workload.vcd,$(POWER_DIR)/workload.log); \
 	  workload=$$?; wait $$idle; idle=$$?; \
 	  echo "power: idle run exit $$idle, workload run exit $$workload"
-	python3 scripts/power_windows.py $(POWER_DIR)/idle.log $(POWER_DIR)/workload.log $(POWER_DIR)/windows.txt
-	$(call layout_stage,scripts/idle_power.tcl,$(POWER_DB),$@)
-	@rm -f $(POWER_DIR)/*.vcd
+	python3 scripts/power_windows.py $(POWER_DIR)/idle.log $(POWER_DIR)/workload.log $(POWER_ACTIVITY)
+
+# Power of both windows at one corner
+POWER_SDC := constraints/wrc_func.sdc
+POWER_SCOPE := power_dump_tb/bench/dut
+
+$(POWER_DIR)/power_%.txt: $(POWER_ACTIVITY) $(POWER_DB) scripts/idle_power.tcl $(POWER_SDC) $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)
+	@rm -f $@
+	$(call power_session,$(POWER_DB),$@,$*,$(SIGNOFF_DIR)/parasitics/$*.spef)
+
+IDLE_RATIO = python3 scripts/idle_power_ratio.py $(1) --judge $(POWER_JUDGED) --windows $(POWER_ACTIVITY) \
+  --period-ns $(FCLK_PERIOD_NS) --stage $(POWER_STAGE) --netlist $(POWER_NETLIST)
 
 check-idle-power: $(POWER_FIGURES)
 	@rm -f $(CHECK_DIR)/check-idle-power.txt
-	python3 scripts/idle_power_ratio.py $(POWER_FIGURES) --windows $(POWER_DIR)/windows.txt --period-ns $(FCLK_PERIOD_NS) --stage $(POWER_STAGE) --netlist $(POWER_NETLIST) \
-	  --limit $(IDLE_LIMIT) --summary $(CHECK_DIR)/check-idle-power.txt
+	$(call IDLE_RATIO,$(POWER_FIGURES)) --limit $(IDLE_LIMIT) --summary $(CHECK_DIR)/check-idle-power.txt
 
-# The same figures against a limit of 1% must fail.
+# The same figures against a limit of 1% must fail. So must a copy of the
+# slow corner's figures whose idle power is raised to 16% of full load, with
+# the typical figures kept as they are, and the failure must name SS.
+BAD_POWER_DIR := $(POWER_DIR)/bad
 check-idle-power-bad: $(POWER_FIGURES)
-	@if python3 scripts/idle_power_ratio.py $(POWER_FIGURES) --windows $(POWER_DIR)/windows.txt --period-ns $(FCLK_PERIOD_NS) --stage $(POWER_STAGE) --netlist $(POWER_NETLIST) --limit 1; then \
+	@if $(call IDLE_RATIO,$(POWER_FIGURES)) --limit 1; then \
 	  echo "check-idle-power-bad: a 1% limit passed"; exit 1; fi
+	@mkdir -p $(BAD_POWER_DIR)
+	awk 'NR == FNR { if ($$1 == "busy") busy = $$3; next } $$1 == "idle" { $$3 = sprintf("%.4f", 0.16 * busy) } { print }' \
+	  $(POWER_DIR)/power_SS.txt $(POWER_DIR)/power_SS.txt > $(BAD_POWER_DIR)/power_SS.txt
+	@if $(call IDLE_RATIO,$(BAD_POWER_DIR)/power_SS.txt $(POWER_DIR)/power_TT.txt) --limit $(IDLE_LIMIT) > $(BAD_POWER_DIR)/ratio.log; then \
+	  cat $(BAD_POWER_DIR)/ratio.log; echo "check-idle-power-bad: a slow-corner idle share of 16% passed"; exit 1; fi
+	@grep "^FAIL" $(BAD_POWER_DIR)/ratio.log
+	@grep -q "^FAIL check-idle-power: .* 16.0% (limit 15%), SS corner" $(BAD_POWER_DIR)/ratio.log \
+	  || { echo "check-idle-power-bad: refused, but not for the slow corner"; exit 1; }
 	@echo "check-idle-power-bad: refused as expected"
 
 # Every check, then one summary line each in checks/summary.txt
 checks:
 	@rm -f $(CHECK_DIR)/check-*.txt
-	@failed=0; for check in check-scan-shift check-x-reset check-slvt check-idle-power; do \
+	@failed=0; for check in check-scan-shift check-x-reset check-slvt check-idle-power check-views; do \
 	  $(MAKE) --no-print-directory $$check FLOW_DIR=$(FLOW_DIR) || failed=$$((failed + 1)); \
 	done; \
 	mkdir -p $(CHECK_DIR); \
-	for check in check-scan-shift check-x-reset check-slvt check-idle-power; do \
+	for check in check-scan-shift check-x-reset check-slvt check-idle-power check-views; do \
 	  cat $(CHECK_DIR)/$$check.txt 2>/dev/null || echo "FAIL $$check: no result"; \
 	done > $(CHECK_DIR)/summary.txt; \
 	echo "checks: summary in $(CHECK_DIR)/summary.txt"; cat $(CHECK_DIR)/summary.txt; \
 	test $$failed -eq 0
 
 # Every check refuses its bad input
-checks-bad: check-scan-shift-bad check-x-reset-bad check-slvt-bad check-idle-power-bad
+checks-bad: check-scan-shift-bad check-x-reset-bad check-slvt-bad check-idle-power-bad check-views-bad

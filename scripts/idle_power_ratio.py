@@ -3,29 +3,51 @@
 import argparse
 import sys
 
+TEXT_LINES = {"corner", "parasitics", "database", "constraints"}
+
 parser = argparse.ArgumentParser()
-parser.add_argument("figures", help="power.txt from idle_power.tcl")
+parser.add_argument("figures", nargs="+", help="power_CORNER.txt from idle_power.tcl, one a corner")
+parser.add_argument("--judge", required=True, help="the corner whose share is held to the limit")
 parser.add_argument("--limit", type=float, default=15.0, help="largest idle share, percent")
 parser.add_argument("--stage", choices=["placed", "final"], required=True)
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--windows", required=True, help="windows.txt of the activity runs")
 parser.add_argument("--period-ns", type=float, default=1.066667)
-parser.add_argument("--summary", help="file for a one-line summary")
+parser.add_argument("--summary", help="file for the summary, verdict first")
 args = parser.parse_args()
 
-power = {}
-try:
-    for line in open(args.figures):
-        fields = line.split()
-        if not fields:
-            continue
-        if len(fields) % 2 != 1:
-            sys.exit(f"idle power: unreadable line in {args.figures}: {line.strip()}")
-        power[fields[0]] = {key: float(value) for key, value in zip(fields[1::2], fields[2::2])}
-except (OSError, ValueError) as error:
-    sys.exit(f"idle power: {error}")
-if set(power) != {"idle", "busy"}:
-    sys.exit(f"idle power: {args.figures} holds {sorted(power)}, expected idle and busy")
+
+def read_figures(path):
+    power = {}
+    try:
+        for line in open(path):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] in TEXT_LINES:
+                power[fields[0]] = line.strip().partition(" ")[2]
+                continue
+            if len(fields) % 2 != 1:
+                sys.exit(f"idle power: unreadable line in {path}: {line.strip()}")
+            power[fields[0]] = {key: float(value) for key, value in zip(fields[1::2], fields[2::2])}
+    except (OSError, ValueError) as error:
+        sys.exit(f"idle power: {error}")
+    missing = {"corner", "conditions", "parasitics", "idle", "busy"} - set(power)
+    if missing:
+        sys.exit(f"idle power: {path} has no {', '.join(sorted(missing))} line")
+    if power["busy"]["cells_mw"] <= 0:
+        sys.exit(f"idle power: full-load standard-cell power is {power['busy']['cells_mw']} mW in {path}")
+    return power
+
+
+corners = {}
+for path in args.figures:
+    power = read_figures(path)
+    if power["corner"] in corners:
+        sys.exit(f"idle power: corner {power['corner']} given twice")
+    corners[power["corner"]] = power
+if args.judge not in corners:
+    sys.exit(f"idle power: no figures of the {args.judge} corner among {', '.join(args.figures)}")
 
 windows = {}
 try:
@@ -39,30 +61,41 @@ try:
 except (OSError, ValueError, KeyError, ZeroDivisionError) as error:
     sys.exit(f"idle power: unreadable windows in {args.windows}: {error}")
 
-idle = power["idle"]["cells_mw"]
-busy = power["busy"]["cells_mw"]
-if busy <= 0:
-    sys.exit(f"idle power: full-load standard-cell power is {busy} mW")
-share = 100.0 * idle / busy
-
 if args.stage == "placed":
     basis = "placed design before the clock tree, ideal clocks and estimated wires"
 else:
     basis = "final netlist with extracted parasitics"
+
+
+def describe(corner):
+    power = corners[corner]
+    idle = power["idle"]["cells_mw"]
+    busy = power["busy"]["cells_mw"]
+    conditions = power["conditions"]
+    point = f"{corner} corner ({conditions['voltage_v']:g} V, {conditions['temperature_c']:g} C)"
+    return idle, busy, 100.0 * idle / busy, point
+
+
+idle, busy, share, point = describe(args.judge)
 verdict = "PASS" if share <= args.limit else "FAIL"
-line = (f"{verdict} check-idle-power: idle {idle:.3f} mW against full load {busy:.3f} mW of standard-cell power, "
-        f"{share:.1f}% (limit {args.limit:g}%), typical corner, {basis}, {args.netlist}, "
-        f"idle {windows['idle_start_ns']} to {windows['idle_end_ns']} ns of test=idle, "
-        f"full load {load} of test=workload; "
-        f"an estimate, since the macros have a typical view only")
-print(f"idle window: sequential {power['idle']['sequential_mw']:.3f}, combinational "
-      f"{power['idle']['combinational_mw']:.3f}, clock {power['idle']['clock_mw']:.3f}, "
-      f"leakage {power['idle']['leakage_mw']:.3f} mW")
-print(f"busy window: sequential {power['busy']['sequential_mw']:.3f}, combinational "
-      f"{power['busy']['combinational_mw']:.3f}, clock {power['busy']['clock_mw']:.3f}, "
-      f"leakage {power['busy']['leakage_mw']:.3f} mW")
-print(line)
+lines = [f"{verdict} check-idle-power: idle {idle:.3f} mW against full load {busy:.3f} mW of standard-cell power, "
+         f"{share:.1f}% (limit {args.limit:g}%), {point}, {basis} ({corners[args.judge]['parasitics']}), "
+         f"{args.netlist}, idle {windows['idle_start_ns']} to {windows['idle_end_ns']} ns of test=idle, "
+         f"full load {load} of test=workload; an estimate, since the macros have a typical view only"]
+for corner in sorted(corners):
+    if corner != args.judge:
+        idle, busy, share, point = describe(corner)
+        lines.append(f"  also at the {point}: idle {idle:.3f} mW against full load {busy:.3f} mW, "
+                     f"{share:.1f}%, same netlist and windows ({corners[corner]['parasitics']})")
+
+for corner in sorted(corners):
+    for window in ("idle", "busy"):
+        figures = corners[corner][window]
+        print(f"{corner} {window} window: sequential {figures['sequential_mw']:.3f}, combinational "
+              f"{figures['combinational_mw']:.3f}, clock {figures['clock_mw']:.3f}, "
+              f"leakage {figures['leakage_mw']:.3f} mW")
+print("\n".join(lines))
 if args.summary:
     with open(args.summary, "w") as out:
-        out.write(line + "\n")
+        out.write("\n".join(lines) + "\n")
 sys.exit(0 if verdict == "PASS" else 1)

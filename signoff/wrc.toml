@@ -18,6 +18,20 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Committed hand-off views against the ones rebuilt from the final layout
+# (make views-release)
+[[rebuilt]]
+committed = "views/wrc.lef"
+built = "$flow/views/release/wrc.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$flow/views/release/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$flow/views/release/*.sdc"
+
 # Modes
 [[mode]]
 name = "func"

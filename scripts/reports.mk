@@ -1,0 +1,45 @@
+# Timing and power reports of the final layout for the hand-off
+REPORT_DIR := $(FLOW_DIR)/reports/handoff
+TIMING_REPORT_DIR := $(REPORT_DIR)/timing
+POWER_REPORT_DIR := $(REPORT_DIR)/power
+REPORT_MODES := func shift bist
+REPORT_CORNERS := SS TT FF
+REPORT_PORT_GROUPS := $(TIMING_REPORT_DIR)/port_groups.tsv
+REPORT_SPEFS := $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)
+
+# Each session takes two threads, so make -j3 stays within six.
+REPORT_THREADS := 2
+
+.PHONY: timing-reports power-reports
+
+# Timing
+# One session a mode and corner: with several corners loaded, some figures
+# take the slow corner's values.
+TIMING_REPORTS := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(TIMING_REPORT_DIR)/timing_$(mode)_$(corner).rpt))
+report_mode = $(word 1,$(subst _, ,$(1)))
+report_corner = $(word 2,$(subst _, ,$(1)))
+
+$(REPORT_PORT_GROUPS): signoff/wrc.limits.toml scripts/port_groups.py
+	@mkdir -p $(dir $@)
+	python3 scripts/port_groups.py $< --mode func > $@
+
+$(TIMING_REPORT_DIR)/timing_%.rpt: private FLOW_SDC = constraints/wrc_$(call report_mode,$*).sdc
+$(TIMING_REPORT_DIR)/timing_%.rpt: $(FINAL_DB) flow/reports_timing.tcl flow/setup.tcl $(foreach mode,$(REPORT_MODES),constraints/wrc_$(mode).sdc) \
+                                   constraints/wrc_base.sdc $(REPORT_PORT_GROUPS) $(REPORT_SPEFS)
+	$(call report_session,flow/reports_timing.tcl,$(FINAL_DB),$(call report_mode,$*),$(call report_corner,$*),$@,$(SIGNOFF_DIR)/parasitics/$(call report_corner,$*).spef)
+
+timing-reports: $(TIMING_REPORTS)
+	@{ head -1 $(TIMING_REPORT_DIR)/summary_func_SS.tsv; \
+	   for report in $(TIMING_REPORTS); do \
+	     name=$$(basename $$report .rpt); tail -n +2 $(TIMING_REPORT_DIR)/summary_$${name#timing_}.tsv; \
+	   done; } > $(TIMING_REPORT_DIR)/summary.tsv
+	@column -t $(TIMING_REPORT_DIR)/summary.tsv
+	@echo "timing-reports: written to $(TIMING_REPORT_DIR)"
+
+# Power
+# The activity runs and the per-corner sessions are those of check-idle-power.
+power-reports: $(POWER_FIGURES) scripts/power_report.py
+	@test "$(POWER_STAGE)" = final || { echo "power-reports: no final database in $(FLOW_DIR)"; exit 1; }
+	python3 scripts/power_report.py $(POWER_FIGURES) --windows $(POWER_ACTIVITY) --limits signoff/wrc.limits.toml \
+	  --limit $(IDLE_LIMIT) --netlist $(POWER_NETLIST) --period-ns $(FCLK_PERIOD_NS) --out $(POWER_REPORT_DIR)
+	@column -t $(POWER_REPORT_DIR)/summary.tsv
