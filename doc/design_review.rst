@@ -4,6 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. Rows R1 to R15 come from that review, and
 rows S1 to S6 from a second reading of the plan once its fixes were in.
+Rows V1 to V6 come from a review of the first signed-off layout (SO3) at
+the frozen outline.
 Every fix below is in the plan and the interface specification. The last
 column names where each finding is covered, either a run of the top-level
 testbench (its ``test=`` plusarg) or a run of the flow. Results are in the
@@ -184,6 +186,55 @@ run records (``runs/``) and the README.
      - The address phase is captured while the internal reset is active
        and served when it ends, with ``ahb_hreadyout`` low until then.
      - ``test=reset_fclk``
+   * - V1
+     - Any netlist change after the freeze, such as an ECO that adds 2% of
+       cells, moved the die and every pin, because the floorplan derived
+       the outline from the synthesized area.
+     - serious
+     - The die of the freeze, 218.16 x 109.08 um, is a setting of the
+       floorplan, which prints the utilization and stops above 60%.
+       ``check-floorplan`` fails on any other die.
+     - ``make check-floorplan``, ``make check-floorplan-bad``, the
+       outline goals of sign-off
+   * - V2
+     - The worst hold path at FF had 3.9 ps, so a few ps of extraction or
+       clock-tree difference at chip level would make it fail. The ECO
+       stage repaired only negative slack.
+     - moderate
+     - The ECO stage repairs hold on extracted parasitics to 12 ps, which
+       covers the 10 ps of the settings and the difference between the
+       flow's extraction and sign-off's.
+     - hold at FF in sign-off, R8 to R14
+   * - V3
+     - The clock skew of 27.3 ps left 2.7 ps to the 30 ps aim, so any
+       change to the tree could pass it.
+     - moderate
+     - The tree builder's skew limit is 15 ps, and clock nets are routed on
+       M5 to M7, the layers its balance assumes.
+     - clock skew in sign-off, R8 to R14
+   * - V4
+     - Idle power was judged at the typical corner only, where leakage is
+       a smaller share than at SS, 0.63 V, 100 C.
+     - moderate
+     - ``check-idle-power`` judges the 15% at SS on the final netlist with
+       extracted parasitics, and gives the typical figure as a second line.
+     - ``make check-idle-power``
+   * - V5
+     - Mutants that survived: a root clock gate held open, a read register
+       that reloads the same word, and a victim list trusted one sweep
+       later. The first breaks the idle power target.
+     - moderate
+     - The specification states when the block is idle and that no
+       register-file clock rises then, and bounds the shortfall answer. The
+       mutants that no port, register or power figure can tell apart are
+       argued below.
+     - ``test=idle``, ``test=shortfall``
+   * - V6
+     - The run records gave the worst slacks but no paths.
+     - minor
+     - The release run's record gives the worst paths of each mode with
+       their class, the clock tree summary and the power by group.
+     - the release run record
 
 Results
 -------
@@ -211,3 +262,49 @@ Every bench run named above passes in the whole sign-off run SO3
      - 65,586 placed cells after routing, against 53,931 from synthesis.
    * - R15
      - Every macro input path meets setup and hold in SO3.
+
+Surviving mutants
+-----------------
+
+Four mutants of the sign-off draw survive the testbench. The held-open root
+gate of wave-table bank 0, which survived before, now fails ``test=idle``,
+because a register-file clock rises inside the idle window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - mutant
+     - why no run fails
+   * - ``wrc_victim.sv:393``, CU 12's held record, resident bit inverted
+     - A hold takes a new record only two cycles after that record's event,
+       while its resident bit is still set, and only for a release parked
+       behind a waiting save. One save waits at a time, and a second save
+       for the same CU is formed only after the first is taken, by which
+       time the parked release has gone out and the old hold is dropped.
+       The inverted term is therefore never read with a live hold, and no
+       port or register differs.
+   * - ``wrc_victim.sv:404``, the freed-record term of the bank clock
+       enable stuck at 0
+     - After a save that ``sv_ready`` held is taken, the term adds one edge
+       on the bank clock so that the hold of the now free record is dropped.
+       Without it the hold stays until the next launch or event on that
+       bank. The held record is not resident, so the scanner skips it, and
+       the record can still go to a new wave. No port or register differs,
+       and the mutant has one clock edge fewer, so idle power goes down.
+   * - ``wrc_sram_1r1w.sv:88``, bank 7's read register loaded every cycle
+     - The reload changes the register only in cycles after an edge without
+       a read. The scanner and the BIST compare use it two edges after a
+       read, when both versions have just loaded the same word, and this
+       holds even if the macro's output is unknown after an edge without a
+       read. The macro pins do not change.
+   * - ``wrc_victim.sv:73``, CU 13's freed-level window, a constant bit
+       inverted
+     - This one can be seen at the ports. When a sweep of CU 13 ends in the
+       same cycle as one of its two cheapest waves is freed and a cheaper
+       wave is launched, the mutant keeps only one of the two. If that wave
+       then retires, a shortfall request takes 61 cycles where the
+       interface specification allows 6. ``test=shortfall`` checks that
+       bound over 131 offsets on CU 5 and 57 cases on CU 10, but the case
+       needs one phase of CU 13's sweep, and the testbench does not reach
+       it. This is a known miss of the testbench.

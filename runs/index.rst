@@ -138,3 +138,69 @@ in the work tree.
      - 65,586 (sign-off's count, tie cells in)
      - 13,634
      - :doc:`signoff-02-pass`
+   * - R8
+     - f414148, ECO stage of 6452a3e
+     - GDS, sign-off slack only
+     - +14.2
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - not read
+     - not read
+     - :doc:`closure-01-hold-and-skew`
+   * - R9
+     - R8 with a 15 ps skew limit
+     - GDS, sign-off slack only
+     - +30.3
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - not read
+     - not read
+     - :doc:`closure-01-hold-and-skew`
+   * - R10
+     - R9, clusters of 16 within 20 um
+     - ECO stage (flow)
+     - +43.7
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - not read
+     - not read
+     - :doc:`closure-01-hold-and-skew`
+   * - R11
+     - R9, clock slew aim 50 ps
+     - ECO stage (flow)
+     - +42.5
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - not read
+     - not read
+     - :doc:`closure-01-hold-and-skew`
+   * - R12
+     - R9, clock nets on M4 to M7
+     - ECO stage (flow)
+     - +29.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - not read
+     - not read
+     - :doc:`closure-01-hold-and-skew`
+   * - R13
+     - R9, clock nets on M5 to M7
+     - ECO stage (flow)
+     - +30.1
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - not read
+     - not read
+     - :doc:`closure-01-hold-and-skew`
