@@ -210,7 +210,7 @@ run records (``runs/``) and the README.
        change to the tree could pass it.
      - moderate
      - The tree builder's skew limit is 15 ps, and clock nets are routed on
-       M5 to M7, the layers its balance assumes.
+       M5 to M7, so short branches no longer take the narrow layers.
      - clock skew in sign-off, R8 to R14
    * - V4
      - Idle power was judged at the typical corner only, where leakage is

@@ -617,6 +617,13 @@ during reset, or BIST running. Its test enable is ``scan_en``, so all gates
 are transparent in shift. The macros' clock pins join the register tree of
 their unit.
 
+The tree builder may not spend skew on data paths beyond 15 ps, and the
+clock nets are routed on M5 to M7 only. With 40 ps allowed and the clock on
+M2 to M7, the register clock arrivals spread over 27.3 ps (SO3), and with
+both changes over 26.0 ps (R14). Hold is repaired on the routed and
+extracted layout to 12 ps, which leaves the 10 ps that the settings name
+after the difference between the flow's extraction and sign-off's.
+
 Idle budget
 ~~~~~~~~~~~
 

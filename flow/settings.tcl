@@ -22,9 +22,9 @@ set tap_distance 25
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
-# The tree is balanced on M5's resistance, so its wires stay on M5 to M7.
-# Routed on M2 to M7 as well, short branches took the narrow layers and the
-# register clock arrivals spread over 27 ps.
+# Clock nets stay on M5 to M7. Routed on M2 to M7, short branches took the
+# narrow layers and the register clock arrivals spread over 27 ps, against
+# 23 ps on M5 to M7.
 set clock_min_routing_layer M5
 set clock_max_routing_layer M7
 

@@ -73,12 +73,12 @@ reaches.
 
 Two causes were found. The tree builder was allowed 40 ps of skew, which it
 spends on data paths, so the tree came out with 21.1 ps of skew by its own
-reckoning before routing. And the tree is balanced on M5's resistance while
-the router laid the clock nets on M2 to M7, with 8.6 mm of the 20.7 mm of
-clock wire on M2 and M3 in R9. The runs below changed one thing each from
-R9. Each started from R9's placed database, and the spread is read with the
-flow's own extraction at SS, which gave 26.8 ps for R9 where sign-off's
-parasitics gave 24.8 ps.
+reckoning before routing. And the router laid the clock nets on M2 to M7,
+with 8.6 mm of the 20.7 mm of clock wire on the narrow M2 and M3 in R9,
+while the flow estimates clock wires with M5's resistance. The runs below
+changed one thing each from R9. Each started from R9's placed database, and
+the spread is read with the flow's own extraction at SS, which gave 26.8 ps
+for R9 where sign-off's parasitics gave 24.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +120,16 @@ parasitics gave 24.8 ps.
      - +30.1 ps
 
 R13's settings went into the flow (skew limit 15 ps, clock nets on M5 to
-M7). Rebuilt from synthesis, the layout of R14 read 25.1 ps with the flow's
-extraction. Its sign-off figures are in the run record of the release. The
-launch and registers gates still sit behind three buffers that the builder
-added to balance their small branches, and a group of about 300 tracker
-flops arrives up to 10 ps after the rest. Neither is fixed.
+M7). Rebuilt from synthesis as R14, the layout read 25.1 ps with the flow's
+extraction, and the sign-off command gave 26.0 ps, against 27.3 ps in SO3.
+Our reading of sign-off's parasitics (func, SS, mean of early and late)
+gives 24.4 ps, between ``g_lane[2].u_lane.buffer[47]`` at 213.8 ps and
+``u_tracker.free_registers[147]`` at 238.2 ps. The sign-off figure is
+1.6 ps higher and names no pair. About 180 tracker flops far from the root gates arrive up to 10 ps
+after the rest of the tracker's branch, and the launch and registers gates
+still sit behind three buffers that the builder added to balance their
+small branches. Estimating clock wires with M6's resistance instead of
+M5's changed nothing in the tree, and routing the clock on M6 and M7 alone
+spread the arrivals over 28.1 ps. Neither remaining cause is fixed, so the
+skew keeps 4 ps to the plan's aim of 30 ps. The timing repair and the ECO
+stage leave clock nets alone, so they do not spend it.
