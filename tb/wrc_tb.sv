@@ -166,6 +166,8 @@ module wrc_tb;
   longint last_activity = 0;
   bit idle_edge = 1'b0;
   longint rises_seen = 0;
+  longint record_launch_edge[NUM_CU][NUM_RECORDS];
+  longint cu_event_edge[NUM_CU];
 
   always @(posedge fclk) begin
     bit bus_active;
@@ -256,6 +258,8 @@ module wrc_tb;
     // transfers of this edge
     if (lc_valid) begin
       model.on_launch(int'(lc_cu), int'(lc_record), lc_desc);
+      if (lc_cu < NUM_CU)
+        record_launch_edge[lc_cu][lc_record] = model.now;
       if (log_on)
         launch_edges.push_back(model.now);
     end
@@ -278,6 +282,8 @@ module wrc_tb;
     for (int q = 0; q < num_lanes; q++)
       if (rt_valid[q]) begin
         model.on_event(q, rt_event[24 * q +: 24]);
+        if (rt_event[24 * q + 1 +: 3] < CUS_PER_LANE)
+          cu_event_edge[q * CUS_PER_LANE + int'(rt_event[24 * q + 1 +: 3])] = model.now;
         if (log_on)
           lane_edges[q].push_back(model.now);
       end
@@ -1953,110 +1959,204 @@ module wrc_tb;
     int launch_latency;
     int worst_answer;
     int steps;
+    int group_cu[8];
+    int record_a[8];
+    logic [127:0] wave_e[8];
 
-    // Waves A, B and C (cheapest first) on a CU that has seen no event for
-    // 140 cycles plus settle. A retires, D (cheaper than B) launches gap
-    // cycles after A's event and retires. A request that finds no eligible
-    // wave must then be answered with a shortfall within 6 cycles, since B
-    // is still known as the cheapest wave.
-    task shortfall_step(int cu, int settle, int gap, int order, bit awake);
-      logic [127:0] waves[3];
-      logic [127:0] wave_d;
-      longint quiet_end;
-      longint event_a;
-      longint accept_d;
-      longint launch_d;
-      longint event_d;
-      longint handshake;
+    function logic [127:0] shortfall_wave(int ctx, int prio, int deadline, int cost, int reg_granules,
+                                          int scratch_granules, int slots);
+      logic [95:0] payload;
+      payload = {wrc_bench_util::random_word(), wrc_bench_util::random_word(), wrc_bench_util::random_word()};
+      return make_desc(ctx, prio, deadline, reg_granules, scratch_granules, slots, cost, payload[84:0]);
+    endfunction
+
+    // Group position p gets 8 - p register and 8 - p scratch granules. Its E
+    // takes all the register granules and its D all the scratch granules. The
+    // E and the D of each step launch in position order, so each fits only
+    // its own CU, because the earlier CUs have given theirs away and the later
+    // ones have fewer. CUs outside the group get no slots.
+    task shortfall_caps(int slots);
+      logic [31:0] value[NUM_CU];
+      for (int c = 0; c < num_cu; c++)
+        value[c] = {10'b0, 6'd0, 1'b0, 7'(RESET_CAP_SCRATCH), 8'(RESET_CAP_REG)};
+      for (int p = 0; p < 8; p++)
+        value[group_cu[p]] = {10'b0, 6'(slots), 1'b0, 7'(8 - p), 8'(8 - p)};
+      for (int c = 0; c < num_cu; c++)
+        u_ahb.add(NONSEQ, 1'b1, addr_cu_cap(c), value[c]);
+      u_ahb.run();
+    endtask
+
+    // A takes two slots, so each CU with three or fewer free gets one
+    task shortfall_new_a(string what);
+      for (int p = 0; p < 8; p++)
+        push(shortfall_wave(1, 1, wrc_bench_util::random_range(0, 65535), wrc_bench_util::random_range(0, 255),
+                            0, 0, 2));
+      wait_launched(100, what);
+      for (int p = 0; p < 8; p++) begin
+        record_a[p] = -1;
+        for (int r = 0; r < num_records; r++)
+          if (u_cu.alive[group_cu[p]][r] && desc_context(u_cu.wave[group_cu[p]][r]) == 1)
+            record_a[p] = r;
+        check(record_a[p] >= 0, $sformatf("%s: CU %0d got no wave A", what, group_cu[p]));
+      end
+    endtask
+
+    // One step at one offset on every CU of the group. The CUs hold A, B and
+    // C (cheapest first) and have seen no event for 160 cycles, so the block
+    // is idle and every scanner has stopped. E, dearer than C, then launches
+    // on each CU and restarts its bank's scanner. A retires offset cycles
+    // after E's launch, and D, cheaper than B, launches gap cycles after A's
+    // event. Once D has retired, a request masked to the CU must be answered
+    // with a shortfall within 6 cycles, because B is still known.
+    task shortfall_step(int offset, int gap);
+      logic [127:0] wave_d[8];
+      longint launch_e[8];
+      longint event_a[8];
+      longint first;
+      longint launches;
+      longint events;
       longint count;
-      int record_a;
-      int record_d;
-      int answer;
+      int record_d[8];
       string what;
-      what = $sformatf("shortfall on CU %0d, A retired %0d cycles after the quiet period, D %0d cycles later",
-                       cu, settle, gap);
+      what = $sformatf("shortfall with A retired %0d cycles after E and D %0d cycles after A", offset, gap);
 
-      // A and D priority 1, B 2, C 3; in the even steps D is of B's priority but weighs less
-      waves[0] = weighted(1, 1, wrc_bench_util::random_range(0, 65535), wrc_bench_util::random_range(0, 255));
-      waves[1] = weighted(2, 2, 0, 200);
-      waves[2] = weighted(3, 3, wrc_bench_util::random_range(0, 65535), wrc_bench_util::random_range(0, 255));
-      wave_d = steps % 2 == 0 ? weighted(4, 2, 0, 10) : weighted(4, 1, 0, wrc_bench_util::random_range(0, 255));
-      count = model.launch_count;
-      for (int i = 0; i < 3; i++)
-        push(waves[(i + order) % 3]);
-      wait_launches(count + 3, 100, what);
-      record_a = record_of(cu, waves[0]);
+      // D of priority 1, or of B's priority and lighter, by turns
+      for (int p = 0; p < 8; p++) begin
+        wave_e[p] = shortfall_wave(8 + p, 5, 0, 255, 8 - p, 0, 1);
+        if ((p + offset) % 2 == 0)
+          wave_d[p] = shortfall_wave(p, 2, 0, 10, 0, 8 - p, 1);
+        else
+          wave_d[p] = shortfall_wave(p, 1, 0, wrc_bench_util::random_range(0, 255), 0, 8 - p, 1);
+      end
 
-      // A's event, and D's descriptor early enough for its launch to come gap cycles later
-      quiet_end = model.last_event + IDLE_AFTER;
-      event_a = quiet_end + settle;
-      accept_d = event_a + gap - launch_latency;
+      // The first E is taken 20 cycles after the block has gone idle. The Es
+      // launch 3 cycles apart, so lane neighbours (positions p and p + 4)
+      // retire A 12 cycles apart. An E whose descriptor would meet a D on the
+      // ld_ port moves one cycle on.
+      first = last_activity + IDLE_AFTER + 20 + launch_latency;
+      if (first < model.now + 4 + launch_latency)
+        first = model.now + 4 + launch_latency;
+      for (int p = 0; p < 8; p++) begin
+        launch_e[p] = p == 0 ? first : launch_e[p - 1] + 3;
+        for (int q = 0; q < p; q++)
+          if (launch_e[p] == launch_e[q] + offset + gap)
+            launch_e[p]++;
+        event_a[p] = launch_e[p] + offset;
+      end
 
-      // With awake set, ID reads keep the block out of its idle state, in which
-      // the scan stops, so that the scan phase moves with the settle time
-      if (awake)
-        while (model.now + 60 < event_a) begin
-          logic [31:0] data;
-          reg_read(ADDR_ID, data);
-          cycles(50);
+      // E, A's retire and D, edge by edge
+      launches = model.launch_count;
+      events = model.event_count;
+      for (longint at = launch_e[0] - launch_latency; at <= event_a[7] + gap; at++) begin
+        bit due;
+        due = 1'b0;
+        for (int p = 0; p < 8; p++)
+          if (at == launch_e[p] - launch_latency || at == event_a[p] || at == event_a[p] + gap - launch_latency)
+            due = 1'b1;
+        if (due) begin
+          before_edge(at, what);
+          for (int p = 0; p < 8; p++) begin
+            if (at == launch_e[p] - launch_latency)
+              push(wave_e[p]);
+            if (at == event_a[p] + gap - launch_latency)
+              push(wave_d[p]);
+            if (at == event_a[p])
+              u_cu.retire(group_cu[p], record_a[p]);
+          end
         end
-      if (accept_d < event_a) begin
-        before_edge(accept_d, what);
-        push(wave_d);
       end
-      before_edge(event_a, what);
-      u_cu.retire(cu, record_a);
-      if (accept_d == event_a)
-        push(wave_d);
-      else if (accept_d > event_a) begin
-        before_edge(accept_d, what);
-        push(wave_d);
+      wait_launches(launches + 16, 100, what);
+
+      for (int p = 0; p < 8; p++) begin
+        int cu;
+        int record_e;
+        longint late;
+        cu = group_cu[p];
+        record_e = record_of(cu, wave_e[p]);
+        check(record_launch_edge[cu][record_e] == launch_e[p],
+              $sformatf("%s on CU %0d: E launched in cycle %0d, not %0d", what, cu,
+                        record_launch_edge[cu][record_e], launch_e[p]));
+        check(cu_event_edge[cu] == event_a[p], $sformatf("%s on CU %0d: A's event went out in cycle %0d, not %0d",
+                                                         what, cu, cu_event_edge[cu], event_a[p]));
+        record_d[p] = record_of(cu, wave_d[p]);
+        late = record_launch_edge[cu][record_d[p]] - event_a[p];
+        check(late == gap, $sformatf("%s on CU %0d: D launched %0d cycles after A's event", what, cu, late));
       end
-      wait_launches(count + 4, 100, what);
-      launch_d = model.last_launch;
-      record_d = model.last_record;
-      check(model.last_event == event_a, $sformatf("%s: A's event went out in cycle %0d, not %0d", what,
-                                                   model.last_event, event_a));
-      check(launch_d - event_a >= 4, $sformatf("%s: D launched only %0d cycles after A's event", what,
-                                               launch_d - event_a));
 
-      // D retires, then the request of B's priority
-      event_d = launch_d + 10;
-      before_edge(event_d, what);
-      u_cu.retire(cu, record_d);
-      before_edge(event_d + 10, what);
-      count = u_request.taken_count;
-      u_request.push(make_request(15, 2, 1 + steps % 3, 20'(1) << cu));
-      while (u_request.taken_count == count)
-        @(negedge fclk);
-      wait_lifted(300, what);
-      handshake = model.request_time;
-      answer = int'(model.lifted_time - handshake);
-      check(answer <= 6, $sformatf("%s: pq_ready rose %0d cycles after the handshake, not within 6", what, answer));
-      check(model.formed == 0, $sformatf("%s: %0d saves for waves of the request's priority", what, model.formed));
-      check_read(ADDR_STATUS, 32'h1 << STATUS_SHORTFALL, 32'h0000_0070, {what, ": STATUS"});
-      if (answer > worst_answer)
-        worst_answer = answer;
-      steps++;
+      // D retires, then one request per CU, priority 2 as B's
+      before_edge(model.now + 3, what);
+      for (int p = 0; p < 8; p++)
+        u_cu.retire(group_cu[p], record_d[p]);
+      wait_events(events + 16, 50, what);
+      cycles(10);
+      for (int p = 0; p < 8; p++) begin
+        string where;
+        int answer;
+        where = $sformatf("%s on CU %0d", what, group_cu[p]);
+        count = u_request.taken_count;
+        u_request.push(make_request(15, 2, 1 + steps % 3, 20'(1) << group_cu[p]));
+        while (u_request.taken_count == count)
+          @(negedge fclk);
+        wait_lifted(300, where);
+        answer = int'(model.lifted_time - model.request_time);
+        check(answer <= 6, $sformatf("%s: pq_ready rose %0d cycles after the handshake, not within 6", where, answer));
+        check(model.formed == 0, $sformatf("%s: %0d saves for waves of the request's priority", where, model.formed));
+        check_read(ADDR_STATUS, 32'h1 << STATUS_SHORTFALL, 32'h0000_0070, {where, ": STATUS"});
+        if (answer > worst_answer)
+          worst_answer = answer;
+        steps++;
+      end
 
-      // B and C retire, which starts the next quiet period
+      // next A, then E retires, which starts the next quiet period
+      shortfall_new_a(what);
       count = model.event_count;
-      for (int r = 0; r < num_records; r++)
-        if (u_cu.alive[cu][r])
-          u_cu.retire(cu, r);
-      wait_events(count + 2, 50, what);
+      for (int p = 0; p < 8; p++)
+        u_cu.retire(group_cu[p], record_of(group_cu[p], wave_e[p]));
+      wait_events(count + 8, 50, what);
+    endtask
+
+    // Eight CUs run side by side, one per wave table bank and two per lane.
+    // B and C stay resident for the whole group.
+    task shortfall_group(int parity);
+      int gaps[3];
+      string what;
+      gaps = '{5, 8, 13};
+      what = $sformatf("shortfall on the %s CUs", parity ? "odd" : "even");
+      for (int p = 0; p < 8; p++)
+        group_cu[p] = 4 * (p % 4) + 2 * (p / 4) + parity;
+
+      u_cu.hold = 1'b1;
+      shortfall_caps(1);
+      for (int p = 0; p < 8; p++)
+        push(shortfall_wave(2, 2, 0, 200, 0, 0, 1));
+      wait_launched(100, what);
+      shortfall_caps(2);
+      for (int p = 0; p < 8; p++)
+        push(shortfall_wave(3, 3, wrc_bench_util::random_range(0, 65535), wrc_bench_util::random_range(0, 255),
+                            0, 0, 1));
+      wait_launched(100, what);
+      shortfall_caps(4);
+      shortfall_new_a(what);
+      shortfall_caps(6);
+
+      for (int offset = 0; offset <= 69; offset++)
+        shortfall_step(offset, 4);
+
+      // later launches of D, at fewer offsets
+      for (int g = 0; g < 3; g++)
+        for (int offset = 5 * g; offset <= 69; offset += 16)
+          shortfall_step(offset, gaps[g]);
+      restore_caps();
+      drain(what);
     endtask
 
     task test_shortfall();
       logic [127:0] warm;
       longint start;
-      int first_steps;
-      int gaps[3];
-      gaps = '{5, 8, 13};
       worst_answer = 0;
       steps = 0;
 
-      // one wave on an idle CU gives the launch latency and the CU's last event
+      // one wave on an idle CU gives the launch latency
       restrict_cus(16'h0020);
       u_cu.hold = 1'b1;
       warm = weighted(6, 3, 0, 0);
@@ -2068,25 +2168,11 @@ module wrc_tb;
       wait_events(1, 50, "shortfall latency");
       $display("bench: launch latency %0d cycles on an idle block", launch_latency);
 
-      // every offset of A's retire from the quiet period, D at the earliest launch that counts
       start = model.now;
-      for (int settle = 0; settle <= 130; settle++)
-        shortfall_step(5, settle, 4, 0, 1'b1);
-      $display("bench: shortfall on CU 5 with D 4 cycles after A's event, A at 0 to 130 cycles after the quiet period: %0d steps in %0d cycles, pq_ready again within %0d cycles",
+      shortfall_group(0);
+      shortfall_group(1);
+      $display("bench: shortfall on every CU with A retired 0 to 69 cycles after E and D 4 cycles after A, and at 14 offsets with D 5, 8 or 13 cycles after A: %0d requests in %0d cycles, pq_ready again within %0d cycles",
                steps, model.now - start, worst_answer);
-
-      // later launches of D and other orders of A, B and C, on an even CU left to go idle before A retires
-      restore_caps();
-      restrict_cus(16'h0400);
-      start = model.now;
-      first_steps = steps;
-      for (int g = 0; g < 3; g++)
-        for (int settle = g; settle <= 130; settle += 7)
-          shortfall_step(10, settle, gaps[g], settle % 3, 1'b0);
-      $display("bench: shortfall on CU 10 with D 5, 8 and 13 cycles after A's event: %0d steps in %0d cycles, pq_ready again within %0d cycles",
-               steps - first_steps, model.now - start, worst_answer);
-      restore_caps();
-      drain("shortfall");
       verify("shortfall");
     endtask
 
