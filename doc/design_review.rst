@@ -225,9 +225,9 @@ run records (``runs/``) and the README.
        later. The first breaks the idle power target.
      - moderate
      - The specification states when the block is idle and that no
-       register-file clock rises then, and bounds the shortfall answer. The
-       mutants that no port, register or power figure can tell apart are
-       argued below.
+       register-file clock rises then, and bounds the shortfall answer, and
+       the testbench checks both. The mutants that no port, register or
+       power figure can tell apart are argued below.
      - ``test=idle``, ``test=shortfall``
    * - V6
      - The run records gave the worst slacks but no paths.
@@ -239,8 +239,10 @@ run records (``runs/``) and the README.
 Results
 -------
 
-Every bench run named above passes in the whole sign-off run SO3
-(``runs/signoff-02-pass.rst``). The runs named for the other rows gave:
+Every bench run named above passes in the sign-off run of release 1.0
+(``runs/release-1.0.rst``), on the RTL and on both netlists. The two reset
+runs share one bench run, ``+test=reset_fclk,reset_tck``. The runs named
+for the other rows gave:
 
 .. list-table::
    :header-rows: 1
@@ -252,23 +254,50 @@ Every bench run named above passes in the whole sign-off run SO3
      - ``check-x-reset`` passes on the synthesized and the final netlist in
        both reset orders: no control output is unknown after reset.
    * - R8, S1
-     - SO3 times the shift mode with the scan flops' enable pins held and
-       every root gate passing the clock: setup +618 ps at SS, hold +3.9 ps
-       at FF; the bist mode meets setup by +15.7 ps and hold by +3.9 ps.
-   * - R12
-     - Idle standard-cell power is 6.8% of full load (``check-idle-power``,
-       final netlist, typical corner, an estimate).
+     - The release run times the shift mode with the scan flops' enable
+       pins held and every root gate passing the clock: setup +613 ps at
+       SS, hold +12.4 ps at FF; the bist mode meets setup by +39.4 ps and
+       hold by +12.4 ps.
+   * - R12, V4
+     - Idle standard-cell power is 11.8% of full load at SS and 6.8% at TT
+       (``check-idle-power``, final netlist with the sign-off extraction,
+       an estimate).
    * - R14
-     - 65,586 placed cells after routing, against 53,931 from synthesis.
+     - 66,968 placed cells after routing, against 53,931 from synthesis.
    * - R15
-     - Every macro input path meets setup and hold in SO3.
+     - Every macro input path meets setup and hold in the release run.
+   * - V1
+     - The release layout has the frozen die, 218.16 x 109.08 um
+       (23,796.9 um2, 2.000), and sign-off's outline goals pass.
+       ``check-floorplan-bad`` refuses a die 0.54 um wider.
+   * - V2
+     - Hold at FF is +12.4 ps in every mode (3.9 ps in SO3). The worst
+       endpoints are all scan links, repaired by the ECO stage.
+   * - V3
+     - Clock skew is 26.0 ps (27.3 ps in SO3), 4 ps inside the 30 ps aim.
+       Two causes remain and are named in
+       ``runs/closure-01-hold-and-skew.rst``.
+   * - V5
+     - The held-open gate fails ``test=idle`` and the broken freed-level
+       window fails ``test=shortfall``. Mutants caught: 29 of 30 and 18 of
+       20 in control logic.
+   * - V6
+     - ``runs/release-1.0.rst`` gives the ten worst paths of each mode with
+       their class, the clock tree and the power by group.
 
 Surviving mutants
 -----------------
 
-Four mutants of the sign-off draw survive the testbench. The held-open root
-gate of wave-table bank 0, which survived before, now fails ``test=idle``,
-because a register-file clock rises inside the idle window.
+Three mutants of the sign-off draw survive the testbench, and none of them
+changes a port, a register or a power figure. Two that survived before are
+now caught: the held-open root gate of wave-table bank 0 fails ``test=idle``,
+because a register-file clock rises inside the idle window, and a constant
+bit inverted in CU 13's freed-level window (``wrc_victim.sv:73``) fails
+``test=shortfall``. That mutant keeps only one of the CU's two cheapest
+waves when a sweep ends in the cycle in which one of them is freed and a
+cheaper wave is launched, so a later shortfall answer takes 14 cycles or
+more where the interface specification allows 6. The run checks the bound
+on every CU at every offset of the scan after an idle period.
 
 .. list-table::
    :header-rows: 1
@@ -298,13 +327,3 @@ because a register-file clock rises inside the idle window.
        read, when both versions have just loaded the same word, and this
        holds even if the macro's output is unknown after an edge without a
        read. The macro pins do not change.
-   * - ``wrc_victim.sv:73``, CU 13's freed-level window, a constant bit
-       inverted
-     - This one can be seen at the ports. When a sweep of CU 13 ends in the
-       same cycle as one of its two cheapest waves is freed and a cheaper
-       wave is launched, the mutant keeps only one of the two. If that wave
-       then retires, a shortfall request takes 61 cycles where the
-       interface specification allows 6. ``test=shortfall`` checks that
-       bound over 131 offsets on CU 5 and 57 cases on CU 10, but the case
-       needs one phase of CU 13's sweep, and the testbench does not reach
-       it. This is a known miss of the testbench.

@@ -10,10 +10,11 @@ specified in the interface specification (*Interface of the wave residency
 controller*). This note covers what the chip needs beyond that.
 
 Figures marked as measured were read from one layout, the hand-off layout.
-It is named by its final DEF (sha256 ``831b834d...2eeb9c``) and final
-netlist (sha256 ``37354b1b...1d9dec``), whose full hashes stand at the head
-of ``doc/test_maps.rst``. Its sign-off report gave SIGNOFF PASS, and the
-manifest of a package built from it carries the same netlist hash. Other
+It is the layout of release 1.0 (``runs/release-1.0.rst``), named by its
+final DEF (sha256 ``daece4a8...30c9c1``) and final netlist (sha256
+``9da44386...ce8c094``), whose full hashes stand at the head of
+``doc/test_maps.rst``. Its sign-off report gave SIGNOFF PASS, and the
+manifest of the package built from it carries the same netlist hash. Other
 figures are the specification's budgets.
 
 Outline and pins
@@ -116,13 +117,13 @@ block's registers, which the hand-off layout's sign-off measured as follows.
      - TT
      - FF
    * - ``fclk``
-     - 215 ps
-     - 158 ps
-     - 127 ps
+     - 222 ps
+     - 166 ps
+     - 134 ps
    * - ``tck``
-     - 81 ps
-     - 58 ps
-     - 46 ps
+     - 107 ps
+     - 78 ps
+     - 62 ps
 
 Every crossing between ``fclk`` and ``tck`` is inside the block and ends in
 a synchronizer.
@@ -252,7 +253,7 @@ with 2 mW for each macro. The hand-off layout's sign-off measured 1.50% on
 grid up to the straps adds to this, so the chip must budget its own share
 on top of the block's.
 
-The same sign-off put the block at 69.6 mW in the workload run at TT, of
+The same sign-off put the block at 69.8 mW in the workload run at TT, of
 which 63.5 mW is the macros. That is 3.2 mW a macro on average, more than
 the 2 mW that the IR-drop limit assumes. The macro figure rests on a
 typical-only register-file view and is an estimate.
@@ -261,7 +262,9 @@ An idle shader engine (no launches, every record resident, no preemption
 request) must draw at most 15% of the block's full-load standard-cell
 power. The block closes root clock gates on every unit that has nothing to
 do, and only the port registers, the gates' enables, the timestamp counter,
-the clock trunk and leakage keep drawing power.
+the clock trunk and leakage keep drawing power. The hand-off layout draws 11.8% of full load
+in idle at SS (2.325 against 19.79 mW) and 6.8% at TT, standard cells only
+and with the register files' typical view, so the figures are estimates.
 
 Hand-off package
 ----------------
@@ -434,8 +437,13 @@ or commit, so a rebuild of the same layout gives the same files.
 Known limitations and open items
 --------------------------------
 
-* The hold margin at FF is thin: 3.9 ps in the worst mode of the hand-off
-  layout's sign-off.
+* Hold at FF has 12.4 ps in the worst mode of the hand-off layout's
+  sign-off, and inside a larger chip the flat timing of the block may read
+  a few ps worse than the block alone.
+* The fclk register clock arrivals spread over 26.0 ps at SS.
+* A descriptor that waits in the port register keeps the intake's
+  register file clocked, so the chip's command processor should not hold
+  ``ld_valid`` high against a full queue while the engine is meant to idle.
 * The register files have a typical-only view. Their timing carries a 10%
   derate, and their power is an estimate that exceeds the 2 mW per macro of
   the IR-drop limit.

@@ -682,7 +682,7 @@ full-load window of ``test=workload``, where about one launch and one retire
 arrive each cycle. The macros' own power is left out of both windows, and
 rests on a typical-only view.
 
-.. list-table:: Idle power on the routed layout of run R7 (``check-idle-power``)
+.. list-table:: Idle power on the routed layout of release 1.0 (run R14, ``check-idle-power``)
    :header-rows: 1
 
    * - corner
@@ -690,16 +690,16 @@ rests on a typical-only view.
      - full load
      - idle share
    * - SS (judged)
-     - 2.063 mW
-     - 19.09 mW
-     - 10.8%
+     - 2.325 mW
+     - 19.79 mW
+     - 11.8%
    * - TT
-     - 1.478 mW
-     - 22.58 mW
-     - 6.5%
+     - 1.588 mW
+     - 23.30 mW
+     - 6.8%
 
 The slow corner has the larger share because leakage at 100 C reaches
-0.96 mW of the idle figure (0.13 mW at TT), while the lower supply cuts the
+1.17 mW of the idle figure (0.16 mW at TT), while the lower supply cuts the
 switching power of full load. Leakage is 5% of full load at SS, more than
 the 2% of the estimate above.
 

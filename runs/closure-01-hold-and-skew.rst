@@ -1,5 +1,5 @@
-R8 to R13: hold margin and clock skew at the frozen outline
-==========================================================
+R8 to R14: hold margin and clock skew at the frozen outline
+===========================================================
 
 These runs start from the frozen RTL (98c8925) and the fixed outline of
 f414148. The die no longer follows the netlist, and the floorplan printed

@@ -204,3 +204,14 @@ in the work tree.
      - not read
      - not read
      - :doc:`closure-01-hold-and-skew`
+   * - R14
+     - 9ac6d70 (RTL of 98c8925)
+     - GDS, sign-off of release 1.0
+     - +39.4
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 66,968 (sign-off's count, tie cells in)
+     - 13,798
+     - :doc:`release-1.0`
