@@ -84,6 +84,11 @@ test-maps-bad: $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS_MAP)
 	  || { echo "test-maps-bad: refused for the wrong reason"; exit 1; }
 	@echo "test-maps-bad: refused as expected"
 
+# The package carries the sign-off summary, so a checkout without a sign-off
+# run makes one first.
+$(SIGNOFF_REPORT):
+	$(MAKE) signoff
+
 # Netlist with the physical-only cells
 PHYSICAL_NETLIST := $(HANDOFF_VIEWS)/wrc_physical.v
 
