@@ -9,7 +9,7 @@ HANDOFF_REPORTS := $(FLOW_DIR)/reports/handoff
 VIEW_CHECK_DIR := $(CHECK_DIR)/views
 SIGNOFF_REPORT := $(SIGNOFF_DIR)/report.json
 
-.PHONY: handoff test-maps test-maps-bad views-release views-commit shift-views check-views check-views-bad \
+.PHONY: handoff handoff-package test-maps test-maps-bad views-release views-commit shift-views check-views check-views-bad \
         check-lef check-lef-bad check-liberty check-liberty-bad check-sdc check-sdc-bad
 
 # Shift-mode timing models
@@ -84,10 +84,6 @@ test-maps-bad: $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS_MAP)
 	  || { echo "test-maps-bad: refused for the wrong reason"; exit 1; }
 	@echo "test-maps-bad: refused as expected"
 
-# The package carries the sign-off summary, so a checkout without a sign-off
-# run makes one first.
-$(SIGNOFF_REPORT):
-	$(MAKE) signoff
 
 # Netlist with the physical-only cells
 PHYSICAL_NETLIST := $(HANDOFF_VIEWS)/wrc_physical.v
@@ -101,8 +97,16 @@ $(PHYSICAL_NETLIST): $(FINAL_DB) flow/physical_netlist.tcl
 # their own targets and are never left out: a missing folder stops the build.
 HANDOFF_SPEFS := $(foreach corner,SS TT FF,$(HANDOFF_VIEWS)/wrc_$(corner).spef)
 
-handoff: $(FINAL_GDS) $(FINAL_NETLIST) $(PHYSICAL_NETLIST) $(RELEASE_VIEWS) $(HANDOFF_SPEFS) $(MAP_FILES) \
-         $(SIGNOFF_REPORT) timing-reports power-reports
+# The package carries the sign-off summary, so a build without a sign-off
+# run makes one first. The package itself is built by a second make, which
+# reads the build folder as the sign-off run left it: the power figures
+# follow the final database only once it exists.
+handoff:
+	@test -f $(SIGNOFF_REPORT) || $(MAKE) signoff
+	$(MAKE) handoff-package
+
+handoff-package: $(FINAL_GDS) $(FINAL_NETLIST) $(PHYSICAL_NETLIST) $(RELEASE_VIEWS) $(HANDOFF_SPEFS) $(MAP_FILES) \
+                 $(SIGNOFF_REPORT) timing-reports power-reports
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef \
 	  $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/maps $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/signoff
