@@ -655,6 +655,16 @@ checkout dirty because the recording run had rewritten
 The committed ``views/`` equal the ones rebuilt in this run (``rebuilt``, 10
 of 10), and ``doc/test_maps.rst`` is the map of this layout.
 
+A second clean checkout, of 3249a14 (the same code), ran ``make handoff``
+from an empty build. Its own ``make signoff`` gave SIGNOFF PASS with 30
+checks, the record included, and every own check passed with the same
+figures. The package step then stopped: its rules had been read before the
+final database existed, so the power reports followed the placed design.
+fb6526d builds the package in a second make, and ``make handoff`` on that
+build then wrote the package in 6 s. Its files equal the release run's,
+byte for byte, apart from the GDS's timestamps and the commit in the maps'
+and manifest's headers.
+
 Not run or open
 ---------------
 
