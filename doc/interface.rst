@@ -13,6 +13,11 @@ meet on one resource, and the behaviour across resets.
 The figures below are for ``NUM_CU`` = 16, the built configuration. Port
 widths do not depend on ``NUM_CU``.
 
+This text covers releases 1.0 and 1.1. Release 1.1 adds the report of
+retire-event protocol errors (the ``EVENT_ERROR`` register, ``STATUS`` bit 7
+and ID version 0x02, under Event protocol errors); everything else is the
+same in both, and each addition is marked with its release.
+
 Terms
 -----
 
@@ -295,8 +300,11 @@ Lane *q* carries the events of CUs ``q*NUM_CU/4`` to ``(q+1)*NUM_CU/4 - 1``
 (CUs 4q to 4q+3 at 16 CUs). The CU array sends exactly one event for every
 launched wave, with the amounts of its descriptor. The block takes the
 amounts from the event. An event for a record that is not resident, or with
-amounts other than the launch's, is a protocol error whose effect is not
-specified.
+amounts other than the launch's, is a protocol error whose effect on the free
+counters, CHARGE and RELEASE is not specified. Release 1.1 reports events
+whose record is not resident (see Event protocol errors). Amounts or a
+context other than the launch's are neither checked nor reported in either
+release.
 
 Launch operation
 ----------------
@@ -359,6 +367,60 @@ An event adds the wave's amounts back to its CU's free counters, frees the
 record and counts the release in the release bank (below). A lane may pause
 for one cycle when a register read uses its release bank, or when it applies
 a release that was held for a save (see Preemption).
+
+Event protocol errors (release 1.1)
+-----------------------------------
+
+Each lane checks every event that it takes from its buffer. An event is an
+error when its CU field names a CU outside the lane (4 to 7 at 16 CUs), or
+when its record is not resident on its CU in the cycle in which the lane
+applies it: a second event for the same wave, a save-done for a wave that has
+already retired, or an event for a record that was never launched. An event
+taken while an earlier event for the same record is held for a waiting save
+(see Preemption) is an error too, since it is a second event for that wave.
+The check knows records, not waves: a second event for a wave whose record
+has meanwhile been given to a new wave finds the record resident, is not
+reported, and frees the new wave's record as in release 1.0. Detection
+changes nothing else: an erroneous event acts on the free counters, the
+records, CHARGE and RELEASE exactly as in release 1.0 (an effect that stays
+unspecified), and it is counted in ``EVENT_COUNT``.
+
+Timing of the check:
+
+* A lane takes an event that was sent on ``rt_valid[q]`` at edge *E*, and
+  applies it, at cycle 3 after *E* when its buffer is empty, no release is
+  held for a save and no ``RELEASE`` read is waiting. Otherwise it is taken
+  later, one event per cycle in the order sent. The check is made in the
+  cycle of the take. An event that is held for a save is checked then too,
+  and its later release is not checked again.
+* A record is resident from cycle 2 before the edge at which its launch
+  command's ``lc_valid`` is high until the cycle in which its event is
+  applied. The check reads the resident state before the edge at which the
+  event is applied: an event applied at the edge at which a launch makes its
+  record resident is an error, and the record stays allocated to the launched
+  wave. With an empty lane, an event sent 4 cycles or less before the launch
+  command of its record finds it resident; one sent 5 or more cycles before
+  is an error. With a busy lane the take is later, and so is the boundary.
+
+``EVENT_ERROR`` (0x0024) holds the first error since the last clear: its lane,
+CU, record and context (the fields of the erroneous event), with a flag,
+and a count of every error since the clear. The flag is also ``STATUS``
+bit 7. When lanes report errors in the same cycle, the lowest lane's error is
+the one kept (if the flag was clear), and the count adds one for each of
+them. The count stops at 255.
+
+The register takes an error 1 cycle after the event is applied, so at cycle
+4 after *E* with an empty lane. Writing 1 to bit 0 of ``EVENT_ERROR`` clears
+the whole register (writing 0 does nothing). The clear takes effect at cycle
+2 after the write's address phase. Errors that the register takes at that
+same edge are kept as the first errors after the clear: the flag stays 1 with
+the fields of the lowest lane among them, and the count restarts at their
+number. Errors taken at an earlier edge are cleared.
+
+A read of ``EVENT_ERROR`` or ``STATUS`` returns the state after the edge of
+the read's address phase. ``rst_n`` clears the register with the rest of the
+``fclk`` domain; ``tap_trst_n``, a BIST run and the bank clear after reset
+leave it as it is. Errors are found from the first event after each reset.
 
 Preemption
 ----------
@@ -462,13 +524,15 @@ after the one wait state of every read, because the macros then belong to the BI
    * - 0x0000
      - ``ID``
      - R
-     - 31:16 0x5752, 15:8 version 0x01, 7:0 ``NUM_CU``
+     - 31:16 0x5752, 15:8 version (0x01 in release 1.0, 0x02 in release
+       1.1), 7:0 ``NUM_CU``
    * - 0x0004
      - ``STATUS``
      - R
      - 0 BIST running, 1 BIST done, 2 BIST start refused, 3 BIST failed (a
        macro failed), 4 request active, 5 block active, 6 shortfall,
-       10:8 block level (request priority), 15:12 requesting context,
+       7 event error (release 1.1: the flag of ``EVENT_ERROR``; 0 in release
+       1.0), 10:8 block level (request priority), 15:12 requesting context,
        16 quiescent
    * - 0x0008
      - ``BIST_START``
@@ -500,6 +564,16 @@ after the one wait state of every read, because the macros then belong to the BI
      - ``EVENT_COUNT``
      - R
      - events taken on all lanes since reset, modulo 2\ :sup:`32`
+   * - 0x0024
+     - ``EVENT_ERROR``
+     - RW
+     - release 1.1 (reads 0 in release 1.0): 0 error flag, 2:1 lane,
+       7:3 CU (lane times ``NUM_CU``/4 plus the event's CU field, so a
+       field outside the lane gives a CU of the next lane or 16 to 19),
+       12:8 record, 19:16 context of the first event protocol error since
+       the last clear (fields 0 while the flag is 0),
+       31:24 error count (stops at 255); other bits read 0. Writing 1 to
+       bit 0 clears the register. See Event protocol errors
    * - 0x0100 + 4c
      - ``CU_CAP[c]``
      - RW
@@ -568,6 +642,16 @@ Where requests meet
      - refused: the ``STATUS`` refused bit is set and nothing else changes
    * - ``PREEMPT_CLEAR`` and a request handshake in the same cycle
      - cannot happen, since ``pq_ready`` is low while a request is active
+   * - an event protocol error taken by ``EVENT_ERROR`` at the edge at which
+       a clear takes effect (release 1.1)
+     - the error is kept as the first one after the clear, and the count
+       restarts at the number of such errors
+   * - event protocol errors on two or more lanes in one cycle (release 1.1)
+     - the lowest lane's error is kept if none was kept before; the count
+       adds one for each lane
+   * - an event applied at the edge at which a launch makes its record
+       resident (release 1.1)
+     - the event is an error; the record stays allocated to the launched wave
 
 Quiescent means that no descriptor is queued or held in the port register,
 no record is allocated on any CU, no request is active, no block is up and
@@ -693,6 +777,9 @@ release banks by writing zeros through the BIST controllers, which takes
 returned, in the same cycle, at most 140 cycles after ``rst_n`` rises. No transfer is taken on any port before that cycle,
 except the AHB-Lite transfers above. The sender's credit counts start at 0
 with the reset.
+
+In release 1.1, ``EVENT_ERROR`` is cleared by ``rst_n`` and not by
+``tap_trst_n``.
 
 ``tap_trst_n`` low resets the TAP alone. Traffic on the other ports goes on.
 A BIST request from the TAP that the ``fclk`` side has not yet taken is
