@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. Rows R1 to R15 come from that review, and
 rows S1 to S6 from a second reading of the plan once its fixes were in.
 Rows V1 to V6 come from a review of the first signed-off layout (SO3) at
-the frozen outline.
+the frozen outline. Rows E1 to E15 come from a review of the ECO 1 plan
+(``doc/eco-1.rst``, release 1.1), made on the interface specification, the
+plan and the ECO plan alone.
 Every fix below is in the plan and the interface specification. The last
 column names where each finding is covered, either a run of the top-level
 testbench (its ``test=`` plusarg) or a run of the flow. Results are in the
@@ -235,6 +237,112 @@ run records (``runs/``) and the README.
      - The release run's record gives the worst paths of each mode with
        their class, the clock tree summary and the power by group.
      - the release run record
+
+   * - E1
+     - A second event for a held record, taken in the cycle after the save's
+       handshake, was released ahead of the held one; the check then
+       reported the held event a cycle late, with its context, which a
+       same-cycle clear or a lower lane's error could expose.
+     - serious
+     - The check runs on the taken event: a taken event whose record has a
+       held event is an error whether it is held too or released first, and
+       the held event's release is not checked again.
+     - ``test=event_errors_preempt`` (second event 0 to 4 edges before the
+       handshake, count exactly 1)
+   * - E2
+     - The CU field has 3 bits, so lane 0 with field 5 names CU 5. The plan's
+       multiplexer used the low two bits and read CU 1.
+     - serious
+     - A field outside the lane is an error, and ``EVENT_ERROR`` records
+       lane times 4 plus the field. The specification says so.
+     - ``test=event_errors`` (every lane, fields 4 to 7)
+   * - E3
+     - For the overwrite of a held event the release port is idle, so its
+       CU and record did not describe the error.
+     - moderate
+     - CU, record and context always come from the taken event.
+     - ``test=event_errors_preempt``
+   * - E4
+     - The figure "resident from 2 cycles before ``lc_valid``" was taken from
+       the specification, not derived from the pipeline.
+     - moderate
+     - Derived in the ECO plan from the A stage and the launch register.
+     - ``test=event_errors`` (events 0 to 7 cycles before the launch)
+   * - E5
+     - If the tracker cleared records through the register that holds
+       releases for a cycle, back-to-back duplicates would be missed.
+     - moderate
+     - Not the case: records are cleared with the release of the same cycle.
+       The ECO plan states it.
+     - ``test=event_errors`` (second event in the next cycle)
+   * - E6
+     - The 4/5-cycle boundary holds only with an empty lane.
+     - minor
+     - The specification says that a busy lane takes the event later and
+       moves the boundary with it.
+     - specification only
+   * - E7
+     - A duplicate retire after the record was given to a new wave is not
+       an error by the record's state, though the list of error kinds
+       suggested it.
+     - moderate
+     - The specification says that the check knows records, not waves.
+     - ``test=event_errors`` (event after the record's reuse)
+   * - E8
+     - After an error, counters are unspecified, so a bench cannot predict
+       later traffic on that CU.
+     - minor
+     - The reference model stops checking the counters of a CU that took
+       an erroneous event, and says so.
+     - ``test=event_errors`` (mid-traffic part)
+   * - E9
+     - The edge that a read of ``EVENT_ERROR`` samples, and the effect of a
+       BIST run, were not stated.
+     - minor
+     - Stated: a read returns the state after its address phase's edge; a
+       BIST run and the bank clear leave the register alone.
+     - ``test=event_errors`` (reads at exact edges)
+   * - E10
+     - New loads on the root of the reset tree and unbuffered select lines
+       on 1.0 nets could slow 1.0 paths, and the method repaired only new
+       nets.
+     - moderate
+     - A new load takes the nearest net of a buffered 1.0 net's tree.
+       Touched nets are repaired, and setup and hold are repaired on the
+       extracted wires after routing.
+     - sign-off of the ECO layout (``slack``)
+   * - E11
+     - A rerouted clock leaf could leave M5 to M7, and the nearest tracker
+       leaf might drive a register file's clock.
+     - moderate
+     - The router keeps the clock layer range of the release, and leaves
+       that drive a register file are not used.
+     - sign-off of the ECO layout (``clocks``)
+   * - E12
+     - Chains of 193 flops could pass 200, and the nearest flop could be a
+       ``tck`` flop.
+     - moderate
+     - A new flop joins only an ``fclk`` chain with fewer than 200 flops, and
+       the scan map is written again.
+     - ``check-scan-shift`` on the ECO netlist
+   * - E13
+     - New paths other than the multiplexer (the gate enable from four
+       lanes, the field selection) were not timed in the plan.
+     - moderate
+     - Timed in the first ECO layout: the check missed by 278 ps and was
+       split into two stages; the enable and the read data paths passed.
+     - ``runs/eco-1.rst``
+   * - E14
+     - Bounds taken from the splice cannot catch a splice that copies too
+       much.
+     - minor
+     - The ECO plan also gives a bound from the logic itself.
+     - sign-off goals of the ECO configuration
+   * - E15
+     - "26 pins" did not match the 25 register bits that change.
+     - minor
+     - The 26th is the gate's enable pin; the plan now says so.
+     - ``doc/eco-1.rst``
 
 Results
 -------
