@@ -51,11 +51,13 @@ $(RELEASE_DIR)/wrc_%.sdc: constraints/wrc_%.sdc scripts/view_header.py scripts/h
 
 views-release: $(RELEASE_VIEWS)
 
-# Committed copies of the release views and of the test maps
+# Committed copies of the release views and of the test maps, one folder and
+# one map document a release
+RELEASE_NAME ?= 1.0
 views-commit: $(RELEASE_VIEWS) $(MAPS_DIR)/test_maps.rst
-	@mkdir -p views
-	cp $(RELEASE_VIEWS) views/
-	cp $(MAPS_DIR)/test_maps.rst doc/test_maps.rst
+	@mkdir -p views/$(RELEASE_NAME)
+	cp $(RELEASE_VIEWS) views/$(RELEASE_NAME)/
+	cp $(MAPS_DIR)/test_maps.rst doc/test_maps-$(RELEASE_NAME).rst
 
 # Scan and BIST maps
 MAP_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

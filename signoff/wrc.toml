@@ -21,15 +21,15 @@ model = ["sim/fakeregfile_128x64.sv"]
 # Committed hand-off views against the ones rebuilt from the final layout
 # (make views-release)
 [[rebuilt]]
-committed = "views/wrc.lef"
+committed = "views/1.0/wrc.lef"
 built = "$flow/views/release/wrc.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/1.0/*.lib"
 built = "$flow/views/release/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "views/1.0/*.sdc"
 built = "$flow/views/release/*.sdc"
 
 # Modes
