@@ -36,6 +36,13 @@ define picture
 	  || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 endef
 
+# $(call picture_with,script,def,png,environment)
+define picture_with
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(abspath $(2)) FLOW_PICTURE=$(abspath $(3)) $(4) \
+	$(PICTURE_TOOL) -no_splash -exit -gui $(1) > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+endef
+
 # Equivalence of the stitched netlist with the RTL
 EQUIV_TOOL ?= eqcheck
 EQUIV_DIR := $(FLOW_DIR)/equiv
