@@ -173,10 +173,14 @@ may add a buffer on one new net in five. The ECO sign-off configuration
 (``signoff/wrc-eco1.toml``) therefore bounds the logic that the ECO adds at
 1,600 cells.
 
-The nets that the ECO must reroute are the 1.0 nets that gain or lose a pin:
-about 730 tapped register outputs, 26 edited pins, the clock leaves and scan
-links of the new flops, and the nets of the cells that repair adds. The
-router may also move neighbouring wires. The bound is 2,500 rerouted nets.
+The nets that the ECO must reroute are the 1.0 nets that gain or lose a pin
+(about 730 tapped register outputs, 26 edited pins, the clock leaves and
+scan links of the new flops) together with the new nets and those of the
+cells that repair adds, about 2,000 in all. The router also moves 1.0 wires
+that cross the crowded area to make room: in the layout trials it moved
+about 2,200 of them. The bound is 5,000 rerouted nets, which covers both
+with a fifth to spare and would catch a change that spread its wires over
+the whole block (the block has about 70,600 nets).
 The splice's own counts (``build/eco/splice.txt``) and the figures of the
 sign-off run are in ``runs/eco-1.rst``.
 

@@ -36,10 +36,10 @@ $(ECO_SOURCES)/design.json: $(ECO_DIR)/sources.stamp
 eco-sources: $(ECO_SOURCES)/design.json
 
 # Synthesis of the patched RTL, with the release's script and settings
+ifeq ($(filter $(FLOW_DIR),$(ECO_DIR) $(ECO_FLOW_DIR)),)
 $(ECO_DIR)/synth.stamp: tools/synth.tcl $(SDC_FILES) FORCE | $(ECO_SOURCES)/design.json
 	$(call stamp,$(ECO_RTL_FILES),echo threads $(THREADS) cus $(NUM_CU);)
 
-ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 $(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth.stamp
 	$(call synthesize,$(ECO_RTL_FILES),$(FLOW_SDC),$(ECO_DIR)/synth)
 endif
@@ -55,7 +55,7 @@ eco-splice: $(ECO_FRAGMENT)
 
 # The layout rules are left out of a make that runs the release rules on the
 # ECO's folder (eco-checks, eco-views), which names the same files.
-ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
+ifeq ($(filter $(FLOW_DIR),$(ECO_DIR) $(ECO_FLOW_DIR)),)
 # The change of the routed 1.0 database
 $(ECO_FLOW_DIR)/eco1.stamp: $(FINAL_DB) $(ECO_FRAGMENT) $(SCAN_CHAINS_MAP) eco/layout.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,,$(call settings,Run); $(call settings,Routing); $(call settings,Placement); $(call settings,Scan); $(call settings,Clock tree);)
@@ -99,6 +99,8 @@ eco-signoff: $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_SYNTH_NETLIST) $(ECO_SOURCE
 	  --out $(ECO_SIGNOFF_DIR) > $(ECO_SIGNOFF_LOG) 2>&1; \
 	  status=$$?; grep -E "^(FAIL|OPEN|ERROR)|^SIGNOFF" $(ECO_SIGNOFF_LOG); \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
+	  $(MAKE) --no-print-directory eco-equiv > $(ECO_FLOW_DIR)/logs/eco-equiv.log 2>&1 || status=1; \
+	  grep -h "^equiv:" $(ECO_FLOW_DIR)/logs/eco-equiv.log || echo "equiv: no verdict"; \
 	  exit $$status
 
 # The checks of scripts/checks.mk with the ECO's files in place of the flow's.
@@ -110,7 +112,18 @@ ECO_CHECK_VARS = FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) FIN
   SCAN_CHAINS_MAP=$(ECO_SCAN_CHAINS_MAP) BENCH_FILES="$(ECO_BENCH_FILES)" SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
 ECO_CHECK_OLD = $(foreach file,$(ECO_SYNTH_NETLIST) $(ECO_FINAL_NETLIST) $(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_SCAN_CHAINS_MAP),-o $(file))
 
+# Marked old, the ECO's files no longer make their results out of date, so
+# the results are removed whenever the final database's content changes.
+define eco_fresh
+	@mkdir -p $(ECO_FLOW_DIR)
+	@sha256sum $(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) | cmp -s - $(ECO_FLOW_DIR)/results.stamp \
+	  || { rm -rf $(ECO_FLOW_DIR)/views $(ECO_FLOW_DIR)/checks $(ECO_FLOW_DIR)/reports/handoff $(ECO_FLOW_DIR)/handoff; \
+	       sha256sum $(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) > $(ECO_FLOW_DIR)/results.stamp; \
+	       echo "eco: results of an earlier ECO layout removed"; }
+endef
+
 eco-checks: $(ECO_FINAL_DEF) $(ECO_SYNTH_NETLIST) $(ECO_SOURCES)/design.json
+	$(eco_fresh)
 	@rm -f $(ECO_FLOW_DIR)/checks/check-*.txt
 	@mkdir -p $(ECO_FLOW_DIR)/checks
 	@failed=0; for check in $(ECO_CHECKS); do \
@@ -149,11 +162,30 @@ ECO_RELEASE_OLD = $(ECO_CHECK_OLD) -o $(ECO_FINAL_GDS)
 
 .PHONY: eco-views eco-views-commit eco-handoff
 eco-views: $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_SYNTH_NETLIST) $(ECO_SOURCES)/design.json
+	$(eco_fresh)
 	$(MAKE) --no-print-directory views-release test-maps $(ECO_RELEASE_VARS) $(ECO_RELEASE_OLD)
 
 eco-views-commit: eco-views
 	$(MAKE) --no-print-directory views-commit $(ECO_RELEASE_VARS) $(ECO_RELEASE_OLD)
 
 eco-handoff: eco-views
+	$(eco_fresh)
 	@test -f $(ECO_SIGNOFF_DIR)/report.json || $(MAKE) eco-signoff
 	$(MAKE) --no-print-directory handoff-package $(ECO_RELEASE_VARS) $(ECO_RELEASE_OLD)
+
+# Equivalence of the ECO's final netlist, scan chains included, with the
+# patched RTL, by the release's equivalence rule
+.PHONY: eco-equiv
+eco-equiv: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_SOURCES)/design.json
+	$(MAKE) --no-print-directory equiv FLOW_DIR=$(ECO_DIR) SCAN_CHAINS_NETLIST=$(ECO_FINAL_NETLIST) \
+	  SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_FINAL_NETLIST) -o $(ECO_SYNTH_NETLIST)
+
+# The same rule must refuse the ECO's netlist against the release 1.0 RTL.
+.PHONY: eco-equiv-bad
+eco-equiv-bad: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
+	@rm -rf $(ECO_DIR)/bad/synth && mkdir -p $(ECO_DIR)/bad/synth && cp -r $(ECO_DIR)/synth/stages $(ECO_DIR)/bad/synth/
+	@if $(MAKE) --no-print-directory equiv FLOW_DIR=$(ECO_DIR)/bad SCAN_CHAINS_NETLIST=$(ECO_FINAL_NETLIST) \
+	    SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) -o $(ECO_FINAL_NETLIST) -o $(ECO_SYNTH_NETLIST) > $(ECO_DIR)/equiv-bad.log 2>&1; then \
+	  tail -3 $(ECO_DIR)/equiv-bad.log; echo "eco-equiv-bad: the 1.1 netlist passed against the 1.0 RTL"; exit 1; fi
+	@grep -h "^equiv:" $(ECO_DIR)/equiv-bad.log
+	@echo "eco-equiv-bad: refused as expected"

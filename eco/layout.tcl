@@ -96,29 +96,43 @@ foreach inst [$block getInsts] {
         lappend released $inst [$inst getPlacementStatus]
     }
 }
-set released_nets [$block getNets]
+set released_nets [lmap net [$block getNets] {$net getName}]
 
 proc lock_released {touched} {
-    global released released_nets
+    global block released released_nets
     foreach {inst status} $released {
         $inst setPlacementStatus LOCKED
         $inst setDoNotTouch 1
     }
-    foreach net $released_nets {
-        if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    foreach name $released_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![dict exists $touched $name] && [$net getSigType] ni {POWER GROUND CLOCK}} {
             $net setDoNotTouch 1
         }
     }
 }
 
 proc unlock_released {} {
-    global released released_nets
+    global block released released_nets
     foreach {inst status} $released {
         $inst setDoNotTouch 0
         $inst setPlacementStatus $status
     }
-    foreach net $released_nets {
-        $net setDoNotTouch 0
+    foreach name $released_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 0
+        }
+    }
+}
+
+# Wire length of every routed net, to find the 1.0 nets that the router
+# moves as neighbours
+set routed_length [dict create]
+foreach name $released_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        dict set routed_length $name [$wire getLength]
     }
 }
 
@@ -178,6 +192,9 @@ foreach cell $eco_cells {
 set new_flops {}
 foreach flop $eco_flops {
     lassign $flop name master_name gate d qn
+    # Brackets are escaped as in the names that the 1.0 netlist brought in,
+    # so that a DEF reader takes the name whole, not as a bus bit.
+    regsub -all {([][])} $name {\\\1} name
     set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
     [$inst findITerm D] connect [resolve $d]
     [$inst findITerm QN] connect [resolve $qn]
@@ -548,11 +565,16 @@ foreach inst $new_insts {
 }
 global_connect
 
-# Slew, capacitance and fanout of the new nets; timing is repaired on the
-# extracted wires after routing
+# Slew, capacitance, fanout and setup of the new nets on placement
+# estimates, with 20 ps kept for the detours of routing; hold is repaired on
+# the extracted wires after routing
 lock_released $touched
 estimate_parasitics -placement
 repair_design
+# The repair weighs area against slack, and the few new paths that miss are
+# worth more area than its default allows.
+set_opt_config -area_per_period 30
+repair_timing -setup -setup_margin 20
 pad_new_cells
 detailed_placement
 check_placement -verbose
@@ -569,7 +591,14 @@ foreach inst [$block getInsts] {
     }
 }
 set rerouted 0
-dict for {name net} $touched {
+foreach name [dict keys $touched] {
+    # repair may have taken a touched net out with its buffer
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        dict unset touched $name
+        continue
+    }
+    dict set touched $name $net
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
@@ -584,52 +613,72 @@ fillers_back ECO1_FILL_
 global_connect
 write_db $::env(FLOW_OUTPUT)
 
-# Timing on extracted wires, and a hold round as in the 1.0 ECO stage
+# 1.0 nets whose wires the router changed join the nets that repair may
+# buffer, since a detour can break a slew or hold margin of the release.
+set moved 0
+foreach name $released_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $touched $name] || ![dict exists $routed_length $name] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[[$net getWire] getLength] != [dict get $routed_length $name]} {
+        dict set touched $name $net
+        incr moved
+    }
+}
+puts "eco1: $moved nets that the change left alone were rerouted as neighbours"
+
+# Timing and limits on extracted wires, and a repair round as in the 1.0 ECO
+# stage
 extract
 report_slack $reports/eco1_routed.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco1_routed_limits.rpt
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "eco1: setup %.1f ps, hold %.1f ps routed" $setup $hold]
-if {$setup < 0 || $hold < $eco_hold_margin} {
-    fillers_out
-    global_route -start_incremental
-    lock_released $touched
-    # Cells of the first round stay where they were routed
-    set before [dict create]
-    set first_round {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] 1
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend first_round $inst
-        }
+
+# Repair round: limits, setup and hold to the release's margin, on the new
+# nets and the ones the router moved. Cells of the first round stay where
+# they were routed.
+fillers_out
+global_route -start_incremental
+lock_released $touched
+set before [dict create]
+set first_round {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend first_round $inst
     }
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin $setup_margin
-    }
-    repair_timing -hold -hold_margin $eco_hold_margin
-    pad_new_cells
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
+}
+repair_design
+if {$setup < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+pad_new_cells
+detailed_placement
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
         }
     }
-    global_route -end_incremental
-    detailed_route -output_drc $reports/eco1_repair_drc.rpt -droute_end_iter 64 -verbose 1
-    unlock_released
-    foreach inst $first_round {
-        $inst setPlacementStatus PLACED
-    }
-    fillers_back ECO1_FILL2_
-    global_connect
-    write_db $::env(FLOW_OUTPUT)
-    extract
-    report_slack $reports/eco1_repaired.rpt
-    puts [format "eco1: setup %.1f ps, hold %.1f ps after the hold round" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
+global_route -end_incremental
+detailed_route -output_drc $reports/eco1_repair_drc.rpt -droute_end_iter 64 -verbose 1
+unlock_released
+foreach inst $first_round {
+    $inst setPlacementStatus PLACED
+}
+fillers_back ECO1_FILL2_
+global_connect
+write_db $::env(FLOW_OUTPUT)
+extract
+report_slack $reports/eco1_repaired.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco1_repaired_limits.rpt
+puts [format "eco1: setup %.1f ps, hold %.1f ps after the repair round" [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -41,8 +41,6 @@ built = "$flow/views/release/*.sdc"
 [frozen]
 start = "$base/wrc_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells come out where the new cells go; every other filler goes back under its own name and place"
 
 # Bounds that the ECO plan derives from the logic (doc/eco-1.rst, Bounds)
 [[goal]]
@@ -51,7 +49,7 @@ max = 1600
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 5000
 
 [[goal]]
 figure = "setup_slack_ns"
