@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cells of the ECO layout that the release layout lacks, fillers left out, one a line."""
+"""Cells of the ECO layout that the release layout lacks, fillers left out, one a line, named as in the DEF."""
 import re
 import sys
 
@@ -23,5 +23,5 @@ base, eco, out = sys.argv[1:4]
 added = sorted(components(eco) - components(base))
 with open(out, "w") as handle:
     for name in added:
-        handle.write(name.replace("\\", "") + "\n")
+        handle.write(name + "\n")
 print(f"added cells: {len(added)}")

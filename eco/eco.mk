@@ -150,9 +150,12 @@ ECO_PICTURE := $(ECO_FLOW_DIR)/wrc_eco1.png
 $(ECO_PICTURE): private FLOW_DIR := $(ECO_FLOW_DIR)
 $(ECO_PICTURE): $(ECO_FINAL_DEF) $(FINAL_DEF) eco/picture.tcl eco/added_cells.py
 	python3 eco/added_cells.py $(FINAL_DEF) $(ECO_FINAL_DEF) $(ECO_FLOW_DIR)/added_cells.txt
+	@rm -f $@
 	$(call picture_with,eco/picture.tcl,$(ECO_FINAL_DEF),$@,FLOW_HIGHLIGHT=$(abspath $(ECO_FLOW_DIR)/added_cells.txt))
 
 eco-picture: $(ECO_PICTURE)
+	@grep "^picture:" $(ECO_FLOW_DIR)/logs/picture.log
+	@test -s $(ECO_PICTURE) || { echo "eco-picture: no picture written"; exit 1; }
 
 # Release 1.1 views, maps, reports and hand-off package: the release rules of
 # scripts/handoff.mk and scripts/reports.mk with the ECO's files in place of

@@ -19,7 +19,10 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 set added [open $::env(FLOW_HIGHLIGHT)]
 set count 0
 while {[gets $added name] >= 0} {
-    gui::highlight_inst $name 0
+    if {[catch {gui::highlight_inst $name 0} message]} {
+        puts "picture: $message"
+        exit 1
+    }
     incr count
 }
 close $added
