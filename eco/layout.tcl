@@ -212,6 +212,82 @@ foreach edit $eco_reconnects {
 }
 puts "eco1: [llength $new_insts] cells and [llength $eco_nets] nets added, [llength $eco_reconnects] pins reconnected"
 
+proc nearest {items point} {
+    lassign $point x y
+    set best ""
+    set best_distance 1e18
+    foreach {item item_point} $items {
+        lassign $item_point item_x item_y
+        set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $item
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Leaf nets of a clock gate's tree: nets that drive flops, reached through
+# the tree's buffers. A leaf of a register file's clock is left out.
+proc clock_leaves {gate} {
+    global block
+    set leaves {}
+    set queue [list [[[$block findInst $gate] findITerm GCLK] getNet]]
+    while {$queue ne {}} {
+        set queue [lassign $queue net]
+        set drives_register 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master getType] eq "BLOCK"} {
+                # a leaf of a register file's clock is left alone
+                set drives_register 0
+                break
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} {
+                set drives_register 1
+            } elseif {[string match {BUF*} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+        if {$drives_register} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [location [$iterm getInst]]
+        }
+    }
+    error "eco1: clock net [$net getName] has no driver"
+}
+
+set leaves [dict create]
+proc gate_leaves {gate} {
+    global leaves
+    if {![dict exists $leaves $gate]} {
+        set items {}
+        foreach net [clock_leaves $gate] {
+            lappend items $net [driver_location $net]
+        }
+        if {$items eq {}} {
+            error "eco1: clock gate $gate has no leaf net"
+        }
+        dict set leaves $gate $items
+        puts "eco1: clock gate $gate has [expr {[llength $items] / 2}] leaf nets"
+    }
+    return [dict get $leaves $gate]
+}
+
 # Start locations: each new cell at the mean of its neighbours, the 1.0 pins
 # fixed, repeated so that a cone spreads between its ends. Nets of more than
 # 16 pins (reset, scan enable) say nothing about where a cell belongs.
@@ -252,26 +328,46 @@ set center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin]
 foreach inst $new_insts {
     dict set position [$inst getName] $center
 }
-for {set round 0} {$round < 30} {incr round} {
-    foreach inst $new_insts {
-        set name [$inst getName]
-        set points [dict get $anchors $name]
-        foreach other [dict get $neighbours $name] {
-            lappend points [dict get $position $other]
+set pinned [dict create]
+proc relax {rounds} {
+    global new_insts anchors neighbours position pinned
+    for {set round 0} {$round < $rounds} {incr round} {
+        foreach inst $new_insts {
+            set name [$inst getName]
+            if {[dict exists $pinned $name]} {
+                continue
+            }
+            set points [dict get $anchors $name]
+            foreach other [dict get $neighbours $name] {
+                lappend points [dict get $position $other]
+            }
+            if {$points eq {}} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach point $points {
+                lassign $point x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            dict set position $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
         }
-        if {$points eq {}} {
-            continue
-        }
-        set sum_x 0
-        set sum_y 0
-        foreach point $points {
-            lassign $point x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        dict set position $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
     }
 }
+relax 30
+
+# Each new flop goes to the driver of the nearest leaf of its clock gate, so
+# that its clock wire is as short as those of the 1.0 flops on that leaf, and
+# the cones settle again around the flops so placed.
+foreach {inst gate} $new_flops {
+    set name [$inst getName]
+    set net [nearest [gate_leaves $gate] [dict get $position $name]]
+    dict set position $name [dict get [gate_leaves $gate] $net]
+    dict set pinned $name 1
+}
+relax 10
+
 # A gate that drives an edited 1.0 pin sits at that pin's cell, so that the
 # edit adds one gate and no wire to the 1.0 path.
 foreach edit $eco_reconnects {
@@ -292,7 +388,14 @@ set bin_capacity 8
 set bin_count [dict create]
 set x_bins [expr {([$core xMax] - [$core xMin]) / $bin_size}]
 set y_bins [expr {([$core yMax] - [$core yMin]) / $bin_size}]
+set flops_first [dict keys $pinned]
 foreach inst $new_insts {
+    if {![dict exists $pinned [$inst getName]]} {
+        lappend flops_first [$inst getName]
+    }
+}
+foreach name $flops_first {
+    set inst [$block findInst $name]
     lassign [dict get $position [$inst getName]] x y
     set bin_x [expr {max(0, min($x_bins - 1, int(($x - [$core xMin]) / $bin_size)))}]
     set bin_y [expr {max(0, min($y_bins - 1, int(($y - [$core yMin]) / $bin_size)))}]
@@ -354,21 +457,6 @@ pad_new_cells
 detailed_placement
 check_placement -verbose
 
-proc nearest {items point} {
-    lassign $point x y
-    set best ""
-    set best_distance 1e18
-    foreach {item item_point} $items {
-        lassign $item_point item_x item_y
-        set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $item
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
 # A new load on a 1.0 net that repair has buffered takes the nearest net of
 # that buffer tree, which carries the same value, so that the root of a wide
 # net (reset, register outputs of the read decode) gains no far load.
@@ -426,63 +514,9 @@ foreach inst $new_insts {
 }
 puts "eco1: $moved_taps loads moved to a nearer net of their buffer tree"
 
-# Clock: the leaf net of the flop's clock gate nearest to it
-proc clock_leaves {gate} {
-    global block
-    set leaves {}
-    set queue [list [[[$block findInst $gate] findITerm GCLK] getNet]]
-    while {$queue ne {}} {
-        set queue [lassign $queue net]
-        set drives_register 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set master [[$iterm getInst] getMaster]
-            if {[$master getType] eq "BLOCK"} {
-                # a leaf of a register file's clock is left alone
-                set drives_register 0
-                break
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} {
-                set drives_register 1
-            } elseif {[string match {BUF*} [$master getName]]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal]} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            }
-        }
-        if {$drives_register} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
-proc driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [location [$iterm getInst]]
-        }
-    }
-    error "eco1: clock net [$net getName] has no driver"
-}
-
-set leaves [dict create]
+# Clock: the leaf net nearest to each new flop
 foreach {inst gate} $new_flops {
-    if {![dict exists $leaves $gate]} {
-        set items {}
-        foreach net [clock_leaves $gate] {
-            lappend items $net [driver_location $net]
-        }
-        if {$items eq {}} {
-            error "eco1: clock gate $gate has no leaf net"
-        }
-        dict set leaves $gate $items
-        puts "eco1: clock gate $gate has [expr {[llength $items] / 2}] leaf nets"
-    }
-    set net [nearest [dict get $leaves $gate] [location $inst]]
+    set net [nearest [gate_leaves $gate] [location $inst]]
     [$inst findITerm CLK] connect $net
     dict set touched [$net getName] $net
 }
