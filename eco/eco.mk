@@ -192,3 +192,6 @@ eco-equiv-bad: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 	  tail -3 $(ECO_DIR)/equiv-bad.log; echo "eco-equiv-bad: the 1.1 netlist passed against the 1.0 RTL"; exit 1; fi
 	@grep -h "^equiv:" $(ECO_DIR)/equiv-bad.log
 	@echo "eco-equiv-bad: refused as expected"
+
+# The default target builds the release 1.1 layout too
+all: $(ECO_FINAL_GDS)
