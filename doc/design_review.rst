@@ -393,6 +393,41 @@ for the other rows gave:
      - ``runs/release-1.0.rst`` gives the ten worst paths of each mode with
        their class, the clock tree and the power by group.
 
+The rows of ECO 1 were checked in the sign-off run of release 1.1
+(``runs/release-1.1.rst``), where every bench run of the patched bench
+passes on the patched RTL and on both netlists. The event-error runs share
+the bench run ``+test=registers,event_errors,event_errors_preempt,event_errors_reset``,
+which keeps the count within twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - #
+     - result
+   * - E1 to E9
+     - ``test=event_errors``, ``test=event_errors_preempt`` and
+       ``test=event_errors_reset`` pass, with exact expected values of every
+       field, on every lane, at the clear and read edges and after each
+       reset. Coverage of the patched RTL is 99.0% of lines and 94.4% of branches, and 29 of 30 (18 of 20 in control logic) of its
+       mutants are caught, the same three surviving as in release 1.0.
+   * - E10
+     - Setup +37.1 ps at SS and hold +12.4 ps at FF in every mode; no slew
+       or capacitance over its limit.
+   * - E11
+     - Clock skew 40.7 ps (26.0 ps in release 1.0, above the plan's aim
+       of 30 ps), worst clock pin slew 42.5 ps at TT against 60 ps. The
+       layout script chooses leaves only among those that drive no
+       register file.
+   * - E12
+     - ``check-scan-shift`` shifts all 48 chains of the ECO netlist; the
+       longest holds 200 flops.
+   * - E13
+     - The worst paths through the new logic are in ``runs/eco-1.rst``.
+   * - E14
+     - 1,307 cells added against the plan's bound of 1,600, and 4,911
+       nets rerouted against 5,000.
+
 Surviving mutants
 -----------------
 

@@ -10,12 +10,15 @@ specified in the interface specification (*Interface of the wave residency
 controller*). This note covers what the chip needs beyond that.
 
 Figures marked as measured were read from one layout, the hand-off layout.
-It is the layout of release 1.0 (``runs/release-1.0.rst``), named by its
-final DEF (sha256 ``daece4a8...30c9c1``) and final netlist (sha256
-``9da44386...ce8c094``), whose full hashes stand at the head of
-``doc/test_maps.rst``. Its sign-off report gave SIGNOFF PASS, and the
-manifest of the package built from it carries the same netlist hash. Other
-figures are the specification's budgets.
+It is the layout of release 1.1 (``runs/release-1.1.rst``): the release 1.0
+layout (``runs/release-1.0.rst``) with ECO 1, which adds the report of
+retire-event protocol errors (``runs/eco-1.rst``). It is named by its final
+DEF and netlist, whose hashes stand at the head of ``doc/test_maps-1.1.rst``.
+Its sign-off report gave SIGNOFF PASS, and the manifest of the package built
+from it carries the same netlist hash. Release 1.1 keeps the outline, every
+pin and the place of every release 1.0 cell, so a chip that was planned with
+release 1.0 takes it in the same slot; its timing models and maps are new.
+Other figures are the specification's budgets.
 
 Outline and pins
 ----------------
@@ -107,7 +110,8 @@ Clocks
 
 The block's own trees start at the ``fclk`` and ``tck`` pins. The chip
 balances its sender and receiver registers against the mean arrival at the
-block's registers, which the hand-off layout's sign-off measured as follows.
+block's registers, which the hand-off layout's sign-off measured as follows
+(release 1.0: 222, 166 and 134 ps for ``fclk``, the same for ``tck``).
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +121,9 @@ block's registers, which the hand-off layout's sign-off measured as follows.
      - TT
      - FF
    * - ``fclk``
-     - 222 ps
-     - 166 ps
-     - 134 ps
+     - 225 ps
+     - 168 ps
+     - 136 ps
    * - ``tck``
      - 107 ps
      - 78 ps
@@ -181,7 +185,7 @@ Memory BIST
 
 BIST runs March C- on all 20 macros at once, in three controllers. Which
 macro sits on which controller, its position there and its pass bit are in
-the BIST map in ``doc/test_maps.rst``. The north controller walks 128
+the BIST map in ``doc/test_maps-1.1.rst``. The north controller walks 128
 addresses and is busy for 1,282 cycles, and the west and east controllers
 walk 64 addresses in 642 cycles. The specification allows at most 1,500
 ``fclk`` cycles from the ``BIST_START`` write to the done bit, and the
@@ -220,18 +224,19 @@ Scan
 ----
 
 The block has 48 chains on ``scan_in[47:0]`` and ``scan_out[47:0]``. In
-the hand-off layout chains 0 to 46 hold 193 or 194 ``fclk`` flops and chain
-47 holds the 94 ``tck`` flops. No chain mixes the two clocks, and no chain
+the hand-off layout chains 0 to 46 hold 193 to 200 ``fclk`` flops (the 85
+flops of ECO 1 joined the chains nearest to them) and chain 47 holds the 94
+``tck`` flops. No chain mixes the two clocks, and no chain
 ends on the first stage of a synchronizer. The chains are stitched in
 placement order, so their contents come from the scan map of each hand-off
-and not from the RTL. The scan map in ``doc/test_maps.rst`` lists every
+and not from the RTL. The scan map in ``doc/test_maps-1.1.rst`` lists every
 chain's flops in shift order. Each flop feeds the next one from its
 inverting output, so the map also says which flops hold the complement of
 the bit shifted in.
 
 To shift, hold ``scan_en`` at 1 and both resets high, and drive the
 100 MHz shift clock on ``fclk`` and ``tck``. Every root clock gate is then
-transparent. A load of the longest chain (194 flops) takes 1.94 us. In
+transparent. A load of the longest chain (200 flops) takes 2.00 us. In
 functional mode ``scan_out`` is not specified: the RTL drives 0, and the
 layout drives the last flop of each chain.
 
@@ -249,11 +254,11 @@ to these straps.
 
 The block's static IR-drop limit is 3% per rail, judged from its M9 straps
 with 2 mW for each macro. The hand-off layout's sign-off measured 1.50% on
-``VDD`` (10.5 mV) and 1.55% on ``VSS`` (10.9 mV). The drop of the chip's
+``VDD`` (10.5 mV) and 1.56% on ``VSS`` (10.9 mV). The drop of the chip's
 grid up to the straps adds to this, so the chip must budget its own share
 on top of the block's.
 
-The same sign-off put the block at 69.8 mW in the workload run at TT, of
+The same sign-off put the block at 69.9 mW in the workload run at TT, of
 which 63.5 mW is the macros. That is 3.2 mW a macro on average, more than
 the 2 mW that the IR-drop limit assumes. The macro figure rests on a
 typical-only register-file view and is an estimate.
@@ -262,9 +267,10 @@ An idle shader engine (no launches, every record resident, no preemption
 request) must draw at most 15% of the block's full-load standard-cell
 power. The block closes root clock gates on every unit that has nothing to
 do, and only the port registers, the gates' enables, the timestamp counter,
-the clock trunk and leakage keep drawing power. The hand-off layout draws 11.8% of full load
-in idle at SS (2.325 against 19.79 mW) and 6.8% at TT, standard cells only
-and with the register files' typical view, so the figures are estimates.
+the clock trunk and leakage keep drawing power. The hand-off layout draws
+11.6% of full load in idle at SS (2.338 against 20.08 mW) and 6.7% at TT,
+standard cells only and with the register files' typical view, so the
+figures are estimates.
 
 Hand-off package
 ----------------
@@ -427,11 +433,17 @@ Rebuilding the views
    * - ``make handoff``
      - the whole package, after ``timing-reports`` and ``power-reports``
    * - ``make views-commit``
-     - copies the release views to ``views/`` and the maps to
-       ``doc/test_maps.rst``
+     - copies the release 1.0 views to ``views/1.0/`` and the maps to
+       ``doc/test_maps-1.0.rst``
+   * - ``make eco-views``, ``make eco-views-commit``, ``make eco-handoff``
+     - the same for release 1.1 from the ECO layout: views in
+       ``build/eco/flow/views/``, copies in ``views/1.1/`` and
+       ``doc/test_maps-1.1.rst``, and the package in
+       ``build/eco/flow/handoff/``
 
-The committed views under ``views/`` are the abstract, the timing models
-and the SDCs of the hand-off layout. Their header lines hold no date, path
+The committed views under ``views/1.1/`` are the abstract, the timing models
+and the SDCs of the hand-off layout, and ``views/1.0/`` holds those of
+release 1.0. Their header lines hold no date, path
 or commit, so a rebuild of the same layout gives the same files.
 
 Known limitations and open items
@@ -440,7 +452,10 @@ Known limitations and open items
 * Hold at FF has 12.4 ps in the worst mode of the hand-off layout's
   sign-off, and inside a larger chip the flat timing of the block may read
   a few ps worse than the block alone.
-* The fclk register clock arrivals spread over 26.0 ps at SS.
+* The fclk register clock arrivals spread over 40.7 ps at SS in release 1.1
+  (26.0 ps in release 1.0): the 85 flops of ECO 1 hang on existing leaves
+  of the tracker's clock, and the latest of them arrive later than the
+  flops that the tree was balanced for.
 * A descriptor that waits in the port register keeps the intake's
   register file clocked, so the chip's command processor should not hold
   ``ld_valid`` high against a full queue while the engine is meant to idle.

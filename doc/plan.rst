@@ -19,6 +19,10 @@ figure names the run that made it, it is an estimate from the kit's Liberty
 and LEF, and figures that rest on the macros are estimates in any case,
 because the macros have a typical view only.
 
+This plan is that of release 1.0. Release 1.1 adds the check of retire
+events (``wrc_event_check``) as an ECO on the release 1.0 layout; its logic,
+clocking and layout are in the ECO plan (``doc/eco-1.rst``).
+
 The sizing parameter is ``NUM_CU``. It is 16 as built, and 12, 16 or 20 are
 accepted, because the retire lanes split the CUs in quarters and each wave
 table bank holds two CUs. The figures below are for 16 CUs.

@@ -22,3 +22,26 @@ wrc,setup_slack_ns,0.039359
 wrc,synth_cells,53931
 wrc,timed_endpoints,69756
 wrc,wire_length_um,529691
+wrc-eco1,bench_bist_cycles,1293
+wrc-eco1,bench_full_load_end_ns,18410
+wrc-eco1,bench_full_load_start_ns,17191
+wrc-eco1,bench_idle_end_ns,4084
+wrc-eco1,bench_idle_start_ns,886
+wrc-eco1,bench_launch_latency_cycles,7
+wrc-eco1,bench_launches_per_cycle,1
+wrc-eco1,bench_retires_per_cycle,4
+wrc-eco1,bench_save_latency_cycles,6
+wrc-eco1,cell_area_um2,9068.19
+wrc-eco1,core_area_um2,23094.7
+wrc-eco1,die_area_um2,23796.9
+wrc-eco1,die_aspect_ratio,2
+wrc-eco1,excepted_endpoints,362
+wrc-eco1,exceptions,10
+wrc-eco1,hold_slack_ns,0.012405
+wrc-eco1,max_delays_ns,2.066
+wrc-eco1,period_ns,1.06667
+wrc-eco1,power_mw,69.9303
+wrc-eco1,setup_slack_ns,0.037144
+wrc-eco1,synth_cells,54395
+wrc-eco1,timed_endpoints,70351
+wrc-eco1,wire_length_um,562334
