@@ -215,3 +215,26 @@ in the work tree.
      - 66,968 (sign-off's count, tie cells in)
      - 13,798
      - :doc:`release-1.0`
+   * - T1 to T7
+     - ECO 1 on the layout of R14 (RTL of release 1.1 in
+       ``eco/release-1.1.patch``)
+     - ECO layout (flow), T6 and T7 also sign-off
+     - -431.0 to +46.5
+     - see record
+     - +12.3 (flow, T4 not run to the end)
+     - see record
+     - 0 in T1, T2, T5 to T7; 86 and 89 in T3, T4
+     - 68,275 in T7 (1,307 added)
+     - see record
+     - :doc:`eco-1`
+   * - R15
+     - f4ea638, ECO part at 272d2b9 (RTL of release 1.1)
+     - GDS, sign-off of release 1.1 (R14 and ECO 1 from a clean checkout)
+     - +37.1
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 68,275 (sign-off's count)
+     - 13,937
+     - :doc:`release-1.1`
