@@ -442,6 +442,12 @@ cheaper wave is launched, so a later shortfall answer takes 14 cycles or
 more where the interface specification allows 6. The run checks the bound
 on every CU at every offset of the scan after an idle period.
 
+The sign-off draw of release 1.1 (the patched RTL) has the same three
+survivors. One of its mutants fell in the new check, a resident bit stuck
+at 1 in the lookup of ``wrc_event_check.sv``, and the event-error run
+caught it. The ten that fell in the other files that the patch changes
+(the lanes, the register block and the top) were caught too.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78

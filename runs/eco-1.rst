@@ -146,6 +146,11 @@ And the setup repair after routing gave up at -181.8 ps in one run, since the
 spread cells left the multiplexers' select lines on x1 gates over long wires.
 T6 escapes the names, repairs setup on placement estimates before routing,
 and lets the repair round buffer the moved 1.0 nets as well as the new ones.
+The same sign-off run failed the plan's first bound on ``nets_rerouted``,
+2,500, at 4,845: that bound counted the nets whose pins change and left out
+the neighbours that the router moves. The plan now derives the bound with
+them (5,000, ``doc/eco-1.rst``), which T7 meets with 4,911, by a small
+margin.
 
 T6 then passed every check of its sign-off run but the record, which had no
 rows yet: setup +38.0 ps at SS, hold +12.4 ps at FF, 1,365 cells added and
