@@ -132,10 +132,13 @@ script and settings. ``eco/splice.py`` then compares the new netlist with the
 
 1. The filler cells are recorded and taken out, and every 1.0 cell is
    locked.
-2. The new cells and nets are created. Each new cell starts at the mean
-   location of the 1.0 pins that it connects to, repeated through the cone,
-   and detailed placement then puts it in the nearest free sites. No 1.0
-   cell moves.
+2. The new cells and nets are created. Each new flop starts at the driver
+   of the nearest leaf of its clock gate's tree, and each other new cell at
+   the mean location of the pins that it connects to, repeated through the
+   cone. A gate that drives an edited 1.0 pin sits at that pin's cell. The
+   cells are then spread so that no 5 x 5 um bin takes more than 8 of them,
+   keep two free sites on each side, and detailed placement puts them in the
+   nearest free sites. No 1.0 cell moves.
 3. A new load on a 1.0 net that repair has buffered (the reset, the read
    address registers, some register outputs) moves to the net of that buffer
    tree whose driver is nearest, so that no tree root gains a far load.
@@ -144,17 +147,19 @@ script and settings. ``eco/splice.py`` then compares the new netlist with the
    takes ``scan_en`` from the nearest scan flop's enable net, and is stitched
    into the ``fclk`` scan chain of the nearest 1.0 scan flop, ahead of it,
    where the chain has fewer than 200 flops. The scan map is written again.
-5. Slew, capacitance and fanout are repaired on the new and touched nets,
-   with the 1.0 cells and untouched nets marked untouchable.
+5. Slew, capacitance, fanout and setup (with 20 ps kept for routing) are
+   repaired on placement estimates, on the new and touched nets, with the
+   1.0 cells and untouched nets marked untouchable.
 6. Global routing runs incrementally: the wires of every net whose pins
    changed are removed, those nets and the new ones are routed, and the
    detailed router completes them. Other nets keep their wires, except where
    the router must move a neighbour.
 7. The recorded fillers that still fit are put back under their own names,
    and new fillers fill the rest.
-8. Parasitics are extracted, and setup and hold (to the release's 12 ps
-   margin) are repaired on the extracted wires if either misses, as in the
-   1.0 ECO stage, with steps 1, 5, 6 and 7 around the repair.
+8. Parasitics are extracted, the 1.0 nets that the router moved join the
+   touched ones, and a round of limits, setup and hold (to the release's
+   12 ps margin) is repaired on the extracted wires, as in the 1.0 ECO
+   stage, with steps 1, 6 and 7 around it.
 
 The 1.0 base has no spare cells, so this is an all-layer ECO. A metal-only
 change would have needed about as many spare gates as the cones hold (over a
@@ -180,7 +185,10 @@ cells that repair adds, about 2,000 in all. The router also moves 1.0 wires
 that cross the crowded area to make room: in the layout trials it moved
 about 2,200 of them. The bound is 5,000 rerouted nets, which covers both
 with a fifth to spare and would catch a change that spread its wires over
-the whole block (the block has about 70,600 nets).
+the whole block (the block has about 70,600 nets). The plan's first bound,
+2,500, left the neighbours out, and the first ECO layout that was signed
+off failed it (``runs/eco-1.rst``).
+
 The splice's own counts (``build/eco/splice.txt``) and the figures of the
 sign-off run are in ``runs/eco-1.rst``.
 
@@ -197,7 +205,7 @@ Verification
 * New bench runs for every error kind on every lane, in mid-traffic, on
   several lanes in one cycle, at a clear, after each reset and during a
   preemption (listed in the patched ``tb/runs.txt``).
-* Sign-off of the ECO database (``signoff/wrc_eco1.toml``): equivalence with
+* Sign-off of the ECO database (``signoff/wrc-eco1.toml``): equivalence with
   the resynthesized patched RTL, the netlist against the patched RTL, the
   frozen check against the 1.0 final DEF, timing at every corner and mode,
   and the project's own checks.
