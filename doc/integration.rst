@@ -220,6 +220,17 @@ Over the TAP:
    (done) must be 1, and bits 19:0 are the pass bits, all 1 when every
    macro passed. Capture again if bit 21 (running) is still 1.
 
+Retire-event errors
+-------------------
+
+From release 1.1 the block reports retire and save-done events for records
+that are not resident, events for a CU outside their lane and second events
+for a record held behind a waiting save. Bring-up software reads the first
+such error and a count in ``EVENT_ERROR`` (0x0024), sees its flag in
+``STATUS`` bit 7, clears it by writing 1, and tells the releases apart by
+the ID version (0x02 from release 1.1). The check changes nothing else, so
+a chip that drives the CU array's events correctly sees no difference.
+
 Scan
 ----
 
