@@ -47,6 +47,12 @@ locked and marked untouchable. 1,134 filler cells are new, in the sites
 that the new cells freed or took; the other fillers came back under their
 own names and places.
 
+The release 1.0 base has no spare cells, so every layer changed. A
+metal-only change would have needed spare gates of about the cones' size
+(1,032 gates here, mostly AND-OR cells and inverters) and 85 spare flops near
+the tracker's clock leaves, placed and tied off before release 1.0 was
+routed.
+
 The splice taps registers of the lanes, the tracker's resident map (and 1.0
 inverters on it), the register block and the reset synchronizer. It taps no
 net of ``u_intake``, whose ``ld_valid`` paths make the worst-path tables of
