@@ -121,3 +121,11 @@ What is open
 * ``nets_rerouted`` is 4,911 against the plan's bound of 5,000: the router
   moved 2,321 1.0 nets as neighbours, more than in the trials.
 * The other open items of release 1.0 stand (README).
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of 97da852 with an empty ``HOME``: 7
+passed, 0 failed, in about 9 minutes, the lock, design and bench checks of
+the ECO configuration on the patched sources among them (45 s). The commits
+after it change documents only.
