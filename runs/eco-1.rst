@@ -388,4 +388,6 @@ order on the synthesized and the final netlist, ``check-slvt`` counted 11.4%
 SLVT cells (7,764 of 68,275), ``check-views`` passed on the release 1.1
 views, ``check-floorplan`` passed its 21 items on the ECO DEF, and
 ``make eco-equiv`` proved the ECO's final netlist, scan chains included,
-equal to the patched RTL.
+equal to the patched RTL (13 s). The same rule refuses that netlist against
+the release 1.0 RTL (``make eco-equiv-bad``, NOT-EQUIVALENT after 361 s, run
+on the working build of T5).
