@@ -239,9 +239,7 @@ ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_ONLY=$(SIGNOFF_ONLY) \
 	bash scripts/ci.sh
 
-# Every check of sign-off on the final layout, then the project's own checks,
-# for release 1.0 and then for the ECO of release 1.1 (eco/eco.mk), which
-# starts from the release 1.0 layout.
+# Every check of sign-off on the final layout, then the project's own checks.
 # The whole output goes to a log, and the verdicts are printed at the end.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
 # the figures.
@@ -255,7 +253,6 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views-release
 	@signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
 	  status=$$?; grep -E "^(FAIL|OPEN|ERROR)|^SIGNOFF" $(SIGNOFF_LOG); \
 	  $(MAKE) --no-print-directory checks FLOW_DIR=$(FLOW_DIR) || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff SIGNOFF_RECORD=$(SIGNOFF_RECORD) || status=1; \
 	  exit $$status
 
 # Pictures of the placed and routed designs
@@ -276,7 +273,7 @@ clean:
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/reports.mk
-include eco/eco.mk
+include scripts/releases.mk
 
 # Hand-off views
 # Each corner's timing model comes from a session of its own: with several

@@ -14,6 +14,7 @@
     "rtl/wrc_victim.sv",
     "rtl/wrc_preempt.sv",
     "rtl/wrc_regs.sv",
+    "rtl/wrc_event_check.sv",
     "rtl/wrc_mbist.sv",
     "rtl/wrc_tap.sv",
     "rtl/wrc.sv"
@@ -66,7 +67,7 @@
       "+test=bist_fault +sram_fault=u_wave_table.g_bank[3] +sram_fault_everywhere_ns=4000",
       "+test=preempt",
       "+test=shortfall",
-      "+test=registers",
+      "+test=registers,event_errors,event_errors_preempt,event_errors_reset",
       "+test=limits",
       "+test=reset_fclk,reset_tck",
       "+test=hazards",

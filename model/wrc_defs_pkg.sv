@@ -17,7 +17,7 @@ package wrc_defs_pkg;
   localparam int RESET_CAP_SLOTS = 32;
 
   // identification
-  localparam logic [31:0] ID_VALUE = {16'h5752, 8'h01, 8'(NUM_CU)};
+  localparam logic [31:0] ID_VALUE = {16'h5752, 8'h02, 8'(NUM_CU)};
   localparam logic [31:0] IDCODE_VALUE = 32'h0A77_0001;
 
   // register map
@@ -30,6 +30,7 @@ package wrc_defs_pkg;
   localparam logic [15:0] ADDR_TIME = 16'h0018;
   localparam logic [15:0] ADDR_LAUNCH_COUNT = 16'h001C;
   localparam logic [15:0] ADDR_EVENT_COUNT = 16'h0020;
+  localparam logic [15:0] ADDR_EVENT_ERROR = 16'h0024;
 
   // STATUS bits
   localparam int STATUS_BIST_RUNNING = 0;
@@ -39,6 +40,7 @@ package wrc_defs_pkg;
   localparam int STATUS_REQUEST_ACTIVE = 4;
   localparam int STATUS_BLOCK_ACTIVE = 5;
   localparam int STATUS_SHORTFALL = 6;
+  localparam int STATUS_EVENT_ERROR = 7;
   localparam int STATUS_QUIESCENT = 16;
 
   // TAP instructions
@@ -153,6 +155,35 @@ package wrc_defs_pkg;
     ev[14:11] = desc[3:0];
     ev[19:15] = desc[28:24];
     ev[23:20] = desc[32:29];
+    return ev;
+  endfunction
+
+  // EVENT_ERROR word; the fields read 0 while the flag is 0
+  function automatic logic [31:0] event_error_word(bit flag, int lane, int cu, int rec, int ctx, int count);
+    logic [31:0] word;
+    word = '0;
+    word[0] = flag;
+    if (flag) begin
+      word[2:1] = 2'(lane);
+      word[7:3] = 5'(cu);
+      word[12:8] = 5'(rec);
+      word[19:16] = 4'(ctx);
+    end
+    word[31:24] = 8'(count);
+    return word;
+  endfunction
+
+  // event with chosen fields, for a record that holds no wave
+  function automatic logic [23:0] make_raw_event(bit save_done, int cu, int rec, int ctx, int reg_granules,
+                                                 int scratch_granules, int slots);
+    logic [23:0] ev;
+    ev[0] = save_done;
+    ev[3:1] = 3'(cu % CUS_PER_LANE);
+    ev[8:4] = 5'(rec);
+    ev[10:9] = 2'(slots - 1);
+    ev[14:11] = 4'(ctx);
+    ev[19:15] = 5'(reg_granules);
+    ev[23:20] = 4'(scratch_granules);
     return ev;
   endfunction
 

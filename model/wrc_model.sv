@@ -20,6 +20,9 @@ package wrc_model_pkg;
   localparam longint PICK_TO_PINS = 8;
   localparam longint BLOCK_DELAY = 3;
 
+  // EVENT_ERROR takes an error one edge after the lane applies the event
+  localparam longint ERROR_DELAY = 1;
+
   typedef struct {
     bit           busy;
     bit           parked;
@@ -32,7 +35,36 @@ package wrc_model_pkg;
     bit           save_formed;
     bit           save_taken;
     int           save_request;
+    bit           tainted;
   } record_t;
+
+  // an event on its lane, with the edges at which the lane may apply it
+  typedef struct {
+    longint      sent;
+    longint      apply_min;
+    longint      apply_max;
+    int          cu;
+    int          rec;
+    logic [23:0] ev;
+    bit          outside;
+    bit          decided;
+  } lane_event_t;
+
+  // an event protocol error, with the edges at which EVENT_ERROR may take
+  // it; known is 0 when it may not be one
+  typedef struct {
+    longint taken_min;
+    longint taken_max;
+    int     lane;
+    int     cu;
+    int     rec;
+    int     ctx;
+    bit     known;
+  } event_error_t;
+
+  localparam int EVENT_CLEAN = 0;
+  localparam int EVENT_IN_ERROR = 1;
+  localparam int EVENT_UNCERTAIN = 2;
 
   class wrc_model;
     longint now;
@@ -47,6 +79,9 @@ package wrc_model_pkg;
 
     // per-context queues
     logic [127:0] queue[NUM_CONTEXTS][$];
+    int accepted_total[NUM_CONTEXTS];
+    int launched_total[NUM_CONTEXTS];
+    int accepted_lag[NUM_CONTEXTS][2];
     longint queue_time[NUM_CONTEXTS][$];
     int context_priority[NUM_CONTEXTS];
     longint priority_time[NUM_CONTEXTS];
@@ -96,8 +131,29 @@ package wrc_model_pkg;
     bit time_known;
     longint time_base;
 
+    // Event protocol errors. An erroneous event, or one with amounts or a
+    // context other than the launch's, leaves the free counters, CHARGE and
+    // RELEASE of its CU unspecified, so the CU is tainted until reset:
+    // its CU_FREE, CHARGE and RELEASE are not checked, nor are the fit and the
+    // record choice of launches on it. A record that an erroneous event named
+    // while it held no wave is tainted until its next launch, and its
+    // CU_RESIDENT bit is not checked meanwhile. An event whose CU field lies
+    // outside its lane may act on any CU of the lane or on the CU that it
+    // names, so all of them are tainted, with the record that it names where
+    // that record holds no wave.
+    bit allow_errors;
+    bit cu_tainted[NUM_CU];
+    lane_event_t lane_events[NUM_LANES][$];
+    longint lane_last_min[NUM_LANES];
+    longint lane_last_max[NUM_LANES];
+    longint lane_fuzzy_until[NUM_LANES];
+    longint lane_last_sent[NUM_LANES];
+    event_error_t errors[$];
+    longint clears[$];
+
     function new();
       now = 0;
+      allow_errors = 1'b0;
       reset();
     endfunction
 
@@ -128,6 +184,10 @@ package wrc_model_pkg;
         queue_time[k].delete();
         context_priority[k] = 0;
         priority_time[k] = now;
+        accepted_total[k] = 0;
+        launched_total[k] = 0;
+        accepted_lag[k][0] = 0;
+        accepted_lag[k][1] = 0;
       end
       clear_sums();
       launch_count = 0;
@@ -161,6 +221,17 @@ package wrc_model_pkg;
       sv_time = now;
       time_known = 1'b0;
       time_base = 0;
+      for (int c = 0; c < NUM_CU; c++)
+        cu_tainted[c] = 1'b0;
+      for (int q = 0; q < NUM_LANES; q++) begin
+        lane_events[q].delete();
+        lane_last_min[q] = now;
+        lane_last_max[q] = now;
+        lane_fuzzy_until[q] = now - 1000;
+        lane_last_sent[q] = now - 1000;
+      end
+      errors.delete();
+      clears.delete();
     endfunction
 
     function void clear_sums();
@@ -259,7 +330,6 @@ package wrc_model_pkg;
     // descriptor taken on the ld_ port
     function void on_accept(logic [127:0] desc);
       int k;
-      int full_contexts;
       k = desc_context(desc);
       queue[k].push_back(desc);
       queue_time[k].push_back(now);
@@ -267,13 +337,25 @@ package wrc_model_pkg;
         context_priority[k] = desc_priority(desc);
         priority_time[k] = now;
       end
-      if (queue[k].size() > QUEUE_DEPTH + 1)
-        fail($sformatf("context %0d holds %0d descriptors, more than its queue and the port register",
-                       k, queue[k].size()));
+      accepted_total[k]++;
+    endfunction
+
+    // A descriptor leaves its queue when its CU is chosen, 2 edges before its
+    // launch command, so the room is judged 2 edges late.
+    function void check_queue_room();
+      int full_contexts;
       full_contexts = 0;
-      for (int j = 0; j < NUM_CONTEXTS; j++)
-        if (queue[j].size() > QUEUE_DEPTH)
+      for (int k = 0; k < NUM_CONTEXTS; k++) begin
+        int held;
+        held = accepted_lag[k][1] - launched_total[k];
+        if (held > QUEUE_DEPTH + 1)
+          fail($sformatf("context %0d held %0d descriptors 2 cycles ago, more than its queue and the port register",
+                         k, held));
+        if (held > QUEUE_DEPTH)
           full_contexts++;
+        accepted_lag[k][1] = accepted_lag[k][0];
+        accepted_lag[k][0] = accepted_total[k];
+      end
       if (full_contexts > 1)
         fail("a second descriptor was taken while one waited in the port register for a full queue");
     endfunction
@@ -300,6 +382,7 @@ package wrc_model_pkg;
           fail($sformatf("context %0d launched a descriptor that was never accepted: %h", k, desc));
       end
       last_latency = int'(now - queue_time[k][0]);
+      launched_total[k]++;
       void'(queue[k].pop_front());
       void'(queue_time[k].pop_front());
 
@@ -313,7 +396,7 @@ package wrc_model_pkg;
       end
 
       // fit against the free counters at the pins
-      for (int f = 0; f < 3; f++) begin
+      for (int f = 0; f < 3 && !cu_tainted[cu]; f++) begin
         int capacity;
         capacity = cap[cu][f];
         if (now - cap_time[cu] <= CAP_SETTLE && cap_before[cu][f] > capacity)
@@ -324,11 +407,11 @@ package wrc_model_pkg;
       end
 
       // record
-      if (records[cu][rec].busy)
+      if (records[cu][rec].busy && !records[cu][rec].tainted)
         fail($sformatf("record %0d of CU %0d given to a second wave while still allocated", rec, cu));
-      if (records[cu][rec].used_once && now <= records[cu][rec].free_time + 1)
+      if (records[cu][rec].used_once && now <= records[cu][rec].free_time + 1 && !records[cu][rec].tainted)
         fail($sformatf("record %0d of CU %0d reused before its release was taken", rec, cu));
-      for (int r = 0; r < rec; r++)
+      for (int r = 0; r < rec && !cu_tainted[cu]; r++)
         if (!records[cu][r].busy && records[cu][r].free_time + RECORD_SETTLE < now)
           fail($sformatf("launch on CU %0d took record %0d although record %0d was free", cu, rec, r));
 
@@ -352,26 +435,98 @@ package wrc_model_pkg;
     function void on_event(int lane, logic [23:0] ev);
       int cu;
       int rec;
-      logic [127:0] desc;
+      lane_event_t item;
+      bit clean;
       credits[lane]--;
       if (credits[lane] < 0)
         fail($sformatf("lane %0d: the bench sent an event without a credit", lane));
+      if (int'(ev[3:1]) >= CUS_PER_LANE && !allow_errors)
+        fail($sformatf("lane %0d: the bench sent an event for CU field %0d, outside the lane", lane, ev[3:1]));
       cu = lane * CUS_PER_LANE + int'(ev[3:1]);
       rec = int'(ev[8:4]);
-      if (!records[cu][rec].busy || records[cu][rec].event_sent)
-        fail($sformatf("the bench sent an event for CU %0d record %0d, which holds no wave", cu, rec));
-      desc = records[cu][rec].desc;
-      if (ev[10:9] != desc[34:33] || ev[14:11] != desc[3:0] || ev[19:15] != desc[28:24] ||
-          ev[23:20] != desc[32:29])
-        fail($sformatf("the bench sent an event for CU %0d record %0d with wrong amounts", cu, rec));
+      item.outside = int'(ev[3:1]) >= CUS_PER_LANE;
+      event_count++;
+      last_event = now;
 
+      // With an empty lane the event is applied 3 edges on, else one a cycle
+      // in order. A lane pause, or a release held for a save on the lane, may
+      // push it later by up to apply_max.
+      item.sent = now;
+      item.apply_min = now + 3;
+      if (lane_last_min[lane] + 1 > item.apply_min)
+        item.apply_min = lane_last_min[lane] + 1;
+      item.apply_max = now + 3;
+      if (lane_last_max[lane] + 1 > item.apply_max)
+        item.apply_max = lane_last_max[lane] + 1;
+      if (now <= lane_fuzzy_until[lane] || release_held(lane))
+        item.apply_max += 2;
+      item.cu = cu;
+      item.rec = rec;
+      item.ev = ev;
+      lane_last_min[lane] = item.apply_min;
+      lane_last_max[lane] = item.apply_max;
+      lane_last_sent[lane] = now;
+
+      // An event outside the lane is an error whatever the records hold
+      if (item.outside) begin
+        taint_outside(lane, cu, rec);
+        item.decided = 1'b0;
+        lane_events[lane].push_back(item);
+        return;
+      end
+
+      // The event of a resident wave is applied at once. Any other is judged
+      // once every launch that could meet it has been seen.
+      clean = records[cu][rec].busy && !records[cu][rec].event_sent && !pending_on(lane, cu, rec);
+      item.decided = clean;
+      lane_events[lane].push_back(item);
+      if (clean) begin
+        if (!same_amounts(ev, records[cu][rec].desc) && !allow_errors)
+          fail($sformatf("the bench sent an event for CU %0d record %0d with wrong amounts", cu, rec));
+        if (!same_amounts(ev, records[cu][rec].desc))
+          cu_tainted[cu] = 1'b1;
+        apply_release(cu, rec);
+      end else if (!allow_errors)
+        fail($sformatf("the bench sent an event for CU %0d record %0d, which holds no wave", cu, rec));
+    endfunction
+
+    function bit same_amounts(logic [23:0] ev, logic [127:0] desc);
+      return ev[10:9] == desc[34:33] && ev[14:11] == desc[3:0] && ev[19:15] == desc[28:24] &&
+             ev[23:20] == desc[32:29];
+    endfunction
+
+    function bit pending_on(int lane, int cu, int rec);
+      for (int i = 0; i < lane_events[lane].size(); i++)
+        if (!lane_events[lane][i].decided && lane_events[lane][i].cu == cu && lane_events[lane][i].rec == rec)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function bit release_held(int lane);
+      for (int c = lane * CUS_PER_LANE; c < (lane + 1) * CUS_PER_LANE; c++)
+        for (int r = 0; r < NUM_RECORDS; r++)
+          if (records[c][r].parked)
+            return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void taint_outside(int lane, int cu, int rec);
+      for (int c = lane * CUS_PER_LANE; c < (lane + 2) * CUS_PER_LANE && c < NUM_CU; c++)
+        if (c < (lane + 1) * CUS_PER_LANE || c == cu) begin
+          cu_tainted[c] = 1'b1;
+          if (!records[c][rec].busy)
+            records[c][rec].tainted = 1'b1;
+        end
+    endfunction
+
+    function void apply_release(int cu, int rec);
+      logic [127:0] desc;
+      desc = records[cu][rec].desc;
       records[cu][rec].event_sent = 1'b1;
       records[cu][rec].event_time = now;
       for (int f = 0; f < 3; f++)
         used[cu][f] -= need(desc, f);
       add_sum(RELEASE, desc_context(desc), cu, desc);
-      event_count++;
-      last_event = now;
 
       if (records[cu][rec].save_formed && !records[cu][rec].save_taken) begin
         // a save waits in the sv_ register, so the record stays allocated
@@ -382,6 +537,187 @@ package wrc_model_pkg;
         if (records[cu][rec].save_taken)
           answer(cu, rec);
       end
+    endfunction
+
+    // events whose every possible apply edge has passed, in lane order
+    function void decide_events();
+      for (int q = 0; q < NUM_LANES; q++)
+        while (lane_events[q].size() > 0 &&
+               (lane_events[q][0].decided || now >= lane_events[q][0].apply_max + 2)) begin
+          if (!lane_events[q][0].decided)
+            decide(q, lane_events[q][0]);
+          void'(lane_events[q].pop_front());
+        end
+    endfunction
+
+    // A record is resident from 2 edges before its launch command, and the
+    // check reads the state before the apply edge.
+    function void decide(int lane, lane_event_t item);
+      int cu;
+      int rec;
+      int status;
+      event_error_t error;
+      cu = item.cu;
+      rec = item.rec;
+      error.taken_min = item.apply_min + ERROR_DELAY;
+      error.taken_max = item.apply_max + ERROR_DELAY;
+      error.lane = lane;
+      error.cu = cu;
+      error.rec = rec;
+      error.ctx = int'(item.ev[14:11]);
+      error.known = 1'b1;
+      if (item.outside) begin
+        errors.push_back(error);
+        return;
+      end
+
+      if (records[cu][rec].parked)
+        status = EVENT_IN_ERROR;
+      else if (records[cu][rec].busy) begin
+        if (records[cu][rec].launch_time - 2 < item.apply_min)
+          status = EVENT_CLEAN;
+        else if (records[cu][rec].launch_time - 2 >= item.apply_max)
+          status = EVENT_IN_ERROR;
+        else
+          status = EVENT_UNCERTAIN;
+      end else if (records[cu][rec].tainted)
+        status = EVENT_UNCERTAIN;
+      else
+        status = EVENT_IN_ERROR;
+
+      if (status == EVENT_CLEAN) begin
+        // amounts other than the launch's are not reported
+        if (!same_amounts(item.ev, records[cu][rec].desc))
+          cu_tainted[cu] = 1'b1;
+        apply_release(cu, rec);
+        return;
+      end
+
+      // an event that meets its record's launch leaves the record with the launched wave
+      cu_tainted[cu] = 1'b1;
+      if (!records[cu][rec].busy || records[cu][rec].parked)
+        records[cu][rec].tainted = 1'b1;
+      error.known = status == EVENT_IN_ERROR;
+      errors.push_back(error);
+    endfunction
+
+    // A register read of a lane's release bank, or a held release, can pause
+    // the lane for a cycle.
+    function void lane_pause(int lane);
+      lane_fuzzy_until[lane] = now + 10;
+      for (int i = 0; i < lane_events[lane].size(); i++)
+        if (lane_events[lane][i].apply_max >= now)
+          lane_events[lane][i].apply_max += 2;
+      if (lane_last_max[lane] >= now)
+        lane_last_max[lane] += 2;
+    endfunction
+
+    function void on_release_read(int cu);
+      if (cu < NUM_CU)
+        lane_pause(cu / CUS_PER_LANE);
+    endfunction
+
+    function int undecided();
+      int n;
+      n = 0;
+      for (int q = 0; q < NUM_LANES; q++)
+        for (int i = 0; i < lane_events[q].size(); i++)
+          if (!lane_events[q][i].decided)
+            n++;
+      return n;
+    endfunction
+
+    // no event left to judge and no change of EVENT_ERROR in the last edges
+    function bit errors_settled();
+      if (undecided() > 0)
+        return 1'b0;
+      foreach (errors[i])
+        if (errors[i].taken_max > now - 6)
+          return 1'b0;
+      foreach (clears[i])
+        if (clears[i] > now - 6)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // EVENT_ERROR as the block holds it after a given edge, which is what a
+    // read with its address phase at that edge returns. exact is 0 when the
+    // value depends on an edge that the model does not know.
+    function void event_error_at(longint at, output logic [31:0] value, output bit exact);
+      int order[$];
+      int next_clear;
+      bit flag;
+      int lane;
+      int cu;
+      int rec;
+      int ctx;
+      int count;
+      exact = 1'b1;
+      flag = 1'b0;
+      lane = 0;
+      cu = 0;
+      rec = 0;
+      ctx = 0;
+      count = 0;
+
+      // errors up to that edge, by edge and lane
+      foreach (errors[i])
+        if (errors[i].taken_min <= at) begin
+          int pos;
+          pos = order.size();
+          while (pos > 0 && (errors[order[pos - 1]].taken_min > errors[i].taken_min ||
+                             (errors[order[pos - 1]].taken_min == errors[i].taken_min &&
+                              errors[order[pos - 1]].lane > errors[i].lane)))
+            pos--;
+          order.insert(pos, i);
+        end
+
+      // A clear and errors at one edge keep the errors
+      next_clear = 0;
+      for (int n = 0; n <= order.size(); n++) begin
+        longint step;
+        step = n < order.size() ? errors[order[n]].taken_min : at;
+        while (next_clear < clears.size() && clears[next_clear] <= step) begin
+          flag = 1'b0;
+          count = 0;
+          exact = 1'b1;
+          foreach (errors[j])
+            if (errors[j].taken_min < clears[next_clear] && errors[j].taken_max >= clears[next_clear])
+              exact = 1'b0;
+          next_clear++;
+        end
+        if (n < order.size()) begin
+          event_error_t error;
+          error = errors[order[n]];
+          if (!error.known)
+            exact = 1'b0;
+          else begin
+            if (!flag) begin
+              flag = 1'b1;
+              lane = error.lane;
+              cu = error.cu;
+              rec = error.rec;
+              ctx = error.ctx;
+              foreach (errors[j])
+                if (j != order[n] && errors[j].taken_min <= error.taken_max && errors[j].taken_max >= error.taken_min &&
+                    !(errors[j].taken_min == errors[j].taken_max && error.taken_min == error.taken_max))
+                  exact = 1'b0;
+            end
+            if (count < 255)
+              count++;
+          end
+        end
+      end
+
+      // errors that the register may or may not have taken by that edge
+      foreach (errors[i])
+        if (errors[i].taken_min <= at && errors[i].taken_max > at)
+          exact = 1'b0;
+      for (int q = 0; q < NUM_LANES; q++)
+        for (int i = 0; i < lane_events[q].size(); i++)
+          if (!lane_events[q][i].decided && lane_events[q][i].apply_min + ERROR_DELAY <= at)
+            exact = 1'b0;
+      value = event_error_word(flag, lane, cu, rec, ctx, count);
     endfunction
 
     function void answer(int cu, int rec);
@@ -430,7 +766,7 @@ package wrc_model_pkg;
         // its event may not have been taken yet, so the release must wait for this save
         records[cu][rec].busy = 1'b1;
         records[cu][rec].parked = 1'b1;
-      end else
+      end else if (!records[cu][rec].tainted)
         fail($sformatf("save command for CU %0d record %0d, which is not resident", cu, rec));
       matched = cmd[13:10] == desc[3:0] && cmd[16:14] == desc[6:4] && cmd[47:40] == desc[42:35];
       if (!matched)
@@ -481,11 +817,13 @@ package wrc_model_pkg;
       taken++;
       records[cu][rec].save_taken = 1'b1;
       last_save_progress = now;
+      // the held release is applied now and not checked again
       if (records[cu][rec].parked) begin
         records[cu][rec].parked = 1'b0;
         records[cu][rec].busy = 1'b0;
         records[cu][rec].free_time = now;
         answer(cu, rec);
+        lane_pause(cu / CUS_PER_LANE);
       end
     endfunction
 
@@ -509,7 +847,7 @@ package wrc_model_pkg;
     endfunction
 
     // a register write completed on the bus
-    function void on_register_write(logic [15:0] addr, logic [31:0] data);
+    function void on_register_write(logic [15:0] addr, logic [31:0] data, longint address_edge);
       logic [15:0] word;
       word = {addr[15:2], 2'b00};
       if (word >= 16'h0100 && word < 16'h0100 + 16'(4 * NUM_CU)) begin
@@ -523,7 +861,8 @@ package wrc_model_pkg;
       end else if (word == ADDR_PREEMPT_CLEAR && data[0] && request_active()) begin
         cleared = 1'b1;
         clear_time = now;
-      end
+      end else if (word == ADDR_EVENT_ERROR && data[0])
+        clears.push_back(address_edge + 2);
     endfunction
 
     function void on_credit(int lane);
@@ -575,6 +914,8 @@ package wrc_model_pkg;
         end
       end
 
+      check_queue_room();
+      decide_events();
       check_sum_reads();
       if (now % 16 == 0 && !bist_active)
         check_progress(sv_valid);
@@ -610,7 +951,7 @@ package wrc_model_pkg;
           for (int k = 0; k < NUM_CONTEXTS; k++)
             if (queue[k].size() > 0 && queue_time[k][0] < now - 100 && !possibly_blocked(k))
               for (int c = 0; c < NUM_CU; c++)
-                if (need(queue[k][0], REG) <= cap[c][REG] - used[c][REG] &&
+                if (!cu_tainted[c] && need(queue[k][0], REG) <= cap[c][REG] - used[c][REG] &&
                     need(queue[k][0], SCRATCH) <= cap[c][SCRATCH] - used[c][SCRATCH] &&
                     need(queue[k][0], SLOTS) <= cap[c][SLOTS] - used[c][SLOTS])
                   fail($sformatf("context %0d waits although CU %0d fits its head (needs %0d/%0d/%0d, free %0d/%0d/%0d, last launch %0d)",
@@ -641,6 +982,14 @@ package wrc_model_pkg;
       logic [31:0] bits;
       for (int r = 0; r < NUM_RECORDS; r++)
         bits[r] = records[c][r].busy;
+      return bits;
+    endfunction
+
+    // CU_RESIDENT bits that the model knows
+    function logic [31:0] resident_known(int c);
+      logic [31:0] bits;
+      for (int r = 0; r < NUM_RECORDS; r++)
+        bits[r] = !records[c][r].tainted;
       return bits;
     endfunction
 
@@ -697,6 +1046,8 @@ package wrc_model_pkg;
               item.data == (item.word == 0 ? value[31:0] : value[63:32]))
             found = 1'b1;
         end
+        if (cu_tainted[item.c])
+          found = 1'b1;
         if (!found)
           fail($sformatf("%s[%0d][%0d] word %0d read %h in cycles %0d to %0d, a value it never held then",
                          item.kind == CHARGE ? "CHARGE" : "RELEASE", item.k, item.c, item.word, item.data,

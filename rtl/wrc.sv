@@ -121,6 +121,11 @@ module wrc #(
   logic [3:0][4:0]             release_record;
   wrc_pkg::need_t [3:0]        release_need;
   logic [3:0]                  event_valid;
+  logic [3:0]                  check_duplicate;
+  logic [3:0][3:0]             check_context;
+  logic [31:0]                 event_error;
+  logic                        event_error_clear;
+  logic                        event_error_pending;
   logic [3:0][4:0]             event_cu;
   logic [3:0][4:0]             event_record;
   logic [3:0]                  event_is_save_done;
@@ -203,7 +208,8 @@ module wrc #(
 
   wrc_clock_gate u_gate_tracker (
     .clk         (fclk),
-    .enable      (tracker_clock_enable || !reset_n || bist_active),
+    .enable      (tracker_clock_enable || !reset_n || bist_active || event_error_clear || (|event_valid) ||
+                  event_error_pending),
     .test_enable (scan_en),
     .gated_clk   (tracker_clk)
   );
@@ -232,6 +238,8 @@ module wrc #(
       .release_record       (release_record[q]),
       .release_need         (release_need[q]),
       .event_valid          (event_valid[q]),
+      .check_duplicate      (check_duplicate[q]),
+      .check_context        (check_context[q]),
       .event_cu             (event_cu[q]),
       .event_record         (event_record[q]),
       .event_is_save_done   (event_is_save_done[q]),
@@ -355,6 +363,23 @@ module wrc #(
     .bist                (bist_north),
     .bist_mismatch       (charge_mismatch),
     .clock_enable        (tracker_clock_enable)
+  );
+
+  // Protocol check of the retire events, on the tracker's clock (release 1.1)
+  wrc_event_check #(
+    .NumCu (NumCu)
+  ) u_event_check (
+    .gated_clk       (tracker_clk),
+    .reset_n         (reset_n),
+    .check_valid     (event_valid),
+    .check_duplicate (check_duplicate),
+    .check_cu        (event_cu),
+    .check_record    (event_record),
+    .check_context   (check_context),
+    .resident        (resident),
+    .clear           (event_error_clear),
+    .event_error     (event_error),
+    .error_pending   (event_error_pending)
   );
 
   wrc_launch #(
@@ -503,6 +528,8 @@ module wrc #(
     .preempt_clear        (preempt_clear),
     .launch_count         (launch_count),
     .event_valid          (event_valid),
+    .event_error          (event_error),
+    .event_error_clear    (event_error_clear),
     .time_now             (time_now),
     .quiescent            (quiescent),
     .launch_hold          (launch_hold),

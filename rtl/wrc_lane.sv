@@ -26,6 +26,9 @@ module wrc_lane #(
   output logic [4:0]           event_record,
   output logic                 event_is_save_done,
 
+  output logic                 check_duplicate,
+  output logic [3:0]           check_context,
+
   input  logic                 save_pending_valid,
   input  logic [4:0]           save_pending_cu,
   input  logic [4:0]           save_pending_record,
@@ -142,6 +145,13 @@ module wrc_lane #(
   assign event_cu = taken_cu;
   assign event_record = taken_record;
   assign event_is_save_done = taken_save_done;
+
+  // Protocol check (release 1.1), on the taken event. A second event for a record whose first
+  // event is held for a save is an error whether it is held too (it would replace the first) or
+  // released ahead of the held one in the cycle of the save. The context comes from the bank entry
+  // that the release step took with the event.
+  assign check_duplicate = taken_valid && parked_valid && parked_cu == taken_cu && parked_record == taken_record;
+  assign check_context = step_entry[0][EntryBits-1:LaneCuBits];
 
   // A register read takes the bank for one cycle. A parked release that is ready but loses the
   // release port to the taken event holds the next pop, so it goes out in the following cycle.

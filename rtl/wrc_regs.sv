@@ -54,6 +54,8 @@ module wrc_regs #(
   output logic                   preempt_clear,
   input  logic [31:0]            launch_count,
   input  logic [3:0]             event_valid,
+  input  logic [31:0]            event_error,
+  output logic                   event_error_clear,
   output logic [15:0]            time_now,
 
   input  logic                   quiescent,
@@ -87,6 +89,7 @@ module wrc_regs #(
   localparam logic [13:0] WordTime          = 14'h0006;
   localparam logic [13:0] WordLaunchCount   = 14'h0007;
   localparam logic [13:0] WordEventCount    = 14'h0008;
+  localparam logic [13:0] WordEventError    = 14'h0009;
 
   // Regions (byte address bits 15:7 and 15:12)
   localparam logic [8:0] RegionCapacity = 9'h002;
@@ -95,7 +98,7 @@ module wrc_regs #(
   localparam logic [3:0] WindowCharge   = 4'h2;
   localparam logic [3:0] WindowRelease  = 4'h3;
 
-  localparam logic [31:0] IdValue = {16'h5752, 8'h01, 8'(NumCu)};
+  localparam logic [31:0] IdValue = {16'h5752, 8'h02, 8'(NumCu)};
 
   // AHB port state
   logic        transfer_q;
@@ -238,7 +241,7 @@ module wrc_regs #(
 
   assign status_word = {15'd0, quiescent,
                         block_context, 1'b0, block_level,
-                        1'b0, shortfall, block_active, request_active,
+                        event_error[0], shortfall, block_active, request_active,
                         |bist_fail, refused_q, done_q, running_q || hold_q};
 
   // Read data of the starting transfer
@@ -265,6 +268,7 @@ module wrc_regs #(
         WordTime:         read_value = {16'd0, time_q};
         WordLaunchCount:  read_value = launch_count;
         WordEventCount:   read_value = event_count_q;
+        WordEventError:   read_value = event_error;
         default:          read_value = '0;
       endcase
     end
@@ -395,6 +399,7 @@ module wrc_regs #(
   assign capacity_value  = {write_data_q[21:16], 1'b0, write_data_q[14:0]};
   assign preempt_clear   = write_strobe_q && write_address_q == WordPreemptClear && write_data_q[0];
   assign ahb_bist_start  = write_strobe_q && write_address_q == WordBistStart && write_data_q[0];
+  assign event_error_clear = write_strobe_q && write_address_q == WordEventError && write_data_q[0];
 
   // Timestamp
   always_ff @(posedge clk) begin

@@ -43,7 +43,6 @@ run_step() {
 }
 
 run_step signoff 15 signoff run "$config" --only "$only" -j "$threads" --out "$build/signoff/wrc"
-run_step eco-signoff 15 bash -c "make eco-sources && signoff run signoff/wrc-eco1.toml --only lock,design,bench -j $threads --out $build/signoff/wrc-eco1"
 run_step flow 15 make ci-flow
 run_step equiv 20 make equiv
 run_step early 20 make early

@@ -35,6 +35,7 @@ module wrc_ahb_manager (
   transfer_t script[$];
   logic [31:0] results[$];
   longint result_edges[$];
+  longint address_edges[$];
   bit running = 1'b0;
 
   // The block drives HREADY only in its own data phase; otherwise the bus's
@@ -99,6 +100,7 @@ module wrc_ahb_manager (
     int stall;
     results.delete();
     result_edges.delete();
+    address_edges.delete();
     address_index = 0;
     data_index = -1;
     stall = 0;
@@ -122,8 +124,10 @@ module wrc_ahb_manager (
         end
         data_index = -1;
         if (address_index < script.size()) begin
-          if (script[address_index].trans[1])
+          if (script[address_index].trans[1]) begin
             data_index = address_index;
+            address_edges.push_back(cycle + 1);
+          end
           address_index++;
         end
         stall = 0;

@@ -24,6 +24,7 @@ module wrc_cu_array (
 
   typedef struct {
     bit          gap;
+    bit          injected;
     logic [23:0] ev;
   } send_t;
 
@@ -44,6 +45,7 @@ module wrc_cu_array (
 
   // settings
   bit hold = 1'b0;
+  logic [NUM_CU-1:0] hold_cu = '0;
   int life_min = 20;
   int life_max = 200;
   int save_delay_min = 1;
@@ -54,6 +56,9 @@ module wrc_cu_array (
 
   // saves that named a wave already retired
   int saves_ignored = 0;
+
+  // injected events not yet sent
+  int injected_waiting = 0;
 
   initial begin
     sv_ready = 1'b0;
@@ -78,15 +83,17 @@ module wrc_cu_array (
       outbox[q].delete();
       credits[q] = 0;
     end
+    injected_waiting = 0;
   endfunction
 
-  function automatic longint lifetime();
-    return hold ? NEVER : now + longint'(wrc_bench_util::random_range(life_min, life_max));
+  function automatic longint lifetime(int cu);
+    return hold || hold_cu[cu] ? NEVER : now + longint'(wrc_bench_util::random_range(life_min, life_max));
   endfunction
 
   function automatic void send(int cu, int rec, bit save_done);
     send_t item;
     item.gap = 1'b0;
+    item.injected = 1'b0;
     item.ev = make_event(save_done, cu, rec, wave[cu][rec]);
     outbox[cu / CUS_PER_LANE].push_back(item);
     alive[cu][rec] = 1'b0;
@@ -100,9 +107,26 @@ module wrc_cu_array (
     send(cu, rec, 1'b0);
   endfunction
 
+  // an event that the CU array owes nothing for, such as a second one for a wave
+  function automatic void inject(logic [23:0] ev, int lane);
+    send_t item;
+    item.gap = 1'b0;
+    item.injected = 1'b1;
+    item.ev = ev;
+    outbox[lane].push_back(item);
+    injected_waiting++;
+  endfunction
+
+  // the wave's event has already gone out ahead of its launch
+  function automatic void forget(int cu, int rec);
+    alive[cu][rec] = 1'b0;
+    due[cu][rec] = NEVER;
+  endfunction
+
   function automatic void pause(int lane);
     send_t item;
     item.gap = 1'b1;
+    item.injected = 1'b0;
     item.ev = '0;
     outbox[lane].push_back(item);
   endfunction
@@ -116,10 +140,16 @@ module wrc_cu_array (
 
   function automatic void release_hold();
     hold = 1'b0;
+    hold_cu = '0;
     for (int c = 0; c < num_cu; c++)
       for (int r = 0; r < num_records; r++)
         if (alive[c][r] && due[c][r] == NEVER)
-          due[c][r] = lifetime();
+          due[c][r] = lifetime(c);
+  endfunction
+
+  // a wave that retires only when a test says so
+  function automatic bit held(int cu, int rec);
+    return alive[cu][rec] && !due_save[cu][rec] && due[cu][rec] == NEVER;
   endfunction
 
   function automatic int first_alive(int cu);
@@ -176,7 +206,7 @@ module wrc_cu_array (
           alive[c][r] = 1'b1;
           wave[c][r] = lc_desc;
           due_save[c][r] = 1'b0;
-          due[c][r] = lifetime();
+          due[c][r] = lifetime(c);
         end
       end
 
@@ -211,6 +241,8 @@ module wrc_cu_array (
         end else if (credits[q] > 0) begin
           rt_valid[q] = 1'b1;
           rt_event[24 * q +: 24] = outbox[q][0].ev;
+          if (outbox[q][0].injected)
+            injected_waiting--;
           void'(outbox[q].pop_front());
           credits[q]--;
         end

@@ -163,11 +163,14 @@ module wrc_tb;
   bit bus_data = 1'b0;
   bit bus_write = 1'b0;
   logic [15:0] bus_addr = '0;
+  longint bus_addr_edge = 0;
+  longint first_accept_edge = 0;
   longint last_activity = 0;
   bit idle_edge = 1'b0;
   longint rises_seen = 0;
   longint record_launch_edge[NUM_CU][NUM_RECORDS];
   longint cu_event_edge[NUM_CU];
+  longint save_taken_edge = 0;
 
   always @(posedge fclk) begin
     bit bus_active;
@@ -243,6 +246,7 @@ module wrc_tb;
     // first acceptance after a reset
     if (awaiting_first && (ld_ready || pq_ready || rt_credit != 0)) begin
       first_accept_cycles = int'(model.now - 1 - release_edge);
+      first_accept_edge = model.now;
       if (!(ld_ready && pq_ready && rt_credit == 4'hF))
         fail($sformatf("ld_ready %b, pq_ready %b and rt_credit %b do not first rise together",
                        ld_ready, pq_ready, rt_credit));
@@ -273,6 +277,7 @@ module wrc_tb;
       if (sv_ready) begin
         model.on_save_taken(sv_cmd);
         sv_seen = 1'b0;
+        save_taken_edge = model.now;
       end
     end else if (sv_seen)
       fail("sv_valid fell before the save command was taken");
@@ -293,13 +298,16 @@ module wrc_tb;
     // register writes complete at the end of their data phase
     if (bus_data && ahb_hready) begin
       if (bus_write)
-        model.on_register_write(bus_addr, ahb_hwdata);
+        model.on_register_write(bus_addr, ahb_hwdata, bus_addr_edge);
       bus_data = 1'b0;
     end
     if (ahb_hready && ahb_hsel && ahb_htrans[1]) begin
       bus_data = 1'b1;
       bus_write = ahb_hwrite;
       bus_addr = ahb_haddr;
+      bus_addr_edge = model.now;
+      if (!ahb_hwrite && ahb_haddr[15:12] == 4'h3)
+        model.on_release_read(int'(ahb_haddr[7:3]));
     end
 
     model.tick(pq_ready, sv_valid, bist_active);
@@ -427,6 +435,61 @@ module wrc_tb;
       model.set_time(u_ahb.result_edges[0], data[15:0]);
     endtask
 
+    // Wait until the model has judged every event and EVENT_ERROR has settled.
+    // The loop takes at least one edge, so that an event sent at this falling
+    // edge reaches the model first.
+    task settle_errors(string what);
+      int n;
+      n = 0;
+      do begin
+        @(negedge fclk);
+        n++;
+        if (n > 2000)
+          fail($sformatf("%s: events still unjudged after %0d cycles", what, n));
+      end while (u_cu.injected_waiting > 0 || !model.errors_settled());
+    endtask
+
+    // EVENT_ERROR and STATUS read back to back, against a value and the model
+    task expect_event_error(logic [31:0] value, string what);
+      logic [31:0] predicted;
+      bit exact;
+      settle_errors(what);
+      u_ahb.add(NONSEQ, 1'b0, ADDR_EVENT_ERROR, '0);
+      u_ahb.add(NONSEQ, 1'b0, ADDR_STATUS, '0);
+      u_ahb.run();
+      if (u_ahb.results[0] !== value)
+        fail($sformatf("%s: EVENT_ERROR reads %h, expected %h", what, u_ahb.results[0], value));
+      if (u_ahb.results[1][STATUS_EVENT_ERROR] !== value[0])
+        fail($sformatf("%s: STATUS reads %h, bit 7 is not the error flag %0d", what, u_ahb.results[1], value[0]));
+      model.event_error_at(u_ahb.address_edges[0], predicted, exact);
+      if (!exact || predicted !== value)
+        fail($sformatf("%s: the model has EVENT_ERROR %h%s, the test expects %h", what, predicted,
+                       exact ? "" : " (not exact)", value));
+    endtask
+
+    task expect_no_event_error(string what);
+      expect_event_error('0, what);
+    endtask
+
+    // EVENT_ERROR at the end of every run, 0 where only correct events were sent
+    task final_event_error(string what);
+      logic [31:0] predicted;
+      bit exact;
+      settle_errors(what);
+      u_ahb.add(NONSEQ, 1'b0, ADDR_EVENT_ERROR, '0);
+      u_ahb.add(NONSEQ, 1'b0, ADDR_STATUS, '0);
+      u_ahb.run();
+      model.event_error_at(u_ahb.address_edges[0], predicted, exact);
+      if (!model.allow_errors && (!exact || predicted !== '0))
+        fail($sformatf("%s: the model has EVENT_ERROR %h after correct events only", what, predicted));
+      if (!exact)
+        fail($sformatf("%s: the model does not know EVENT_ERROR at the end", what));
+      if (u_ahb.results[0] !== predicted || u_ahb.results[1][STATUS_EVENT_ERROR] !== predicted[0])
+        fail($sformatf("%s: EVENT_ERROR reads %h and STATUS %h at the end, expected %h", what, u_ahb.results[0],
+                       u_ahb.results[1], predicted));
+      $display("bench: %s ends with EVENT_ERROR %h", what, u_ahb.results[0]);
+    endtask
+
     // pipelined reads of everything the model knows exactly
     task verify(string what);
       logic [15:0] addr[$];
@@ -434,7 +497,9 @@ module wrc_tb;
       logic [31:0] mask[$];
       string name[$];
       bit quiescent;
+      int status_index;
 
+      settle_errors(what);
       for (int c = 0; c < num_cu; c++) begin
         addr.push_back(addr_cu_cap(c));
         expected.push_back(model.expected_cap(c));
@@ -442,16 +507,16 @@ module wrc_tb;
         name.push_back($sformatf("CU_CAP[%0d]", c));
         addr.push_back(addr_cu_free(c));
         expected.push_back(model.expected_free(c));
-        mask.push_back('1);
+        mask.push_back(model.cu_tainted[c] ? 32'h0 : 32'hFFFF_FFFF);
         name.push_back($sformatf("CU_FREE[%0d]", c));
         addr.push_back(addr_cu_resident(c));
         expected.push_back(model.expected_resident(c));
-        mask.push_back('1);
+        mask.push_back(model.resident_known(c));
         name.push_back($sformatf("CU_RESIDENT[%0d]", c));
       end
       for (int k = 0; k < num_contexts; k++)
         for (int c = 0; c < num_cu; c++)
-          if (model.touched[k][c])
+          if (model.touched[k][c] && !model.cu_tainted[c])
             for (int word = 0; word < 2; word++) begin
               addr.push_back(addr_charge(k, c, word));
               expected.push_back(model.expected_sum(CHARGE, k, c, word));
@@ -471,14 +536,30 @@ module wrc_tb;
       mask.push_back('1);
       name.push_back("EVENT_COUNT");
       quiescent = model.resident_total() == 0 && model.queued_total() == 0 && !model.request_active();
+      status_index = addr.size();
       addr.push_back(ADDR_STATUS);
       expected.push_back(32'(quiescent) << STATUS_QUIESCENT);
       mask.push_back(model.request_active() ? 32'h0001_0001 : 32'h0001_0031);
       name.push_back("STATUS");
+      addr.push_back(ADDR_EVENT_ERROR);
+      expected.push_back('0);
+      mask.push_back('0);
+      name.push_back("EVENT_ERROR");
 
       for (int i = 0; i < addr.size(); i++)
         u_ahb.add(NONSEQ, 1'b0, addr[i], '0);
       u_ahb.run();
+
+      // EVENT_ERROR and STATUS bit 7 as the model has them at the read
+      for (int i = status_index; i < status_index + 2; i++) begin
+        logic [31:0] error_word;
+        bit exact;
+        model.event_error_at(u_ahb.address_edges[i], error_word, exact);
+        if (exact) begin
+          expected[i] = i == status_index ? expected[i] | (32'(error_word[0]) << STATUS_EVENT_ERROR) : error_word;
+          mask[i] = i == status_index ? mask[i] | (32'h1 << STATUS_EVENT_ERROR) : 32'hFFFF_FFFF;
+        end
+      end
       for (int i = 0; i < addr.size(); i++)
         if ((u_ahb.results[i] & mask[i]) !== (expected[i] & mask[i]))
           fail($sformatf("%s: %s reads %h, the model has %h", what, name[i], u_ahb.results[i], expected[i]));
@@ -657,7 +738,7 @@ module wrc_tb;
       logic [23:0] status;
       check_read(ADDR_BIST_PASS, 32'(expected_pass), '1, {what, ": BIST_PASS"});
       check_read(ADDR_STATUS, (32'(expected_pass != '1) << STATUS_BIST_FAILED) | (32'h1 << STATUS_BIST_DONE),
-                 32'h0000_000F, {what, ": STATUS after BIST"});
+                 32'h0000_008F, {what, ": STATUS after BIST"});
       tap_status(status);
       if (status[19:0] !== expected_pass || status[20] !== 1'b1 || status[21] !== 1'b0 || status[22] !== 1'b0)
         fail($sformatf("%s: TAP BIST_STATUS reads %h, expected pass %h and done", what, status, expected_pass));
@@ -668,12 +749,14 @@ module wrc_tb;
       u_source.gap_percent = 0;
       u_source.noise = 1'b0;
       u_cu.hold = 1'b0;
+      u_cu.hold_cu = '0;
       u_cu.life_min = 20;
       u_cu.life_max = 200;
       u_cu.save_delay_min = 1;
       u_cu.save_delay_max = 10;
       u_cu.sv_mode = SV_READY;
       u_cu.noise = 1'b0;
+      model.allow_errors = 1'b0;
     endfunction
 
     // runs
@@ -977,7 +1060,7 @@ module wrc_tb;
       // before any run
       check_read(ADDR_BIST_PASS, '0, '1, "BIST_PASS before any run");
       check_read(ADDR_BIST_START, '0, '1, "BIST_START reads");
-      check_read(ADDR_STATUS, '0, 32'h0000_000F, "STATUS before any run");
+      check_read(ADDR_STATUS, '0, 32'h0000_008F, "STATUS before any run");
       tap_idcode_after_reset();
       tap_idcode();
       tap_status(status);
@@ -1045,7 +1128,7 @@ module wrc_tb;
       wait_launched(200, "bist refusal");
       reg_write(ADDR_BIST_START, 32'h1);
       cycles(4);
-      check_read(ADDR_STATUS, (32'h1 << STATUS_BIST_REFUSED) | (32'h1 << STATUS_BIST_DONE), 32'h0000_0007,
+      check_read(ADDR_STATUS, (32'h1 << STATUS_BIST_REFUSED) | (32'h1 << STATUS_BIST_DONE), 32'h0000_0087,
                  "STATUS after a refused start");
       check_read(ADDR_BIST_PASS, 32'(expected_pass), '1, "BIST_PASS after a refused start");
       for (int i = 0; i < 200; i += 20) begin
@@ -1144,7 +1227,7 @@ module wrc_tb;
       check_read(addr_cu_resident(cu), model.expected_resident(cu), '1, {what, ": CU_RESIDENT"});
       check_read(addr_cu_free(cu), model.expected_free(cu), '1, {what, ": CU_FREE"});
       if (model.formed == 1)
-        check_read(ADDR_STATUS, (32'd9 << 12) | (32'd5 << 8) | (32'h3 << STATUS_REQUEST_ACTIVE), 32'h0000_F770,
+        check_read(ADDR_STATUS, (32'd9 << 12) | (32'd5 << 8) | (32'h3 << STATUS_REQUEST_ACTIVE), 32'h0000_F7F0,
                    {what, ": STATUS while a save is held"});
 
       // a new wave takes the lowest free record, never the held one
@@ -1242,7 +1325,7 @@ module wrc_tb;
       wait_lifted(1000, "preempt basic");
       check(model.formed == 5, $sformatf("%0d saves for a request of 5", model.formed));
       check_read(ADDR_PREEMPT_COUNT, 32'h0000_0505, 32'h0000_FFFF, "PREEMPT_COUNT after 5 saves");
-      check_read(ADDR_STATUS, '0, 32'h0000_0070, "STATUS after the lift");
+      check_read(ADDR_STATUS, '0, 32'h0000_00F0, "STATUS after the lift");
       wait_launched(500, "preempt blocked contexts");
       drain("preempt basic");
       verify("preempt basic");
@@ -1278,7 +1361,7 @@ module wrc_tb;
       check(model.formed == 2, $sformatf("%0d saves where 2 waves were eligible", model.formed));
       check(model.lifted_time - model.last_event <= 140 + EVENT_SETTLE,
             "shortfall found more than 140 cycles after the last change");
-      check_read(ADDR_STATUS, 32'h1 << STATUS_SHORTFALL, 32'h0000_0070, "STATUS after a shortfall");
+      check_read(ADDR_STATUS, 32'h1 << STATUS_SHORTFALL, 32'h0000_00F0, "STATUS after a shortfall");
       check_read(ADDR_PREEMPT_COUNT, 32'h0000_0202, 32'h0000_FFFF, "PREEMPT_COUNT after a shortfall");
       wait_launched(200, "shortfall blocked context");
       restore_caps();
@@ -1290,7 +1373,7 @@ module wrc_tb;
       wait_lifted(400, "idle request");
       check(model.lifted_time - handshake <= 140 + 4, "shortfall on an idle block took more than 140 cycles");
       check(model.formed == 0, "save command on an idle block");
-      check_read(ADDR_STATUS, (32'h1 << STATUS_SHORTFALL) | (32'h1 << STATUS_QUIESCENT), 32'h0001_0070,
+      check_read(ADDR_STATUS, (32'h1 << STATUS_SHORTFALL) | (32'h1 << STATUS_QUIESCENT), 32'h0001_00F0,
                  "STATUS after an idle request");
 
       // a lower-priority descriptor of the requesting context is not blocked
@@ -1351,7 +1434,7 @@ module wrc_tb;
       check(model.queue[0].size() == 1, "a blocked context launched");
       reg_write(ADDR_PREEMPT_CLEAR, 32'h1);
       wait_launched(100, "blocked context after PREEMPT_CLEAR");
-      check_read(ADDR_STATUS, '0, 32'h0000_0030, "STATUS after PREEMPT_CLEAR");
+      check_read(ADDR_STATUS, '0, 32'h0000_00B0, "STATUS after PREEMPT_CLEAR");
       cycles(30);
       u_cu.sv_mode = SV_READY;
       wait_lifted(200, "PREEMPT_CLEAR");
@@ -1368,12 +1451,13 @@ module wrc_tb;
 
       // identification and reset values
       check_read(ADDR_ID, ID_VALUE, '1, "ID");
-      check_read(ADDR_STATUS, 32'h1 << STATUS_QUIESCENT, 32'h0001_F77F, "STATUS after reset");
+      check_read(ADDR_STATUS, 32'h1 << STATUS_QUIESCENT, 32'h0001_F7FF, "STATUS after reset");
       check_read(ADDR_BIST_START, '0, '1, "BIST_START");
       check_read(ADDR_BIST_PASS, '0, '1, "BIST_PASS");
       check_read(ADDR_PREEMPT_COUNT, '0, 32'h0000_FFFF, "PREEMPT_COUNT");
       check_read(ADDR_LAUNCH_COUNT, '0, '1, "LAUNCH_COUNT");
       check_read(ADDR_EVENT_COUNT, '0, '1, "EVENT_COUNT");
+      check_read(ADDR_EVENT_ERROR, '0, '1, "EVENT_ERROR");
       for (int c = 0; c < num_cu; c++) begin
         check_read(addr_cu_cap(c), RESET_CAP, '1, "CU_CAP reset");
         check_read(addr_cu_free(c), {8'(RESET_CAP_SLOTS), 8'(RESET_CAP_SCRATCH), 16'(RESET_CAP_REG)}, '1,
@@ -1423,7 +1507,7 @@ module wrc_tb;
       reg_write(addr_cu_cap(7), RESET_CAP);
 
       // unmapped and read-only addresses
-      unmapped = '{16'h0024, 16'h0030, 16'h0080, 16'h00FC, 16'h0400, 16'h1000, 16'h4000, 16'h8000, 16'hFFFC};
+      unmapped = '{16'h0028, 16'h0030, 16'h0080, 16'h00FC, 16'h0400, 16'h1000, 16'h4000, 16'h8000, 16'hFFFC};
       foreach (unmapped[i]) begin
         reg_write(unmapped[i], 32'hFFFF_FFFF);
         check_read(unmapped[i], '0, '1, "unmapped address");
@@ -1496,11 +1580,11 @@ module wrc_tb;
       u_cu.sv_mode = SV_HELD;
       request(12, 5, 2, 20'hFFFF, handshake);
       wait_save(50, "register request");
-      check_read(ADDR_STATUS, 32'h0000_C530, 32'h0001_F770, "STATUS with a request active");
+      check_read(ADDR_STATUS, 32'h0000_C530, 32'h0001_F7F0, "STATUS with a request active");
       u_cu.sv_mode = SV_READY;
       wait_lifted(500, "register request");
       check_read(ADDR_PREEMPT_COUNT, 32'h0000_0202, 32'h0000_FFFF, "PREEMPT_COUNT");
-      check_read(ADDR_STATUS, '0, 32'h0000_0070, "STATUS after the request");
+      check_read(ADDR_STATUS, '0, 32'h0000_00F0, "STATUS after the request");
       drain("register request");
       verify("registers end");
     endtask
@@ -1654,7 +1738,7 @@ module wrc_tb;
 
     task watch_no_bist(int length, bit done_expected, string what);
       for (int i = 0; i < length; i += 50) begin
-        check_read(ADDR_STATUS, 32'(done_expected) << STATUS_BIST_DONE, 32'h0000_0003, what);
+        check_read(ADDR_STATUS, 32'(done_expected) << STATUS_BIST_DONE, 32'h0000_0083, what);
         cycles(50);
       end
     endtask
@@ -2101,7 +2185,7 @@ module wrc_tb;
         answer = int'(model.lifted_time - model.request_time);
         check(answer <= 6, $sformatf("%s: pq_ready rose %0d cycles after the handshake, not within 6", where, answer));
         check(model.formed == 0, $sformatf("%s: %0d saves for waves of the request's priority", where, model.formed));
-        check_read(ADDR_STATUS, 32'h1 << STATUS_SHORTFALL, 32'h0000_0070, {where, ": STATUS"});
+        check_read(ADDR_STATUS, 32'h1 << STATUS_SHORTFALL, 32'h0000_00F0, {where, ": STATUS"});
         if (answer > worst_answer)
           worst_answer = answer;
         steps++;
@@ -2260,10 +2344,14 @@ module wrc_tb;
               end else if (pick < 14) begin
                 reg_read(addr_release(k, c, word), data);
                 model.check_sum_later(RELEASE, k, c, word, data, from_time, model.now);
-              end else begin
+              end else if (pick < 17) begin
                 reg_read(ADDR_ID, data);
                 if (data !== ID_VALUE)
                   fail("ID read wrong in traffic");
+              end else begin
+                reg_read(ADDR_EVENT_ERROR, data);
+                if (data !== '0)
+                  fail($sformatf("EVENT_ERROR reads %h in traffic with correct events", data));
               end
               ahb_claimed = 1'b0;
             end
@@ -2278,6 +2366,1335 @@ module wrc_tb;
       restore_caps();
       drain("random");
       verify("random end");
+    endtask
+
+
+    // event protocol errors
+
+    int fresh_next[NUM_CU];
+
+    function void fresh_records();
+      for (int c = 0; c < num_cu; c++)
+        fresh_next[c] = NUM_RECORDS - 1;
+    endfunction
+
+    // a record of the CU that has held no wave since reset, from the top down
+    function int fresh_record(int cu);
+      int rec;
+      rec = fresh_next[cu];
+      fresh_next[cu]--;
+      if (rec < 0 || model.records[cu][rec].used_once || model.records[cu][rec].tainted)
+        fail($sformatf("no fresh record left on CU %0d", cu));
+      return rec;
+    endfunction
+
+    function logic [23:0] stray_event(bit save_done, int cu, int rec, int ctx);
+      return make_raw_event(save_done, cu, rec, ctx, wrc_bench_util::random_range(0, 31),
+                            wrc_bench_util::random_range(0, 15), wrc_bench_util::random_range(1, 4));
+    endfunction
+
+    // every lane empty, its credits back and no pause pending, so that an
+    // event sent now is applied 3 edges later
+    task wait_lanes_idle(string what);
+      int n;
+      bit idle;
+      n = 0;
+      do begin
+        idle = model.errors_settled();
+        for (int q = 0; q < num_lanes; q++)
+          if (u_cu.outbox_size(q) > 0 || model.credits[q] != LANE_CREDITS || model.now <= model.lane_fuzzy_until[q] ||
+              model.lane_last_max[q] >= model.now)
+            idle = 1'b0;
+        if (!idle) begin
+          @(negedge fclk);
+          n++;
+          if (n > 2000)
+            fail($sformatf("%s: lanes still busy after %0d cycles", what, n));
+        end
+      end while (!idle);
+    endtask
+
+    task clear_event_error(string what);
+      reg_write(ADDR_EVENT_ERROR, 32'h1);
+      expect_no_event_error({what, ": after the clear"});
+    endtask
+
+    // One stray event on each lane of the set, all sampled at one edge. The
+    // fields of the lowest lane come back.
+    task stray_same_edge(input logic [3:0] lanes, input string what, output int lane, output int cu,
+                         output int rec, output int ctx);
+      longint at_edge;
+      wait_lanes_idle(what);
+      at_edge = model.now + 3;
+      before_edge(at_edge, what);
+      for (int q = num_lanes - 1; q >= 0; q--)
+        if (lanes[q]) begin
+          lane = q;
+          cu = q * CUS_PER_LANE + wrc_bench_util::random_range(0, CUS_PER_LANE - 1);
+          rec = fresh_record(cu);
+          ctx = wrc_bench_util::random_range(0, NUM_CONTEXTS - 1);
+          u_cu.inject(stray_event(wrc_bench_util::random_chance(50), cu, rec, ctx), q);
+        end
+      cycles(2);
+      for (int q = 0; q < num_lanes; q++)
+        if (lanes[q] && model.lane_last_sent[q] != at_edge)
+          fail($sformatf("%s: lane %0d sent in cycle %0d, not %0d", what, q, model.lane_last_sent[q], at_edge));
+    endtask
+
+    // One error of a kind on one CU: 0 a second retire, 1 a save-done after
+    // the retire, 2 an event for a record that never held a wave.
+    task error_of_kind(int cu, int kind, bit save_done);
+      int lane;
+      int rec;
+      int ctx;
+      int waves;
+      longint count;
+      logic [23:0] ev;
+      logic [31:0] expected;
+      string what;
+      string names[3];
+      names = '{"second retire", "save-done after the retire", "event for a record never launched"};
+      what = $sformatf("%s on CU %0d", names[kind], cu);
+      lane = cu / CUS_PER_LANE;
+
+      // waves on the CU, the last of which takes the error
+      if (kind < 2) begin
+        restrict_cus(16'(1) << cu);
+        u_cu.hold = 1'b1;
+        waves = 1 + (cu + kind) % 4;
+        for (int i = 0; i < waves; i++)
+          push(descriptor(wrc_bench_util::random_range(0, NUM_CONTEXTS - 1), wrc_bench_util::random_range(0, 6),
+                          wrc_bench_util::random_range(0, 3), wrc_bench_util::random_range(0, 1), 1));
+        wait_launched(200, what);
+      end
+
+      if (kind == 2) begin
+        rec = fresh_record(cu);
+        ctx = wrc_bench_util::random_range(0, NUM_CONTEXTS - 1);
+        ev = stray_event(save_done, cu, rec, ctx);
+      end else begin
+        rec = model.last_record;
+        ctx = desc_context(u_cu.wave[cu][rec]);
+        ev = make_event(kind == 1, cu, rec, u_cu.wave[cu][rec]);
+      end
+      expected = event_error_word(1'b1, lane, cu, rec, ctx, 1);
+
+      // its own event first
+      if (kind < 2) begin
+        count = model.event_count;
+        u_cu.retire(cu, rec);
+        wait_events(count + 1, 50, what);
+        expect_no_event_error({what, ": the first event"});
+      end
+
+      u_cu.inject(ev, lane);
+      expect_event_error(expected, what);
+      clear_event_error(what);
+    endtask
+
+    // A second event on every CU for a record that every other CU holds, with
+    // the records beside it held on its own CU
+    task errors_among_residents();
+      restart("errors among residents");
+      u_cu.hold = 1'b1;
+      for (int i = 0; i < 22 * NUM_CU; i++)
+        push(descriptor(i % 12, 1 + i % 5, wrc_bench_util::random_range(0, 2), 0, 1));
+      wait_launched(1500, "errors among residents");
+      for (int c = 0; c < num_cu; c++) begin
+        int rec;
+        longint count;
+        logic [31:0] expected;
+        string what;
+        rec = 4 + c;
+        what = $sformatf("second event for CU %0d record %0d among residents", c, rec);
+        for (int d = 0; d < num_cu; d++)
+          check(u_cu.held(d, rec) && (d != c || (u_cu.held(c, rec - 1) && u_cu.held(c, rec + 1))),
+                $sformatf("%s: CU %0d does not hold the records around it", what, d));
+        expected = event_error_word(1'b1, c / CUS_PER_LANE, c, rec, desc_context(u_cu.wave[c][rec]), 1);
+        count = model.event_count;
+        u_cu.retire(c, rec);
+        wait_events(count + 1, 50, what);
+        u_cu.inject(make_event(1'(c % 2), c, rec, u_cu.wave[c][rec]), c / CUS_PER_LANE);
+        expect_event_error(expected, what);
+        clear_event_error(what);
+      end
+      drain("errors among residents");
+      verify("errors among residents");
+    endtask
+
+    // Amounts other than the launch's are not reported, while a second event
+    // for that wave still is
+    task wrong_amounts();
+      logic [23:0] ev;
+      logic [31:0] expected;
+      longint count;
+      int cu;
+      int rec;
+      string what;
+      cu = 7;
+      what = "an event with other amounts than the launch's";
+      restart(what);
+      restrict_cus(16'(1) << cu);
+      u_cu.hold = 1'b1;
+      push(descriptor(5, 2, 1, 0, 1));
+      push(descriptor(13, 2, 9, 4, 2));
+      wait_launched(200, what);
+      rec = model.last_record;
+      ev = make_event(1'b0, cu, rec, u_cu.wave[cu][rec]);
+      ev[10:9] = ev[10:9] + 2'd1;
+      ev[19:15] = ev[19:15] + 5'd3;
+      ev[23:20] = ev[23:20] + 4'd5;
+      expected = event_error_word(1'b1, cu / CUS_PER_LANE, cu, rec, desc_context(u_cu.wave[cu][rec]), 1);
+      count = model.event_count;
+      u_cu.forget(cu, rec);
+      u_cu.inject(ev, cu / CUS_PER_LANE);
+      wait_events(count + 1, 50, what);
+      expect_no_event_error(what);
+      check_read(addr_cu_resident(cu), 32'(0), 32'(1) << rec, {what, ": CU_RESIDENT"});
+      u_cu.inject(make_event(1'b1, cu, rec, u_cu.wave[cu][rec]), cu / CUS_PER_LANE);
+      expect_event_error(expected, {what, ", then a second event"});
+      clear_event_error(what);
+      restore_caps();
+      drain(what);
+    endtask
+
+    // An erroneous event may leave free room on a CU whose capacity is 0, so
+    // each CU starts from rst_n to keep the waves on it.
+    task error_kinds();
+      for (int q = 0; q < num_lanes; q++)
+        for (int side = 0; side < 2; side++) begin
+          int cu;
+          cu = q * CUS_PER_LANE + (side == 0 ? q : CUS_PER_LANE - 1 - q);
+          restart($sformatf("error kinds on CU %0d", cu));
+          for (int kind = 0; kind < 3; kind++)
+            error_of_kind(cu, kind, 1'((q + side + kind) % 2));
+          restore_caps();
+          drain("error kinds");
+          verify($sformatf("error kinds on CU %0d", cu));
+        end
+    endtask
+
+    // errors on several lanes at one edge, with the flag clear and set
+    task errors_same_edge();
+      logic [3:0] sets[10];
+      bit clear_before[10];
+      int lane;
+      int cu;
+      int rec;
+      int ctx;
+      int count;
+      logic [31:0] expected;
+      sets = '{4'b1010, 4'b1101, 4'b1111, 4'b0001, 4'b1100, 4'b1110, 4'b1111, 4'b0111, 4'b0011, 4'b1000};
+      clear_before = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+      count = 0;
+      expected = '0;
+      foreach (sets[i]) begin
+        int n;
+        string what;
+        what = $sformatf("errors on lanes %b at one edge", sets[i]);
+        n = $countones(sets[i]);
+        if (clear_before[i]) begin
+          clear_event_error(what);
+          count = 0;
+        end
+        stray_same_edge(sets[i], what, lane, cu, rec, ctx);
+        if (count == 0)
+          expected = event_error_word(1'b1, lane, cu, rec, ctx, 0);
+        count += n;
+        expected[31:24] = 8'(count);
+        expect_event_error(expected, what);
+      end
+      clear_event_error("errors at one edge");
+    endtask
+
+    // a known error in the register, on one lane
+    task one_error(int lane, string what, output logic [31:0] word);
+      int cu;
+      int rec;
+      int ctx;
+      stray_same_edge(4'(1) << lane, what, lane, cu, rec, ctx);
+      word = event_error_word(1'b1, lane, cu, rec, ctx, 1);
+    endtask
+
+    // writes that leave the register alone, and writes that clear it
+    task clear_writes();
+      logic [31:0] previous;
+      logic [15:0] others[9];
+      others = '{16'h0028, 16'h0020, 16'h0010, 16'h4024, 16'h8024, 16'h1024, 16'h0224, 16'h2024, 16'h3024};
+
+      one_error(2, "writes that do not clear", previous);
+      expect_event_error(previous, "a first error");
+      reg_write(ADDR_EVENT_ERROR, 32'h0);
+      expect_event_error(previous, "EVENT_ERROR after writing 0");
+      reg_write(ADDR_EVENT_ERROR, 32'hFFFF_FFFE);
+      expect_event_error(previous, "EVENT_ERROR after writing all ones but bit 0");
+      foreach (others[i])
+        reg_write(others[i], 32'h1);
+      reg_write(addr_cu_cap(9), RESET_CAP | 32'h1);
+      reg_write(addr_cu_cap(9), RESET_CAP);
+      expect_event_error(previous, "EVENT_ERROR after writing 1 to other words");
+      u_ahb.add(BUSY, 1'b1, ADDR_EVENT_ERROR, 32'h1);
+      u_ahb.add(2'b00, 1'b1, ADDR_EVENT_ERROR, 32'h1);
+      u_ahb.run();
+      expect_event_error(previous, "EVENT_ERROR after BUSY and IDLE transfers");
+
+      // a halfword write to the upper half is a word access
+      u_ahb.add(NONSEQ, 1'b1, ADDR_EVENT_ERROR + 16'd2, 32'h1, 3'd1);
+      u_ahb.run();
+      expect_no_event_error("EVENT_ERROR after a halfword write of 1");
+
+      // writes of 1 with the flag clear leave it clear
+      reg_write(ADDR_EVENT_ERROR, 32'h1);
+      reg_write(ADDR_EVENT_ERROR, 32'hFFFF_FFFF);
+      expect_no_event_error("EVENT_ERROR after clears of a clear register");
+    endtask
+
+    // An error taken by the register an offset from the edge at which a clear
+    // takes effect (2 edges after the write's address phase). On an empty
+    // lane the register takes it 4 edges after the event is sent. At offset 0
+    // two lanes err together and both are kept.
+    task clear_at_edge(int offset);
+      logic [31:0] previous;
+      logic [31:0] expected;
+      longint write_edge;
+      longint event_edge;
+      logic [3:0] lanes;
+      int lane;
+      int cu;
+      int rec;
+      int ctx;
+      string what;
+      what = $sformatf("error %0d edges after the clear", offset);
+      lanes = offset == 0 ? 4'b1010 : 4'(1) << ((offset + 4) % 4);
+
+      one_error(0, what, previous);
+      wait_lanes_idle(what);
+      write_edge = model.now + 8;
+      event_edge = write_edge + 2 + offset - 4;
+      fork
+        begin
+          before_edge(event_edge, what);
+          for (int q = num_lanes - 1; q >= 0; q--)
+            if (lanes[q]) begin
+              lane = q;
+              cu = q * CUS_PER_LANE + wrc_bench_util::random_range(0, CUS_PER_LANE - 1);
+              rec = fresh_record(cu);
+              ctx = wrc_bench_util::random_range(0, NUM_CONTEXTS - 1);
+              u_cu.inject(stray_event(q % 2 == 1, cu, rec, ctx), q);
+            end
+        end
+        begin
+          while (model.now < write_edge - 1)
+            @(negedge fclk);
+          reg_write(ADDR_EVENT_ERROR, 32'h1);
+        end
+      join
+      cycles(4);
+      check(model.clears.size() > 0 && model.clears[model.clears.size() - 1] == write_edge + 2,
+            $sformatf("%s: the write's address phase missed cycle %0d", what, write_edge));
+      for (int q = 0; q < num_lanes; q++)
+        check(!lanes[q] || model.lane_last_sent[q] == event_edge,
+              $sformatf("%s: lane %0d sent in cycle %0d, not %0d", what, q, model.lane_last_sent[q], event_edge));
+
+      if (offset < 0)
+        expected = '0;
+      else
+        expected = event_error_word(1'b1, lane, cu, rec, ctx, $countones(lanes));
+      expect_event_error(expected, what);
+      if (expected[0])
+        clear_event_error(what);
+    endtask
+
+    // Runs the bus script so that its first address phase is at the given
+    // edge. Returns after the script is done.
+    task script_at(longint target, string what);
+      @(negedge fclk);
+      if (model.now > target - 1)
+        fail($sformatf("%s: the bench missed edge %0d for the bus", what, target));
+      while (model.now < target - 1)
+        @(negedge fclk);
+      u_ahb.run();
+      if (u_ahb.address_edges.size() == 0 || u_ahb.address_edges[0] != target)
+        fail($sformatf("%s: the first address phase came in cycle %0d, not %0d", what,
+                       u_ahb.address_edges.size() > 0 ? u_ahb.address_edges[0] : -1, target));
+    endtask
+
+    // The last read of a script against an expected word, and against the
+    // model's EVENT_ERROR after the read's address phase. For STATUS only
+    // bit 7 is compared.
+    task check_error_read(logic [15:0] addr, logic [31:0] expected, string what);
+      logic [31:0] data;
+      logic [31:0] predicted;
+      longint read_edge;
+      bit exact;
+      int last;
+      last = u_ahb.results.size() - 1;
+      data = u_ahb.results[last];
+      read_edge = u_ahb.address_edges[last];
+      if (addr == ADDR_STATUS) begin
+        if (data[STATUS_EVENT_ERROR] !== expected[0])
+          fail($sformatf("%s: STATUS read in cycle %0d has bit 7 %b, expected %b", what, read_edge,
+                         data[STATUS_EVENT_ERROR], expected[0]));
+      end else if (data !== expected)
+        fail($sformatf("%s: EVENT_ERROR read in cycle %0d reads %h, expected %h", what, read_edge, data, expected));
+      settle_errors(what);
+      model.event_error_at(read_edge, predicted, exact);
+      if (!exact || predicted !== expected)
+        fail($sformatf("%s: the model has EVENT_ERROR %h%s after cycle %0d, the test expects %h", what, predicted,
+                       exact ? "" : " (not exact)", read_edge, expected));
+    endtask
+
+    // A read whose address phase is an offset from the edge at which the
+    // register takes an error, with the flag clear or already set
+    task read_near_error(logic [15:0] addr, int offset, bit flag_set);
+      logic [31:0] old_word;
+      logic [31:0] new_word;
+      logic [23:0] ev;
+      longint event_edge;
+      int lane;
+      int cu;
+      int rec;
+      int ctx;
+      string what;
+      what = $sformatf("%s read %0d edges from the edge that takes an error%s",
+                       addr == ADDR_STATUS ? "STATUS" : "EVENT_ERROR", offset, flag_set ? ", flag set" : "");
+      clear_event_error(what);
+      old_word = '0;
+      if (flag_set) begin
+        one_error(3, what, old_word);
+        expect_event_error(old_word, {what, ": the first error"});
+      end
+
+      lane = (offset + 1 + 3 * int'(flag_set)) % NUM_LANES;
+      cu = lane * CUS_PER_LANE + wrc_bench_util::random_range(0, CUS_PER_LANE - 1);
+      rec = fresh_record(cu);
+      ctx = wrc_bench_util::random_range(0, NUM_CONTEXTS - 1);
+      ev = stray_event(wrc_bench_util::random_chance(50), cu, rec, ctx);
+      new_word = flag_set ? old_word : event_error_word(1'b1, lane, cu, rec, ctx, 0);
+      new_word[31:24] = old_word[31:24] + 8'd1;
+
+      wait_lanes_idle(what);
+      event_edge = model.now + 3;
+      before_edge(event_edge, what);
+      u_cu.inject(ev, lane);
+      u_ahb.add(NONSEQ, 1'b0, addr, '0);
+      script_at(event_edge + 4 + longint'(offset), what);
+      check(model.lane_last_sent[lane] == event_edge,
+            $sformatf("%s: lane %0d sent in cycle %0d, not %0d", what, lane, model.lane_last_sent[lane], event_edge));
+      check_error_read(addr, offset < 0 ? old_word : new_word, what);
+      expect_event_error(new_word, {what, ": afterwards"});
+    endtask
+
+    // A read whose address phase is an offset from the edge at which a clear
+    // takes effect, the write and the read in one script. With an error taken
+    // at that same edge, the read from then on returns that error alone.
+    task read_near_clear(logic [15:0] addr, int offset, bit with_error);
+      logic [31:0] old_word;
+      logic [31:0] new_word;
+      longint write_edge;
+      int lane;
+      int cu;
+      int rec;
+      int ctx;
+      string what;
+      what = $sformatf("%s read %0d edges from the clear%s", addr == ADDR_STATUS ? "STATUS" : "EVENT_ERROR",
+                       offset, with_error ? ", an error at the clear" : "");
+      clear_event_error(what);
+      one_error(offset + 1, what, old_word);
+      stray_same_edge(4'b0101, what, lane, cu, rec, ctx);
+      old_word[31:24] = 8'd3;
+      expect_event_error(old_word, {what, ": before the clear"});
+
+      new_word = '0;
+      wait_lanes_idle(what);
+      write_edge = model.now + 8;
+      if (with_error) begin
+        lane = 2 - offset;
+        cu = lane * CUS_PER_LANE + wrc_bench_util::random_range(0, CUS_PER_LANE - 1);
+        rec = fresh_record(cu);
+        ctx = wrc_bench_util::random_range(0, NUM_CONTEXTS - 1);
+        new_word = event_error_word(1'b1, lane, cu, rec, ctx, 1);
+        before_edge(write_edge + 2 - 4, what);
+        u_cu.inject(stray_event(1'(offset + 1), cu, rec, ctx), lane);
+      end
+      u_ahb.add(NONSEQ, 1'b1, ADDR_EVENT_ERROR, 32'h1);
+      for (int i = 0; i < offset + 1; i++)
+        u_ahb.add(2'b00, 1'b0, ADDR_EVENT_ERROR, '0);
+      u_ahb.add(NONSEQ, 1'b0, addr, '0);
+      script_at(write_edge, what);
+      check(u_ahb.address_edges[1] == write_edge + 2 + longint'(offset),
+            $sformatf("%s: the read's address phase came in cycle %0d", what, u_ahb.address_edges[1]));
+      check(!with_error || model.lane_last_sent[lane] == write_edge - 2,
+            $sformatf("%s: lane %0d sent in cycle %0d, not %0d", what, lane, model.lane_last_sent[lane],
+                      write_edge - 2));
+      check_error_read(addr, offset < 0 ? old_word : new_word, what);
+      expect_event_error(new_word, {what, ": afterwards"});
+      if (with_error)
+        clear_event_error(what);
+    endtask
+
+    task reads_at_edges();
+      for (int offset = -1; offset <= 1; offset++) begin
+        read_near_error(ADDR_EVENT_ERROR, offset, 1'b0);
+        read_near_error(ADDR_STATUS, offset, 1'b0);
+        read_near_error(ADDR_EVENT_ERROR, offset, 1'b1);
+      end
+      for (int offset = -1; offset <= 1; offset++)
+        for (int with_error = 0; with_error < 2; with_error++) begin
+          read_near_clear(ADDR_EVENT_ERROR, offset, 1'(with_error));
+          read_near_clear(ADDR_STATUS, offset, 1'(with_error));
+        end
+    endtask
+
+    // An event on lane q whose CU field is 4 to 7, alone or with an event for
+    // a record never launched on another lane at the same edge. The reported
+    // CU is the lane's first CU plus the field, beyond the lane.
+    task outside_lane(int q, int field, int other, int rec);
+      logic [23:0] ev;
+      logic [31:0] expected;
+      longint event_edge;
+      int ctx;
+      int other_cu;
+      int other_rec;
+      int other_ctx;
+      string what;
+      what = $sformatf("event on lane %0d for CU field %0d", q, field);
+      if (other >= 0)
+        what = $sformatf("%s with an error on lane %0d", what, other);
+
+      ctx = wrc_bench_util::random_range(0, NUM_CONTEXTS - 1);
+      ev = make_raw_event(wrc_bench_util::random_chance(50), 0, rec, ctx, wrc_bench_util::random_range(0, 31),
+                          wrc_bench_util::random_range(0, 15), wrc_bench_util::random_range(1, 4));
+      ev[3:1] = 3'(field);
+      expected = event_error_word(1'b1, q, q * CUS_PER_LANE + field, rec, ctx, 1);
+
+      wait_lanes_idle(what);
+      event_edge = model.now + 3;
+      before_edge(event_edge, what);
+      u_cu.inject(ev, q);
+      if (other >= 0) begin
+        other_cu = other * CUS_PER_LANE + wrc_bench_util::random_range(0, CUS_PER_LANE - 1);
+        other_rec = fresh_record(other_cu);
+        other_ctx = wrc_bench_util::random_range(0, NUM_CONTEXTS - 1);
+        u_cu.inject(stray_event(wrc_bench_util::random_chance(50), other_cu, other_rec, other_ctx), other);
+        if (other < q)
+          expected = event_error_word(1'b1, other, other_cu, other_rec, other_ctx, 1);
+        expected[31:24] = 8'd2;
+      end
+      cycles(2);
+      check(model.lane_last_sent[q] == event_edge && (other < 0 || model.lane_last_sent[other] == event_edge),
+            $sformatf("%s: the events were not sent in cycle %0d", what, event_edge));
+      expect_event_error(expected, what);
+      clear_event_error(what);
+    endtask
+
+    // Every lane and every field beyond it, each lane from its own reset
+    // because the effect of such an event on the counters is not specified
+    task errors_outside_lane();
+      logic [31:0] expected;
+      logic [23:0] ev;
+      for (int q = 0; q < num_lanes; q++) begin
+        restart($sformatf("events outside lane %0d", q));
+        for (int field = CUS_PER_LANE; field < 2 * CUS_PER_LANE; field++) begin
+          outside_lane(q, field, -1, 2 * field - 2 * CUS_PER_LANE);
+          outside_lane(q, field, (q + 1 + field % 3) % NUM_LANES, 2 * field - 2 * CUS_PER_LANE + 1);
+        end
+        verify($sformatf("events outside lane %0d", q));
+      end
+
+      // all four lanes at one edge
+      restart("events outside every lane");
+      wait_lanes_idle("events outside every lane");
+      before_edge(model.now + 3, "events outside every lane");
+      for (int q = num_lanes - 1; q >= 0; q--) begin
+        int ctx;
+        ctx = wrc_bench_util::random_range(0, NUM_CONTEXTS - 1);
+        ev = make_raw_event(1'(q % 2), 0, 9 + q, ctx, 2, 1, 1);
+        ev[3:1] = 3'(CUS_PER_LANE + (q + 2) % CUS_PER_LANE);
+        u_cu.inject(ev, q);
+        expected = event_error_word(1'b1, q, q * CUS_PER_LANE + int'(ev[3:1]), 9 + q, ctx, 4);
+      end
+      expect_event_error(expected, "events outside every lane");
+      restart("after the events outside every lane");
+    endtask
+
+    // A second event for a wave whose record has meanwhile been given to a
+    // new wave finds the record resident. It is not reported and frees the
+    // new wave's record, so the new wave's own event is then an error.
+    task event_after_reuse(int cu);
+      logic [127:0] first;
+      logic [127:0] second;
+      longint count;
+      int lane;
+      int rec;
+      string what;
+      what = $sformatf("second event after its record was given again on CU %0d", cu);
+      lane = cu / CUS_PER_LANE;
+
+      restrict_cus(16'(1) << cu);
+      u_cu.hold = 1'b1;
+      for (int i = 0; i < cu % 3; i++)
+        push(descriptor(0, 1, 1, 0, 1));
+      first = descriptor(4 + lane, 2, 3, 1, 1);
+      push(first);
+      wait_launched(100, what);
+      rec = model.last_record;
+      count = model.event_count;
+      u_cu.retire(cu, rec);
+      wait_events(count + 1, 50, what);
+      cycles(20);
+      expect_no_event_error({what, ": the wave's own event"});
+
+      second = descriptor(8 + lane, 3, 7, 2, 2);
+      count = model.launch_count;
+      push(second);
+      wait_launches(count + 1, 100, what);
+      check(model.last_cu == cu && model.last_record == rec,
+            $sformatf("%s: the new wave went to CU %0d record %0d, not record %0d", what, model.last_cu,
+                      model.last_record, rec));
+      cycles(10);
+
+      count = model.event_count;
+      u_cu.inject(make_event(1'(cu % 2), cu, rec, first), lane);
+      wait_events(count + 1, 50, what);
+      expect_no_event_error(what);
+      check_read(addr_cu_resident(cu), 32'(0), 32'(1) << rec, {what, ": CU_RESIDENT"});
+
+      count = model.event_count;
+      u_cu.retire(cu, rec);
+      wait_events(count + 1, 50, what);
+      expect_event_error(event_error_word(1'b1, lane, cu, rec, desc_context(second), 1),
+                         {what, ", then the new wave's own event"});
+      clear_event_error(what);
+      restore_caps();
+      drain(what);
+    endtask
+
+    // An event whose context is not the launch's is the wave's event and is
+    // not reported. A second event then reports the context that it carries.
+    task other_context(int cu);
+      logic [127:0] desc;
+      logic [23:0] ev;
+      longint count;
+      int lane;
+      int rec;
+      int ctx;
+      string what;
+      what = $sformatf("an event with another context on CU %0d", cu);
+      lane = cu / CUS_PER_LANE;
+
+      restrict_cus(16'(1) << cu);
+      u_cu.hold = 1'b1;
+      desc = descriptor(cu % NUM_CONTEXTS, 2, 5, 3, 2);
+      push(desc);
+      wait_launched(100, what);
+      rec = model.last_record;
+
+      ev = make_event(1'(cu % 2), cu, rec, desc);
+      ev[14:11] = ev[14:11] + 4'd5;
+      count = model.event_count;
+      u_cu.forget(cu, rec);
+      u_cu.inject(ev, lane);
+      wait_events(count + 1, 50, what);
+      expect_no_event_error(what);
+      check_read(addr_cu_resident(cu), 32'(0), 32'(1) << rec, {what, ": CU_RESIDENT"});
+
+      ev = make_event(1'(cu % 2 == 0), cu, rec, desc);
+      ctx = (desc_context(desc) + 9) % NUM_CONTEXTS;
+      ev[14:11] = 4'(ctx);
+      u_cu.inject(ev, lane);
+      expect_event_error(event_error_word(1'b1, lane, cu, rec, ctx, 1), {what, ", then a second event"});
+      clear_event_error(what);
+      restore_caps();
+      drain(what);
+    endtask
+
+    // An erroneous event may leave free room on a CU whose capacity is 0, so
+    // each case starts from rst_n.
+    task records_not_waves();
+      int cus[4];
+      cus = '{2, 5, 8, 15};
+      foreach (cus[i]) begin
+        restart($sformatf("record given again on CU %0d", cus[i]));
+        event_after_reuse(cus[i]);
+        restart($sformatf("another context on CU %0d", cus[(i + 1) % 4]));
+        other_context(cus[(i + 1) % 4]);
+      end
+      verify("records, not waves");
+    endtask
+
+    // An event for the record of a launch still to come, sent offset cycles
+    // before the launch command. On an empty lane it is applied 3 edges after
+    // it is sent, and the record is resident from 2 edges before the launch.
+    // At offsets 4 and 5, waves in the same record of other CUs retire at the
+    // same edge on the other lanes, and one edge earlier on the same lane.
+    task event_before_launch(int cu, int offset, int latency);
+      logic [127:0] desc;
+      longint accept_edge;
+      longint launch_edge;
+      longint event_edge;
+      longint count;
+      int lane;
+      int rec;
+      int neighbour[NUM_LANES];
+      string what;
+      what = $sformatf("event %0d cycles before the launch on CU %0d", offset, cu);
+      lane = cu / CUS_PER_LANE;
+
+      wait_lanes_idle(what);
+      desc = descriptor(8 + (cu + offset) % 8, 2, wrc_bench_util::random_range(0, 31),
+                        wrc_bench_util::random_range(0, 15), wrc_bench_util::random_range(1, 4));
+      rec = lowest_free_record(cu);
+      for (int q = 0; q < num_lanes; q++) begin
+        neighbour[q] = -1;
+        if (offset == 4 || offset == 5)
+          for (int c = q * CUS_PER_LANE; c < (q + 1) * CUS_PER_LANE; c++)
+            if (c != cu && u_cu.held(c, rec))
+              neighbour[q] = c;
+        if ((offset == 4 || offset == 5) && neighbour[q] < 0)
+          fail($sformatf("%s: no other CU of lane %0d holds record %0d", what, q, rec));
+      end
+      accept_edge = model.now + 4;
+      launch_edge = accept_edge + latency;
+      event_edge = launch_edge - offset;
+      count = model.launch_count;
+      before_edge(accept_edge, what);
+      push(desc);
+      if (neighbour[lane] >= 0) begin
+        before_edge(event_edge - 1, what);
+        u_cu.retire(neighbour[lane], rec);
+      end
+      if (event_edge > accept_edge)
+        before_edge(event_edge, what);
+      u_cu.inject(make_event(offset % 2 == 1, cu, rec, desc), lane);
+      for (int q = 0; q < num_lanes; q++)
+        if (q != lane && neighbour[q] >= 0)
+          u_cu.retire(neighbour[q], rec);
+      wait_launches(count + 1, 50, what);
+      check(model.last_cu == cu && model.last_record == rec && record_launch_edge[cu][rec] == launch_edge &&
+            model.lane_last_sent[lane] == event_edge,
+            $sformatf("%s: launch on CU %0d record %0d in cycle %0d, event in cycle %0d", what, model.last_cu,
+                      model.last_record, record_launch_edge[cu][rec], model.lane_last_sent[lane]));
+
+      if (offset <= 4) begin
+        // the early event is the wave's own
+        expect_no_event_error(what);
+        u_cu.forget(cu, rec);
+        check_read(addr_cu_resident(cu), model.expected_resident(cu), '1, {what, ": CU_RESIDENT"});
+        if (!model.cu_tainted[cu])
+          check_read(addr_cu_free(cu), model.expected_free(cu), '1, {what, ": CU_FREE"});
+      end else begin
+        // an error, and the record stays with the launched wave until its own event
+        expect_event_error(event_error_word(1'b1, lane, cu, rec, desc_context(desc), 1), what);
+        check_read(addr_cu_resident(cu), 32'(1) << rec, 32'(1) << rec, {what, ": CU_RESIDENT"});
+        count = model.event_count;
+        u_cu.retire(cu, rec);
+        wait_events(count + 1, 50, what);
+        expect_event_error(event_error_word(1'b1, lane, cu, rec, desc_context(desc), 1),
+                           {what, ": the wave's own event"});
+        check_read(addr_cu_resident(cu), 32'(0), 32'(1) << rec, {what, ": CU_RESIDENT after the event"});
+        clear_event_error(what);
+      end
+    endtask
+
+    task events_before_launch();
+      int latency;
+      logic [127:0] warm;
+      u_cu.hold = 1'b1;
+
+      // launch latency on an idle block
+      restrict_cus(16'h0002);
+      warm = descriptor(1, 2, 1, 0, 1);
+      before_edge(model.now + 4, "launch latency");
+      push(warm);
+      wait_launches(model.launch_count + 1, 100, "launch latency");
+      latency = model.last_latency;
+      u_cu.retire(1, record_of(1, warm));
+      $display("bench: launch latency %0d cycles on an idle block", latency);
+
+      for (int q = 0; q < num_lanes; q++) begin
+        int cu;
+        int offsets[5];
+        cu = q * CUS_PER_LANE + (q + 1) % CUS_PER_LANE;
+        offsets = '{q, 3, 4, 5, 6 + q % 2};
+        if (q > 0)
+          restart($sformatf("events before their launch on CU %0d", cu));
+        u_cu.hold = 1'b1;
+        restrict_cus(~(16'(1) << cu));
+        for (int i = 0; i < 6 * (NUM_CU - 1); i++)
+          push(descriptor(i % 8, 1, 0, 0, 1));
+        wait_launched(400, "waves on the other CUs");
+        restrict_cus(16'(1) << cu);
+        for (int i = 0; i < q; i++)
+          push(descriptor(q, 1, 0, 0, 1));
+        wait_launched(100, "waves below the test record");
+        foreach (offsets[i])
+          event_before_launch(cu, offsets[i], latency);
+        restore_caps();
+        drain("events before their launch");
+        verify($sformatf("events before their launch on CU %0d", cu));
+      end
+    endtask
+
+    // Errors on four CUs, one a lane, among launches and events on the other
+    // twelve. The four keep the waves that they hold at the start and take no
+    // new one, so an erroneous event there never meets a launch.
+    task errors_in_traffic();
+      logic [NUM_CU-1:0] chosen;
+      int chosen_cu[4];
+      logic [31:0] expected;
+      longint handshake;
+      int count;
+      chosen_cu = '{1, 6, 11, 12};
+      chosen = '0;
+      foreach (chosen_cu[i])
+        chosen[chosen_cu[i]] = 1'b1;
+
+      restrict_cus(chosen);
+      u_cu.hold = 1'b1;
+      for (int i = 0; i < 40; i++)
+        push(small_descriptor(i % 12, 1 + i % 3));
+      wait_launched(300, "waves on the chosen CUs");
+      write_caps(chosen, {10'b0, 6'd0, 1'b0, 7'(RESET_CAP_SCRATCH), 8'(RESET_CAP_REG)});
+      write_caps(~chosen, RESET_CAP);
+      u_cu.hold_cu = chosen;
+
+      start_traffic(2000, 0);
+      u_cu.life_max = 100;
+      u_cu.sv_mode = SV_RANDOM;
+      cycles(300);
+      for (int q = 0; q < num_lanes; q++)
+        lane_edges[q].delete();
+      log_on = 1'b1;
+      expected = '0;
+      count = 0;
+      for (int i = 0; i < 24; i++) begin
+        int q;
+        int cu;
+        int rec;
+        int kind;
+        int ctx;
+        bit error;
+        q = i % 4;
+        cu = chosen_cu[(i + i / 4) % 4];
+        kind = (i / 4 + i) % 4;
+        if (i == 6)
+          request(15, 7, 6, ~chosen, handshake);
+
+        // a held wave of the CU for kinds 0, 1 and 3
+        rec = -1;
+        for (int r = 0; r < num_records; r++)
+          if (u_cu.held(cu, r))
+            rec = r;
+        if (rec < 0)
+          kind = 2;
+
+        error = kind != 3;
+        if (kind == 2) begin
+          rec = fresh_record(cu);
+          ctx = wrc_bench_util::random_range(0, NUM_CONTEXTS - 1);
+          u_cu.inject(make_raw_event(q % 2 == 1, cu, rec, ctx, 2, 1, 1), cu / CUS_PER_LANE);
+        end else begin
+          ctx = desc_context(u_cu.wave[cu][rec]);
+          u_cu.retire(cu, rec);
+          if (kind < 2)
+            u_cu.inject(make_event(kind == 1, cu, rec, u_cu.wave[cu][rec]), cu / CUS_PER_LANE);
+        end
+        if (error) begin
+          if (count == 0)
+            expected = event_error_word(1'b1, cu / CUS_PER_LANE, cu, rec, ctx, 0);
+          count++;
+          expected[31:24] = 8'(count);
+        end
+        cycles(40 + wrc_bench_util::random_range(0, 20));
+
+        if (i % 8 == 7) begin
+          expect_event_error(expected, $sformatf("%0d errors in traffic", count));
+          reg_write(ADDR_EVENT_ERROR, 32'h1);
+          expect_no_event_error("EVENT_ERROR cleared in traffic");
+          expected = '0;
+          count = 0;
+        end
+      end
+      log_on = 1'b0;
+      check(model.launch_count > 1000 && model.cu_tainted[0] == 1'b0,
+            $sformatf("%0d launches in traffic", model.launch_count));
+      for (int q = 0; q < num_lanes; q++)
+        check(lane_edges[q].size() > 200, $sformatf("lane %0d carried %0d events while errors were sent", q,
+                                                   lane_edges[q].size()));
+      $display("bench: errors among %0d, %0d, %0d and %0d events on the lanes", lane_edges[0].size(),
+               lane_edges[1].size(), lane_edges[2].size(), lane_edges[3].size());
+      u_cu.sv_mode = SV_READY;
+      wait_launched(4000, "traffic with errors");
+      wait_lifted(2000, "traffic with errors");
+      restore_caps();
+      drain("traffic with errors");
+      verify("traffic with errors");
+    endtask
+
+    // rst_n with an access in the first cycle after it
+    task restart(string what);
+      logic [31:0] data;
+      drive_reset(1'b0);
+      cycles(6);
+      drive_reset(1'b1);
+      fork
+        reg_read(ADDR_EVENT_ERROR, data);
+        wait_accepting();
+      join
+      if (data !== '0)
+        fail($sformatf("%s: EVENT_ERROR reads %h in the first cycle after rst_n", what, data));
+      calibrate_time();
+      fresh_records();
+    endtask
+
+    // more than 255 errors, on records that never held a wave
+    task error_count_limit();
+      logic [31:0] expected;
+      int lane;
+      int cu;
+      int rec;
+      int ctx;
+      int sent;
+      restart("before the error count");
+
+      // 250 errors, every lane at full rate from one edge
+      wait_lanes_idle("250 errors");
+      before_edge(model.now + 3, "250 errors");
+      sent = 0;
+      for (int i = 0; i < 63; i++)
+        for (int q = 0; q < num_lanes; q++)
+          if (sent < 250) begin
+            int c;
+            int r;
+            int k;
+            c = q * CUS_PER_LANE + (i + q) % CUS_PER_LANE;
+            r = fresh_record(c);
+            k = wrc_bench_util::random_range(0, NUM_CONTEXTS - 1);
+            u_cu.inject(stray_event(1'((i + q) % 2), c, r, k), q);
+            if (sent == 0)
+              expected = event_error_word(1'b1, q, c, r, k, 0);
+            sent++;
+          end
+      expected[31:24] = 8'd250;
+      expect_event_error(expected, "250 errors");
+
+      // 254, then 255 by two at one edge, then no further
+      stray_same_edge(4'b1111, "254 errors", lane, cu, rec, ctx);
+      expected[31:24] = 8'd254;
+      expect_event_error(expected, "254 errors");
+      stray_same_edge(4'b0110, "256 errors", lane, cu, rec, ctx);
+      expected[31:24] = 8'd255;
+      expect_event_error(expected, "256 errors");
+      stray_same_edge(4'b1111, "260 errors", lane, cu, rec, ctx);
+      expect_event_error(expected, "260 errors");
+      for (int i = 0; i < 40; i++) begin
+        int c;
+        c = wrc_bench_util::random_range(0, NUM_CU - 1);
+        u_cu.inject(stray_event(1'(i % 2), c, fresh_record(c), i % NUM_CONTEXTS), c / CUS_PER_LANE);
+      end
+      expect_event_error(expected, "300 errors");
+
+      // the count starts again after a clear
+      clear_event_error("300 errors");
+      stray_same_edge(4'b1011, "errors after a full count", lane, cu, rec, ctx);
+      expect_event_error(event_error_word(1'b1, lane, cu, rec, ctx, 3), "errors after a full count");
+
+      // rst_n clears it
+      restart("after 300 errors");
+      expect_no_event_error("EVENT_ERROR after rst_n");
+    endtask
+
+    task test_event_errors();
+      model.allow_errors = 1'b1;
+      u_source.noise = 1'b1;
+      u_cu.noise = 1'b1;
+      fresh_records();
+      expect_no_event_error("EVENT_ERROR after reset");
+      events_before_launch();
+      error_kinds();
+      errors_among_residents();
+      wrong_amounts();
+      clear_writes();
+      errors_same_edge();
+      for (int offset = -2; offset <= 2; offset++)
+        clear_at_edge(offset);
+      reads_at_edges();
+      verify("clears");
+      errors_outside_lane();
+      records_not_waves();
+      restart("before the traffic");
+      errors_in_traffic();
+      error_count_limit();
+      verify("event errors");
+    endtask
+
+    // A second event for record 0 while its retire is held behind a save
+    // that waits for sv_ready.
+    task second_event_while_held(int cu, bit save_done);
+      longint handshake;
+      longint count;
+      int lane;
+      int ctx;
+      string what;
+      what = $sformatf("second event for a held record on CU %0d", cu);
+      lane = cu / CUS_PER_LANE;
+
+      u_cu.hold = 1'b1;
+      restrict_cus(~(16'(1) << cu));
+      for (int i = 0; i < 2 * (NUM_CU - 1); i++)
+        push(descriptor(2, 6, 1, 0, 1));
+      wait_launched(200, what);
+      restrict_cus(16'(1) << cu);
+      push(descriptor(3 + lane, 1, 1, 0, 1));
+      for (int i = 0; i < 7; i++)
+        push(descriptor(2, 6, 1, 0, 1));
+      wait_launched(200, what);
+      cycles(80);
+      ctx = desc_context(u_cu.wave[cu][0]);
+
+      u_cu.sv_mode = SV_HELD;
+      request(9, 5, 1, 20'(1) << cu, handshake);
+      wait_save(50, what);
+      check(save_record(sv_cmd) == 0, $sformatf("%s: the save names record %0d", what, save_record(sv_cmd)));
+      count = model.event_count;
+      u_cu.retire(cu, 0);
+      wait_events(count + 1, 50, what);
+      cycles(10);
+      check(model.records[cu][0].parked, $sformatf("%s: the retire is not held", what));
+
+      // record 0 of every other CU retires while this one is held
+      count = model.event_count;
+      for (int c = 0; c < num_cu; c++)
+        if (c != cu) begin
+          check(u_cu.held(c, 0), $sformatf("%s: CU %0d holds no wave in record 0", what, c));
+          u_cu.retire(c, 0);
+        end
+      wait_events(count + NUM_CU - 1, 50, what);
+      expect_no_event_error({what, ": the held retire and other CUs' record 0"});
+
+      u_cu.inject(make_event(save_done, cu, 0, u_cu.wave[cu][0]), lane);
+      cycles(20);
+      expect_event_error(event_error_word(1'b1, lane, cu, 0, ctx, 1), what);
+      check_read(ADDR_STATUS, (32'h3 << STATUS_REQUEST_ACTIVE) | (32'h1 << STATUS_EVENT_ERROR), 32'h0000_00B0,
+                 {what, ": STATUS with the save held"});
+
+      // the held retire was checked when it was taken, not again now
+      u_cu.sv_mode = SV_READY;
+      wait_lifted(500, what);
+      cycles(30);
+      expect_event_error(event_error_word(1'b1, lane, cu, 0, ctx, 1), {what, ": after the save is taken"});
+      clear_event_error(what);
+      restore_caps();
+      drain(what);
+    endtask
+
+    // A second event for record 0 while its retire is held behind a save,
+    // sent an offset from the save handshake. With an empty lane it is taken
+    // 3 edges after it is sent, so offset -2 puts the take in the cycle after
+    // the handshake, unless the held release takes that cycle. Every offset
+    // gives exactly one error, because the held retire is not checked again.
+    task second_event_near_save(int cu, int offset);
+      logic [23:0] ev;
+      logic [31:0] data;
+      longint handshake;
+      longint save_edge;
+      longint event_edge;
+      longint count;
+      int lane;
+      int ctx;
+      string what;
+      what = $sformatf("second event for a held record on CU %0d, sent %0d edges from the save handshake", cu,
+                       offset);
+      lane = cu / CUS_PER_LANE;
+
+      restart(what);
+      restrict_cus(16'(1) << cu);
+      u_cu.hold = 1'b1;
+      push(descriptor(3 + lane, 1, 1, 0, 1));
+      for (int i = 0; i < 5; i++)
+        push(descriptor(2, 6, 1, 0, 1));
+      wait_launched(200, what);
+      cycles(80);
+      ctx = desc_context(u_cu.wave[cu][0]);
+
+      u_cu.sv_mode = SV_HELD;
+      request(9, 5, 1, 20'(1) << cu, handshake);
+      wait_save(50, what);
+      check(save_record(sv_cmd) == 0, $sformatf("%s: the save names record %0d", what, save_record(sv_cmd)));
+      count = model.event_count;
+      u_cu.retire(cu, 0);
+      wait_events(count + 1, 50, what);
+      cycles(10);
+      check(model.records[cu][0].parked, $sformatf("%s: the retire is not held", what));
+      expect_no_event_error({what, ": the held retire"});
+
+      ev = make_event(1'(cu % 2), cu, 0, u_cu.wave[cu][0]);
+      wait_lanes_idle(what);
+      save_edge = model.now + 8;
+      event_edge = save_edge + longint'(offset);
+      if (event_edge <= save_edge) begin
+        before_edge(event_edge, what);
+        u_cu.inject(ev, lane);
+        if (save_edge > event_edge)
+          before_edge(save_edge, what);
+        u_cu.sv_mode = SV_READY;
+      end else begin
+        before_edge(save_edge, what);
+        u_cu.sv_mode = SV_READY;
+        before_edge(event_edge, what);
+        u_cu.inject(ev, lane);
+      end
+
+      // STATUS just after the edge that takes the error if the lane took the
+      // event 3 edges after it was sent, for the record only
+      u_ahb.add(NONSEQ, 1'b0, ADDR_STATUS, '0);
+      script_at(event_edge + 4, what);
+      data = u_ahb.results[0];
+      check(save_taken_edge == save_edge && model.lane_last_sent[lane] == event_edge,
+            $sformatf("%s: save taken in cycle %0d and event sent in cycle %0d, not %0d and %0d", what,
+                      save_taken_edge, model.lane_last_sent[lane], save_edge, event_edge));
+      $display("bench: %s: STATUS bit 7 is %b after cycle %0d", what, data[STATUS_EVENT_ERROR], event_edge + 4);
+
+      wait_lifted(500, what);
+      cycles(30);
+      expect_event_error(event_error_word(1'b1, lane, cu, 0, ctx, 1), what);
+      clear_event_error(what);
+      restore_caps();
+      drain(what);
+    endtask
+
+    // Events for records already freed while a request is in force: first by
+    // a retire while a save waits for sv_ready, then by their save-done once
+    // the request is complete and the block stays up for a descriptor of its
+    // context that fits nowhere. Erroneous events give back room, so the
+    // register capacity leaves that descriptor short by more than they can.
+    task events_after_saves();
+      longint handshake;
+      logic [NUM_CU-1:0] mask;
+      logic [31:0] expected;
+      int records_saved[$];
+      int cus_saved[$];
+      int count;
+      string what;
+      what = "events for freed records during a request";
+      mask = 16'h0210;
+
+      write_caps(~mask, {10'b0, 6'd0, 1'b0, 7'(RESET_CAP_SCRATCH), 8'(RESET_CAP_REG)});
+      write_caps(mask, {10'b0, 6'd32, 1'b0, 7'(RESET_CAP_SCRATCH), 8'd20});
+      u_cu.hold = 1'b1;
+      for (int i = 0; i < 12; i++)
+        push(descriptor(4 + i % 3, 1, 1, 0, 1));
+      wait_launched(200, what);
+      cycles(80);
+      u_cu.sv_mode = SV_HELD;
+      request(12, 6, 4, 20'(mask), handshake);
+      push(descriptor(12, 6, 31, 0, 1));
+      wait_save(50, what);
+
+      // on each CU two retires, then a save-done for one freed record and a retire for the other
+      count = 0;
+      for (int i = 0; i < 4; i++) begin
+        int c;
+        int r;
+        longint events;
+        c = i < 2 ? 4 : 9;
+        r = -1;
+        for (int k = 0; k < num_records; k++)
+          if (u_cu.held(c, k) && !model.records[c][k].save_formed)
+            r = k;
+        check(r >= 0, $sformatf("%s: no wave left to retire on CU %0d", what, c));
+        events = model.event_count;
+        u_cu.retire(c, r);
+        wait_events(events + 1, 50, what);
+        cycles(10);
+        u_cu.inject(make_event(i % 2 == 0, c, r, u_cu.wave[c][r]), c / CUS_PER_LANE);
+        cycles(20);
+        if (i == 0)
+          expected = event_error_word(1'b1, c / CUS_PER_LANE, c, r, desc_context(u_cu.wave[c][r]), 0);
+        count++;
+      end
+      expected[31:24] = 8'(count);
+      expect_event_error(expected, {what, ": with a save held"});
+      check_read(ADDR_STATUS, (32'h3 << STATUS_REQUEST_ACTIVE) | (32'h1 << STATUS_EVENT_ERROR), 32'h0000_00B0,
+                 {what, ": STATUS with a save held"});
+
+      u_cu.sv_mode = SV_RANDOM;
+      while (model.answered < 4) begin
+        @(negedge fclk);
+        if (model.now - handshake > 2000)
+          fail($sformatf("%s: %0d of 4 saves answered", what, model.answered));
+      end
+      cycles(20);
+      expect_event_error(expected, {what, ": save-done events"});
+      check_read(ADDR_STATUS, (32'h1 << STATUS_BLOCK_ACTIVE) | (32'h1 << STATUS_EVENT_ERROR), 32'h0000_00A0,
+                 {what, ": STATUS with the block up"});
+      check_read(ADDR_PREEMPT_COUNT, 32'h0000_0404, 32'h0000_FFFF, {what, ": PREEMPT_COUNT"});
+
+      // a save-done, a retire and a save-done for records freed by their save
+      for (int c = 0; c < num_cu; c++)
+        for (int r = 0; r < num_records; r++)
+          if (model.records[c][r].save_formed && !model.records[c][r].busy) begin
+            cus_saved.push_back(c);
+            records_saved.push_back(r);
+          end
+      check(cus_saved.size() == 4, $sformatf("%s: %0d saved records", what, cus_saved.size()));
+      for (int i = 0; i < 3; i++) begin
+        int c;
+        int r;
+        c = cus_saved[i];
+        r = records_saved[i];
+        u_cu.inject(make_event(i != 1, c, r, model.records[c][r].desc), c / CUS_PER_LANE);
+        cycles(30);
+      end
+      expected[31:24] = 8'(count + 3);
+      expect_event_error(expected, {what, ": after the saves"});
+      check_read(ADDR_STATUS, (32'h1 << STATUS_BLOCK_ACTIVE) | (32'h1 << STATUS_EVENT_ERROR), 32'h0000_00A0,
+                 {what, ": STATUS after the errors"});
+
+      reg_write(ADDR_PREEMPT_CLEAR, 32'h1);
+      u_cu.sv_mode = SV_READY;
+      restore_caps();
+      wait_launched(200, what);
+      wait_lifted(200, what);
+      clear_event_error(what);
+      drain(what);
+    endtask
+
+    task test_event_errors_preempt();
+      longint handshake;
+      int near_cus[5];
+      model.allow_errors = 1'b1;
+      u_source.noise = 1'b1;
+      u_cu.noise = 1'b1;
+      fresh_records();
+      near_cus = '{1, 13, 6, 11, 4};
+
+      // correct save-done events never flag
+      u_cu.hold = 1'b1;
+      for (int i = 0; i < 48; i++)
+        push(small_descriptor(i % 6, 1 + i % 3));
+      wait_launched(300, "save-done residents");
+      cycles(80);
+      u_cu.sv_mode = SV_RANDOM;
+      request(8, 6, 12, 20'hFFFF, handshake);
+      wait_lifted(2000, "save-done events");
+      check(model.formed == 12, $sformatf("%0d saves for a request of 12", model.formed));
+      expect_no_event_error("save-done events");
+      drain("save-done events");
+      verify("save-done events");
+
+      // retires held behind a save, racing and not
+      held_save(5, -1);
+      held_save(14, 2);
+      expect_no_event_error("held retires");
+
+      second_event_while_held(2, 1'b0);
+      restart("second event for a held record");
+      second_event_while_held(11, 1'b1);
+      foreach (near_cus[i])
+        second_event_near_save(near_cus[i], i - 4);
+      restart("second event for a held record");
+      events_after_saves();
+      verify("event errors in preemption");
+    endtask
+
+    task test_event_errors_reset();
+      logic [31:0] expected;
+      logic [31:0] data;
+      logic [3:0] sets[3];
+      int lane;
+      int cu;
+      int rec;
+      int ctx;
+      model.allow_errors = 1'b1;
+      u_source.noise = 1'b1;
+      u_cu.noise = 1'b1;
+      fresh_records();
+      sets = '{4'b1111, 4'b1010, 4'b1000};
+
+      // rst_n clears a set register, and errors are found from the first credit on
+      one_error(1, "before rst_n", expected);
+      expect_event_error(expected, "before rst_n");
+      foreach (sets[i]) begin
+        string what;
+        int n;
+        what = $sformatf("errors on lanes %b in the first cycle after rst_n", sets[i]);
+        n = 0;
+        drive_reset(1'b0);
+        cycles(6);
+        drive_reset(1'b1);
+        fresh_records();
+        for (int q = num_lanes - 1; q >= 0; q--)
+          if (sets[i][q]) begin
+            lane = q;
+            cu = q * CUS_PER_LANE + (i + q) % CUS_PER_LANE;
+            rec = fresh_record(cu);
+            ctx = wrc_bench_util::random_range(0, NUM_CONTEXTS - 1);
+            u_cu.inject(stray_event(1'(i % 2), cu, rec, ctx), q);
+            n++;
+          end
+        fork
+          reg_read(ADDR_EVENT_ERROR, data);
+          wait_accepting();
+        join
+        if (data !== '0)
+          fail($sformatf("%s: EVENT_ERROR reads %h in the first cycle after rst_n", what, data));
+        cycles(4);
+        for (int q = 0; q < num_lanes; q++)
+          check(!sets[i][q] || model.lane_last_sent[q] == first_accept_edge + 1,
+                $sformatf("%s: lane %0d sent in cycle %0d, the first credit came in cycle %0d", what, q,
+                          model.lane_last_sent[q], first_accept_edge));
+        expected = event_error_word(1'b1, lane, cu, rec, ctx, n);
+        expect_event_error(expected, what);
+        calibrate_time();
+      end
+
+      // tap_trst_n leaves it; errors during the TAP reset and in the first
+      // cycle after it still count, and the read in that cycle sees the first
+      fork
+        u_tap.pulse_reset();
+        begin
+          wait (tap_trst_n === 1'b0);
+          @(negedge fclk);
+          u_cu.inject(stray_event(1'b0, 9, fresh_record(9), 4), 2);
+        end
+      join
+      u_cu.inject(stray_event(1'b1, 14, fresh_record(14), 11), 3);
+      expected[31:24] = expected[31:24] + 8'd1;
+      fork
+        tap_idcode_after_reset();
+        begin
+          reg_read(ADDR_EVENT_ERROR, data);
+          check(data === expected, $sformatf("EVENT_ERROR reads %h in the first cycle after tap_trst_n, not %h", data,
+                                             expected));
+        end
+      join
+      expected[31:24] = expected[31:24] + 8'd1;
+      expect_event_error(expected, "after tap_trst_n");
+      clear_event_error("after tap_trst_n");
+      one_error(3, "after tap_trst_n and a clear", expected);
+      expect_event_error(expected, "after tap_trst_n and a clear");
+
+      // rst_n in traffic with the flag set; no launch reaches records 24 to 31
+      restart("before traffic");
+      one_error(0, "before traffic", expected);
+      write_caps('1, {10'b0, 6'd24, 1'b0, 7'(RESET_CAP_SCRATCH), 8'(RESET_CAP_REG)});
+      start_traffic(900, 20);
+      cycles(250);
+      for (int i = 0; i < 4; i++) begin
+        int c;
+        c = 4 * i + (i + 2) % 4;
+        u_cu.inject(make_raw_event(1'(i % 2), c, fresh_record(c), 2 * i + 1, 3, 1, 1), i);
+        cycles(15);
+      end
+      expected[31:24] = 8'd5;
+      expect_event_error(expected, "errors in traffic before rst_n");
+      restart("rst_n in traffic");
+      expect_no_event_error("after rst_n in traffic");
+      wait_launched(4000, "traffic after rst_n");
+      drain("traffic after rst_n");
+      verify("traffic after rst_n");
     endtask
 
   endclass
@@ -2325,8 +3742,12 @@ module wrc_tb;
           "reset_tck": runs.test_reset_tck();
           "hazards": runs.test_hazards();
           "random": runs.test_random();
+          "event_errors": runs.test_event_errors();
+          "event_errors_preempt": runs.test_event_errors_preempt();
+          "event_errors_reset": runs.test_event_errors_reset();
           default: fail($sformatf("unknown test '%s'", names[n]));
         endcase
+        runs.final_event_error(names[n]);
         $display("bench: %s done in cycle %0d", names[n], model.now);
       end
     end

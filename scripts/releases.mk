@@ -1,0 +1,62 @@
+# Earlier releases, rebuilt from their release commits
+#
+# make release-1.0   release 1.0 (fclk 937.5 MHz, function 1.0)
+# make release-1.1   release 1.1 (release 1.0 layout plus ECO 1, function 1.1)
+#
+# Each target exports its release commit with git archive into a folder of its
+# own, build/release-N/src (with its own build folder inside), runs that
+# commit's own `make signoff` there, and compares the final DEFs with the
+# released ones. The verdicts and the DEF comparison go to
+# build/release-N/result.txt. The sign-off command's lock check compares a
+# project with ../shared/lock beside it, which the exported tree does not have,
+# so that check fails in these runs; the lock of a release is judged by its
+# own release run (runs/release-1.0.rst, runs/release-1.1.rst).
+#
+# make release-1.0-layout builds only the release 1.0 final DEF, which the
+# current configuration's [frozen] check starts from (ports, pins, pin order
+# and outline of release 1.0).
+
+RELEASE_1.0_COMMIT := 8549fa04fdd9813c2736e8e623dda36a2f572006
+RELEASE_1.1_COMMIT := 272d2b984d648afc715e3b64ad991ac4c37d2ee6
+# Final DEFs of the release runs (runs/release-1.0.rst, runs/release-1.1.rst)
+RELEASE_1.0_DEFS := flow/wrc_final.def=daece4a8593332d68d9ac84b8391c85120f3585179ece77a61f601237330c9c1
+RELEASE_1.1_DEFS := flow/wrc_final.def=daece4a8593332d68d9ac84b8391c85120f3585179ece77a61f601237330c9c1 \
+                    eco/flow/wrc_final.def=a44ae4a17e08e4cfe0f8cae557ae1a89fe149e3d85e212ceacd002ce8266b3c4
+
+RELEASE_1.0_LAYOUT := $(BUILD)/release-1.0/src/build/flow/wrc_final.def
+
+.PHONY: release-1.0 release-1.1 release-1.0-layout
+
+# The exported tree is made anew when its commit's tree differs from the one
+# it was made from.
+$(BUILD)/release-%/src.stamp: FORCE
+	@mkdir -p $(dir $@)
+	@git rev-parse '$(RELEASE_$*_COMMIT)^{tree}' > $@.new
+	@if cmp -s $@.new $@ && [ -f $(BUILD)/release-$*/src/Makefile ]; then rm $@.new; else \
+	  rm -rf $(BUILD)/release-$*/src && mkdir -p $(BUILD)/release-$*/src && \
+	  git archive $(RELEASE_$*_COMMIT) | tar -x -C $(BUILD)/release-$*/src && \
+	  mv $@.new $@ && echo "release $*: exported $(RELEASE_$*_COMMIT)"; fi
+
+release-1.0-layout: $(BUILD)/release-1.0/src.stamp
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make -C $(BUILD)/release-1.0/src build/flow/wrc_final.def
+
+$(RELEASE_1.0_LAYOUT): release-1.0-layout
+
+# Sign-off of an earlier release in its own tree; the DEF comparison follows.
+define release_signoff
+release-$(1): $$(BUILD)/release-$(1)/src.stamp
+	@echo "release $(1): make signoff in $$(BUILD)/release-$(1)/src, log in $$(BUILD)/release-$(1)/make.log"
+	@start=$$$$(date +%s); \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make -C $$(BUILD)/release-$(1)/src signoff > $$(BUILD)/release-$(1)/make.log 2>&1; status=$$$$?; \
+	  { echo "release $(1): commit $$(RELEASE_$(1)_COMMIT)"; \
+	    echo "make signoff: exit $$$$status after $$$$(( $$$$(date +%s) - start )) s"; \
+	    grep -E "^SIGNOFF|^(FAIL|OPEN|ERROR) |^PASS |^equiv" $$(BUILD)/release-$(1)/make.log; \
+	    for pair in $$(RELEASE_$(1)_DEFS); do \
+	      file=$$$${pair%%=*}; want=$$$${pair#*=}; \
+	      got=$$$$(sha256sum $$(BUILD)/release-$(1)/src/build/$$$$file 2>/dev/null | cut -d' ' -f1); \
+	      if [ "$$$$got" = "$$$$want" ]; then echo "SAME $$$$file sha256 $$$$got"; \
+	      else echo "DIFFERS $$$$file sha256 $$$${got:-missing}, released $$$$want"; fi; \
+	    done; } | tee $$(BUILD)/release-$(1)/result.txt
+	@! grep -q "^DIFFERS" $$(BUILD)/release-$(1)/result.txt
+endef
+$(foreach r,1.0 1.1,$(eval $(call release_signoff,$(r))))
