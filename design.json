@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "fclk",
-      "period_ns": 1.066667,
-      "target_ns": 1.066667
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "tck",

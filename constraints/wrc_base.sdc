@@ -1,7 +1,7 @@
 # wrc constraints shared by every mode, in ps and fF. The mode file sets wrc_mode first.
 source /opt/signoff/sdc.tcl
 
-set fclk_period 1066.667
+set fclk_period 1000.0
 set tck_period 20000.0
 if {$wrc_mode eq "shift"} {
     set fclk_period 10000.0
@@ -139,7 +139,7 @@ set_false_path -hold -from [get_ports {rst_n tap_trst_n}]
 # Crossings between fclk and tck
 # Every crossing ends in a two-flop synchronizer or a word held stable behind one,
 # so the data path is bounded to one fabric period and hold is not checked.
-set crossing_bound 1066
+set crossing_bound 1000
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks tck]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks fclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks tck]

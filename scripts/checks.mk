@@ -146,7 +146,7 @@ POWER_JUDGED := SS
 POWER_FIGURES := $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/power_$(corner).txt)
 POWER_THREADS := 2
 IDLE_LIMIT := 15
-FCLK_PERIOD_NS := 1.066667
+FCLK_PERIOD_NS := 1.0
 
 $(CHECK_DIR)/power/placed/wrc_placed.v: $(PLACED_DB) scripts/write_netlist.tcl
 	$(call layout_stage,scripts/write_netlist.tcl,$(PLACED_DB),$@)

@@ -43,3 +43,23 @@ power-reports: $(POWER_FIGURES) scripts/power_report.py
 	python3 scripts/power_report.py $(POWER_FIGURES) --windows $(POWER_ACTIVITY) --limits signoff/wrc.limits.toml \
 	  --limit $(IDLE_LIMIT) --netlist $(POWER_NETLIST) --period-ns $(FCLK_PERIOD_NS) --out $(POWER_REPORT_DIR)
 	@column -t $(POWER_REPORT_DIR)/summary.tsv
+
+# Setup path classes of func and bist at SS, on the placed design (ideal
+# clocks) and on the final one (flow/path_classes.tcl). Endpoints within
+# PATH_CLASS_LIMIT ps of failing are grouped by start and end.
+PATH_CLASS_DIR := $(REPORT_DIR)/classes
+PATH_CLASS_LIMIT := 40
+PATH_CLASSES := $(foreach stage,placed routed,$(foreach mode,func bist,$(PATH_CLASS_DIR)/$(stage)_$(mode).tsv))
+
+.PHONY: path-classes
+$(PATH_CLASS_DIR)/placed_%.tsv: export FLOW_STAGE = placed
+$(PATH_CLASS_DIR)/routed_%.tsv: export FLOW_STAGE = routed
+$(PATH_CLASS_DIR)/%.tsv: export FLOW_LIMIT_PS = $(PATH_CLASS_LIMIT)
+$(PATH_CLASS_DIR)/%.tsv: private FLOW_SDC = constraints/wrc_$(lastword $(subst _, ,$*)).sdc
+$(PATH_CLASS_DIR)/placed_%.tsv: $(PLACED_DB) flow/path_classes.tcl flow/setup.tcl constraints/wrc_base.sdc constraints/wrc_%.sdc
+	$(call report_session,flow/path_classes.tcl,$(PLACED_DB),$*,SS,$@)
+$(PATH_CLASS_DIR)/routed_%.tsv: $(FINAL_DB) flow/path_classes.tcl flow/setup.tcl constraints/wrc_base.sdc constraints/wrc_%.sdc
+	$(call report_session,flow/path_classes.tcl,$(FINAL_DB),$*,SS,$@)
+
+path-classes: $(PATH_CLASSES)
+	@for file in $(PATH_CLASSES); do echo "== $$file"; sed -n '5p' $$file; done
