@@ -132,7 +132,12 @@ module wrc_intake #(
     end else begin
       port_valid <= port_valid_next;
       port_writable <= port_writable_next;
-      if (handshake) begin
+      // The descriptor pins are taken whenever the port register is free or
+      // written at this edge (ld_ready), whether or not ld_valid is high:
+      // port_valid alone says whether the word holds a descriptor, and every
+      // use of port_desc and port_select is qualified by it. This keeps
+      // ld_valid off the 144 load enables.
+      if (ld_ready) begin
         port_desc <= ld_desc;
         port_select <= arriving_select;
       end
@@ -141,6 +146,13 @@ module wrc_intake #(
       for (int k = 0; k < 16; k++)
         blocked[k] <= block_active && block_context != 4'(k) && below_next[k];
     end
+  end
+
+  // ld_ready promises that the port register is free or written at this edge,
+  // which the load of port_desc and port_select above rests on.
+  always_ff @(posedge clk) begin
+    if (reset_n && ld_ready)
+      assert (!port_valid || port_writable);
   end
 
   // Context pick: the descriptor being written counts
