@@ -43,6 +43,7 @@ ROUTED_PICTURE := $(FLOW_DIR)/wrc_routed.png
 all: gds
 
 include tools/tools.mk
+include scripts/releases.mk
 
 # Content stamps
 # A stage reruns when the hash of its inputs changes, not their dates: the
@@ -130,7 +131,7 @@ $(SCAN_CHAINS_DB) $(SCAN_CHAINS_DEF) $(SCAN_CHAINS_NETLIST) $(SCAN_CHAINS_MAP) &
 scan-chains: $(SCAN_CHAINS_DB)
 
 # Repair and detailed placement
-$(FLOW_DIR)/detail_place.stamp: $(SCAN_CHAINS_DB) flow/detail_place.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW_DIR)/detail_place.stamp: $(SCAN_CHAINS_DB) flow/detail_place.tcl flow/spare_cells.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,,$(call settings,Run); $(call settings,Routing); $(call settings,Placement);)
 
 $(PLACED_DB) $(PLACED_DEF) &: $(FLOW_DIR)/detail_place.stamp
@@ -247,10 +248,10 @@ SIGNOFF_JOBS := 4
 SIGNOFF_DIR := $(FLOW_DIR)/signoff
 SIGNOFF_LOG := $(FLOW_DIR)/logs/signoff.log
 SIGNOFF_RECORD ?=
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views-release
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views-release $(RELEASE_1.0_LAYOUT)
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "signoff: running, log in $(SIGNOFF_LOG)"
-	@signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
+	@signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D base=$(dir $(RELEASE_1.0_LAYOUT)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
 	  status=$$?; grep -E "^(FAIL|OPEN|ERROR)|^SIGNOFF" $(SIGNOFF_LOG); \
 	  $(MAKE) --no-print-directory checks FLOW_DIR=$(FLOW_DIR) || status=1; \
 	  exit $$status
@@ -273,7 +274,6 @@ clean:
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/reports.mk
-include scripts/releases.mk
 
 # Hand-off views
 # Each corner's timing model comes from a session of its own: with several

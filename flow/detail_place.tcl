@@ -9,6 +9,9 @@ repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 buffer_ports -inputs -outputs
 
+# Spare cells, after the ties so that their own tie cells stay single
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # Electrical and setup repair, ideal clocks
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -332,9 +332,14 @@ def main():
     report.check("routing layers", ok and not high_pins, f"signal on {low} to {high}, top allowed {TOP_SIGNAL_LAYER}" + (f"; pins above it: {high_pins[:3]}" if high_pins else ""))
 
     # Scan
-    plain = [name for name, master, *_ in layout["components"] if re.match(r"DFF[HL]QNx", master)]
-    scan = sum(1 for _, master, *_ in layout["components"] if master.startswith("SDF"))
-    report.check("scan flops", scan > 0 and not plain, f"{scan} scan flops, {len(plain)} plain" + (f", such as {plain[0]}" if plain else ""))
+    # Spare flops (spare_*) stay out of the chains on purpose.
+    plain = [name for name, master, *_ in layout["components"] if re.match(r"DFF[HL]QNx", master) and not name.startswith("spare_")]
+    spares = [name for name, master, *_ in layout["components"] if name.startswith("spare_") and re.match(r"(DFF|SDF)", master)]
+    scan_spares = [name for name, master, *_ in layout["components"] if name.startswith("spare_") and master.startswith("SDF")]
+    scan = sum(1 for name, master, *_ in layout["components"] if master.startswith("SDF") and not name.startswith("spare_"))
+    report.check("scan flops", scan > 0 and not plain and not scan_spares,
+                 f"{scan} scan flops, {len(plain)} plain, {len(spares)} spare flops outside the chains"
+                 + (f", such as {plain[0]}" if plain else "") + (f", spare scan flop {scan_spares[0]}" if scan_spares else ""))
     chains = int(settings.get("scan_chains", CHAINS))
     length = int(settings.get("scan_chain_length", CHAIN_LENGTH))
     test_chain = int(settings.get("test_clock_chain", chains - 1))

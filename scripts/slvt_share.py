@@ -16,6 +16,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL)$")
 
 masters = []
+spares = []
 with open(args.design) as source:
     if args.design.endswith(".def"):
         inside = False
@@ -28,13 +29,13 @@ with open(args.design) as source:
                 fields = line.split()
                 if len(fields) < 3:
                     sys.exit(f"slvt: unreadable component line: {line.strip()}")
-                masters.append(fields[2])
+                (spares if fields[1].startswith("spare_") else masters).append(fields[2])
     else:
         instance = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
         for line in source:
             match = instance.match(line)
             if match and match.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
-                masters.append(match.group(1))
+                (spares if match.group(2).startswith("spare_") else masters).append(match.group(1))
 
 flavours = Counter()
 others = Counter()
@@ -53,10 +54,13 @@ total = sum(flavours.values())
 if total == 0:
     sys.exit(f"slvt: no standard cells found in {args.design}")
 
+# Spare cells (spare_*) are counted apart, since they are no logic.
+spare_flavours = Counter(CELL.match(master).group(2) if CELL.match(master) else "other" for master in spares)
 share = 100.0 * flavours["SL"] / total
 verdict = "PASS" if share <= args.limit else "FAIL"
 line = (f"{verdict} check-slvt: {flavours['SL']} SLVT of {total} standard cells, {share:.1f}% "
-        f"(limit {args.limit:g}%; LVT {flavours['L']}, RVT {flavours['R']}) in {args.design}")
+        f"(limit {args.limit:g}%; LVT {flavours['L']}, RVT {flavours['R']}) in {args.design}; "
+        f"{len(spares)} spare cells apart (LVT {spare_flavours['L']}, RVT {spare_flavours['R']}, SLVT {spare_flavours['SL']})")
 print(line)
 if args.summary:
     with open(args.summary, "w") as out:
