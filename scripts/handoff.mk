@@ -9,18 +9,24 @@ HANDOFF_REPORTS := $(FLOW_DIR)/reports/handoff
 VIEW_CHECK_DIR := $(CHECK_DIR)/views
 SIGNOFF_REPORT := $(SIGNOFF_DIR)/report.json
 
-.PHONY: handoff handoff-package test-maps test-maps-bad views-release views-commit shift-views check-views check-views-bad \
+.PHONY: handoff handoff-package test-maps test-maps-bad views-release views-commit shift-views bist-views check-views check-views-bad \
         check-lef check-lef-bad check-liberty check-liberty-bad check-sdc check-sdc-bad
 
-# Shift-mode timing models
+# Shift-mode and bist-mode timing models
 # The same corner's parasitics as the functional view, read back from its SPEF.
 SHIFT_CORNERS := SS FF
+BIST_CORNERS := SS TT FF
 SHIFT_VIEWS_SDC := constraints/wrc_views_shift.sdc
+BIST_VIEWS_SDC := constraints/wrc_views_bist.sdc
 
 $(HANDOFF_VIEWS)/shift/wrc_%.lib: $(FINAL_DB) $(HANDOFF_VIEWS)/wrc_%.spef flow/mode_views.tcl $(SHIFT_VIEWS_SDC) $(LAYOUT_COMMON)
 	$(call mode_views,shift,$*,$(FINAL_DB),$(HANDOFF_VIEWS)/wrc_$*.spef,$(SHIFT_VIEWS_SDC),$@)
 
+$(HANDOFF_VIEWS)/bist/wrc_%.lib: $(FINAL_DB) $(HANDOFF_VIEWS)/wrc_%.spef flow/mode_views.tcl $(BIST_VIEWS_SDC) $(LAYOUT_COMMON)
+	$(call mode_views,bist,$*,$(FINAL_DB),$(HANDOFF_VIEWS)/wrc_$*.spef,$(BIST_VIEWS_SDC),$@)
+
 shift-views: $(foreach corner,$(SHIFT_CORNERS),$(HANDOFF_VIEWS)/shift/wrc_$(corner).lib)
+bist-views: $(foreach corner,$(BIST_CORNERS),$(HANDOFF_VIEWS)/bist/wrc_$(corner).lib)
 
 # Release views
 # Each carries one header line of its own in place of the tool's, which names
@@ -29,7 +35,8 @@ shift-views: $(foreach corner,$(SHIFT_CORNERS),$(HANDOFF_VIEWS)/shift/wrc_$(corn
 lib_header = wrc timing model, mode $(1), corner $(2): final netlist wrc_final.v, parasitics wrc_$(2).spef of the final layout, SDC $(3) without driving cells; written by $(4) and scripts/view_header.py
 
 RELEASE_LIBS := $(foreach corner,SS TT FF,$(RELEASE_DIR)/wrc_func_$(corner).lib) \
-                $(foreach corner,$(SHIFT_CORNERS),$(RELEASE_DIR)/wrc_shift_$(corner).lib)
+                $(foreach corner,$(SHIFT_CORNERS),$(RELEASE_DIR)/wrc_shift_$(corner).lib) \
+                $(foreach corner,$(BIST_CORNERS),$(RELEASE_DIR)/wrc_bist_$(corner).lib)
 RELEASE_SDCS := $(foreach mode,base func shift bist,$(RELEASE_DIR)/wrc_$(mode).sdc)
 RELEASE_VIEWS := $(RELEASE_DIR)/wrc.lef $(RELEASE_LIBS) $(RELEASE_SDCS)
 
@@ -40,6 +47,10 @@ $(RELEASE_DIR)/wrc_func_%.lib: $(HANDOFF_VIEWS)/wrc_%.lib scripts/view_header.py
 $(RELEASE_DIR)/wrc_shift_%.lib: $(HANDOFF_VIEWS)/shift/wrc_%.lib scripts/view_header.py scripts/handoff.mk
 	@mkdir -p $(dir $@)
 	python3 scripts/view_header.py $< $@ --header "$(call lib_header,shift,$*,$(SHIFT_VIEWS_SDC),flow/mode_views.tcl)"
+
+$(RELEASE_DIR)/wrc_bist_%.lib: $(HANDOFF_VIEWS)/bist/wrc_%.lib scripts/view_header.py scripts/handoff.mk
+	@mkdir -p $(dir $@)
+	python3 scripts/view_header.py $< $@ --header "$(call lib_header,bist,$*,$(BIST_VIEWS_SDC),flow/mode_views.tcl)"
 
 $(RELEASE_DIR)/wrc.lef: $(HANDOFF_VIEWS)/wrc.lef scripts/view_header.py scripts/handoff.mk
 	@mkdir -p $(dir $@)
@@ -53,7 +64,7 @@ views-release: $(RELEASE_VIEWS)
 
 # Committed copies of the release views and of the test maps, one folder and
 # one map document a release
-RELEASE_NAME ?= 1.0
+RELEASE_NAME ?= 2.0
 views-commit: $(RELEASE_VIEWS) $(MAPS_DIR)/test_maps.rst
 	@mkdir -p views/$(RELEASE_NAME)
 	cp $(RELEASE_VIEWS) views/$(RELEASE_NAME)/
@@ -152,7 +163,7 @@ check-lef-bad: $(RELEASE_DIR)/wrc.lef $(FINAL_NETLIST)
 # hold slack of every port is compared with the same figure from the layout
 # and its SPEF at the model's corner. The resets carry a bound across the block
 # instead of a port budget, which a model can't hold, so they are left out.
-LIBERTY_VIEWS := func_SS func_TT func_FF $(addprefix shift_,$(SHIFT_CORNERS))
+LIBERTY_VIEWS := func_SS func_TT func_FF $(addprefix shift_,$(SHIFT_CORNERS)) $(addprefix bist_,$(BIST_CORNERS))
 PORT_TOLERANCE := 2
 UNBUDGETED_PORTS := rst_n tap_trst_n
 MODEL_WRAPPER := $(VIEW_CHECK_DIR)/wrc_top.v

@@ -9,8 +9,8 @@
 # released ones. The verdicts and the DEF comparison go to
 # build/release-N/result.txt. The sign-off command's lock check compares a
 # project with ../shared/lock beside it, which the exported tree does not have,
-# so that check fails in these runs; the lock of a release is judged by its
-# own release run (runs/release-1.0.rst, runs/release-1.1.rst).
+# so that check is not applicable in these runs; the lock of a release was
+# judged by its own release run (runs/release-1.0.rst, runs/release-1.1.rst).
 #
 # make release-1.0-layout builds only the release 1.0 final DEF, which the
 # current configuration's [frozen] check starts from (ports, pins, pin order

@@ -1,9 +1,13 @@
 include = "signoff/wrc.limits.toml"
 design = "design.json"
 
-# The flow's folder; make signoff passes its own with -D flow=FOLDER.
+# Release 2.0: release 1.1's function at fclk 1.000 ns, in release 1.0's
+# outline and pins (doc/plan-2.0.rst).
+# The flow's folder; make signoff passes its own with -D flow=FOLDER, and the
+# folder of the release 1.0 layout (make release-1.0-layout) with -D base=FOLDER.
 [vars]
 flow = "build/flow"
+base = "build/release-1.0/src/build/flow"
 
 [files]
 synth = "$flow/synth/wrc.v"
@@ -21,16 +25,32 @@ model = ["sim/fakeregfile_128x64.sv"]
 # Committed hand-off views against the ones rebuilt from the final layout
 # (make views-release)
 [[rebuilt]]
-committed = "views/1.0/wrc.lef"
+committed = "views/2.0/wrc.lef"
 built = "$flow/views/release/wrc.lef"
 
 [[rebuilt]]
-committed = "views/1.0/*.lib"
+committed = "views/2.0/*.lib"
 built = "$flow/views/release/*.lib"
 
 [[rebuilt]]
-committed = "views/1.0/*.sdc"
+committed = "views/2.0/*.sdc"
 built = "$flow/views/release/*.sdc"
+
+# What release 2.0 keeps of release 1.0: the place in the chip. The layout
+# inside is new.
+[frozen]
+start = "$base/wrc_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 drops into release 1.0's place in the chip, so its ports, pin shapes, pin order and die outline stay as they were"
+
+# Goals of release 2.0
+[[goal]]
+figure = "period_ns"
+max = 1.000
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
 
 # Modes
 [[mode]]
