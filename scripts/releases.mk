@@ -3,12 +3,12 @@
 # make release-1.0   release 1.0 (fclk 937.5 MHz, function 1.0)
 # make release-1.1   release 1.1 (release 1.0 layout plus ECO 1, function 1.1)
 #
-# Each target exports its release commit with git archive into a folder of its
-# own, build/release-N/src (with its own build folder inside), runs that
+# Each target checks its release commit out as a git worktree in a folder of
+# its own, build/release-N/src (with its own build folder inside), runs that
 # commit's own `make signoff` there, and compares the final DEFs with the
 # released ones. The verdicts and the DEF comparison go to
 # build/release-N/result.txt. The sign-off command's lock check compares a
-# project with ../shared/lock beside it, which the exported tree does not have,
+# project with ../shared/lock beside it, which the release's tree does not have,
 # so that check is not applicable in these runs; the lock of a release was
 # judged by its own release run (runs/release-1.0.rst, runs/release-1.1.rst).
 #
@@ -27,15 +27,23 @@ RELEASE_1.0_LAYOUT := $(BUILD)/release-1.0/src/build/flow/wrc_final.def
 
 .PHONY: release-1.0 release-1.1 release-1.0-layout
 
-# The exported tree is made anew when its commit's tree differs from the one
-# it was made from.
+# The release's tree is a detached git worktree at its commit, so that the
+# scripts that name the commit (the test maps, the package manifest) find it.
+# It is made anew when it is missing or at another commit; a build folder
+# inside it is kept, since its stages rerun on changed content.
 $(BUILD)/release-%/src.stamp: FORCE
 	@mkdir -p $(dir $@)
-	@git rev-parse '$(RELEASE_$*_COMMIT)^{tree}' > $@.new
-	@if cmp -s $@.new $@ && [ -f $(BUILD)/release-$*/src/Makefile ]; then rm $@.new; else \
-	  rm -rf $(BUILD)/release-$*/src && mkdir -p $(BUILD)/release-$*/src && \
-	  git archive $(RELEASE_$*_COMMIT) | tar -x -C $(BUILD)/release-$*/src && \
-	  mv $@.new $@ && echo "release $*: exported $(RELEASE_$*_COMMIT)"; fi
+	@commit=$(RELEASE_$*_COMMIT); tree=$(BUILD)/release-$*/src; \
+	  if [ "$$(git -C $$tree rev-parse HEAD 2>/dev/null)" != "$$commit" ] || [ ! -f $$tree/Makefile ] \
+	     || [ "$$(git -C $$tree rev-parse --show-toplevel 2>/dev/null)" != "$$(cd $$tree 2>/dev/null && pwd -P)" ]; then \
+	    rm -rf $(BUILD)/release-$*/kept-build; \
+	    if [ -d $$tree/build ]; then mv $$tree/build $(BUILD)/release-$*/kept-build; fi; \
+	    git worktree remove --force $$tree 2>/dev/null; rm -rf $$tree; git worktree prune; \
+	    git worktree add --detach $$tree $$commit > /dev/null || exit 1; \
+	    if [ -d $(BUILD)/release-$*/kept-build ]; then mv $(BUILD)/release-$*/kept-build $$tree/build; fi; \
+	    echo "release $*: worktree at $$commit"; \
+	  fi; \
+	  echo $$commit > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 release-1.0-layout: $(BUILD)/release-1.0/src.stamp
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make -C $(BUILD)/release-1.0/src build/flow/wrc_final.def
@@ -60,3 +68,14 @@ release-$(1): $$(BUILD)/release-$(1)/src.stamp
 	@! grep -q "^DIFFERS" $$(BUILD)/release-$(1)/result.txt
 endef
 $(foreach r,1.0 1.1,$(eval $(call release_signoff,$(r))))
+
+# The pin list of the pin stage, generated from the release 1.0 layout. The
+# target writes it anew and compares it with the committed copy.
+PIN_PLACES := flow/pins_release_1.0.tcl
+PIN_PLACES_SOURCE := release 1.0 (commit 8549fa0, final DEF sha256 daece4a8...)
+
+.PHONY: pin-places
+pin-places: $(RELEASE_1.0_LAYOUT) scripts/pin_places.py
+	python3 scripts/pin_places.py $(RELEASE_1.0_LAYOUT) $(BUILD)/pins_release_1.0.tcl --source "$(PIN_PLACES_SOURCE)"
+	@if cmp -s $(BUILD)/pins_release_1.0.tcl $(PIN_PLACES); then echo "pin-places: $(PIN_PLACES) is up to date"; \
+	  else echo "pin-places: $(PIN_PLACES) differs from $(BUILD)/pins_release_1.0.tcl"; exit 1; fi
