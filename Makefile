@@ -39,7 +39,7 @@ ROUTED_PICTURE := $(FLOW_DIR)/wrc_routed.png
 
 .PHONY: all synth synth-counts synth-sizes floorplan pins power-grid scan global-place scan-chains place \
         ci-flow check-floorplan check-floorplan-bad check-scan-bad equiv early ci picture clock-tree \
-        global-route route eco final gds routed-picture signoff clean FORCE
+        global-route route eco final gds routed-picture spare-picture signoff clean FORCE
 all: gds
 
 include tools/tools.mk
@@ -86,7 +86,7 @@ $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.stamp
 floorplan: $(SCAN_DB)
 
 # Pins
-$(FLOW_DIR)/pins.stamp: $(FLOORPLAN_DB) flow/pins.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW_DIR)/pins.stamp: $(FLOORPLAN_DB) flow/pins.tcl flow/pins_release_1.0.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,,$(call settings,Run);)
 
 $(PINS_DB): $(FLOW_DIR)/pins.stamp
@@ -266,6 +266,13 @@ routed-picture: $(ROUTED_PICTURE)
 
 $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	$(call picture,$(FINAL_DEF),$@,M5 M6 M7 V5 V6)
+
+# The final layout with its spare cells highlighted
+SPARE_PICTURE := $(FLOW_DIR)/wrc_spares.png
+spare-picture: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(FINAL_DEF) flow/spare_picture.tcl
+	$(call picture_with,flow/spare_picture.tcl,$(FINAL_DEF),$@)
 
 clean:
 	rm -rf $(FLOW_DIR) $(BUILD)/counts

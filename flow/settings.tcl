@@ -30,7 +30,10 @@ set clock_max_routing_layer M7
 
 # Placement
 set place_density 0.60
-set setup_margin 0.0
+# Repair keeps 20 ps of setup in hand. At 1.000 ns the worst routed paths
+# moved between +8 and +30 ps from one layout run to the next (F2, F3), so a
+# repair that stops at 0 in its own view leaves sign-off to chance.
+set setup_margin 20.0
 
 # Scan
 set scan_chains 48

@@ -66,7 +66,7 @@ proc spare_connect {inst pin net} {
 
 # A tie net with room for this many more pins, a new tie when the last is full
 proc spare_tie_net {pins} {
-    global spare_block prefix x y ties tie_load spare_tie_pins spare_tie spare_count tie_net_now
+    global spare_block prefix x y ties tie_load spare_tie_pins spare_tie spare_count tie_net_now spare_tie_nets
     if {$tie_load + $pins > $spare_tie_pins} {
         set tie [odb::dbInst_create $spare_block [spare_master $spare_tie] ${prefix}_tie_$ties]
         set tie_net_now [odb::dbNet_create $spare_block ${prefix}_low_$ties]
@@ -74,7 +74,7 @@ proc spare_tie_net {pins} {
         $tie setLocation $x $y
         $tie setPlacementStatus PLACED
         $tie setDoNotTouch 1
-        $tie_net_now setDoNotTouch 1
+        lappend spare_tie_nets $tie_net_now
         incr ties
         incr spare_count
         set tie_load 0
@@ -84,6 +84,7 @@ proc spare_tie_net {pins} {
 }
 
 set spare_block [ord::get_db_block]
+set spare_tie_nets {}
 set spare_count 0
 set spare_flop_count 0
 foreach {unit patterns clusters} $spare_units {
@@ -171,6 +172,10 @@ foreach {unit patterns clusters} $spare_units {
             incr spare_flop_count
         }
     }
+}
+# A dont_touch net takes no new pin, so the tie nets are marked last.
+foreach net $spare_tie_nets {
+    $net setDoNotTouch 1
 }
 global_connect
 set spare_clusters 0
