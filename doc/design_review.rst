@@ -7,7 +7,9 @@ rows S1 to S6 from a second reading of the plan once its fixes were in.
 Rows V1 to V6 come from a review of the first signed-off layout (SO3) at
 the frozen outline. Rows E1 to E15 come from a review of the ECO 1 plan
 (``doc/eco-1.rst``, release 1.1), made on the interface specification, the
-plan and the ECO plan alone.
+plan and the ECO plan alone. Rows G1 to G14 come from a review of the
+release 2.0 plan (``doc/plan-2.0.rst``), made the same way on the interface
+specification, the plan and the 2.0 plan alone.
 Every fix below is in the plan and the interface specification. The last
 column names where each finding is covered, either a run of the top-level
 testbench (its ``test=`` plusarg) or a run of the flow. Results are in the
@@ -343,6 +345,118 @@ run records (``runs/``) and the README.
      - minor
      - The 26th is the gate's enable pin; the plan now says so.
      - ``doc/eco-1.rst``
+   * - G1
+     - The floorplan would size a new 2:1 outline at 52% from the larger
+       2.0 netlist, and the outline would no longer match release 1.0's.
+     - serious
+     - None needed: the outline is not computed, it is set in
+       ``flow/settings.tcl`` (218.16 x 109.08 um since the RTL freeze) and
+       the floorplan stops when the cells no longer fit. The 2.0 plan says
+       so, and sign-off's ``[frozen]`` table compares the outline with
+       release 1.0's final DEF.
+     - ``check-floorplan`` (outline, utilization band), sign-off ``frozen``
+   * - G2
+     - C1 takes load off ``ld_valid`` only; the ``ld_desc`` classes keep
+       their 8 to 10 levels, and no layout with C1 had been timed.
+     - moderate
+     - Timed in run F2 (flow extraction) and in the sign-off of the layout
+       runs: every north-input class is above +37 ps in F2. The plan names
+       the shallower forms and why they stay out.
+     - ``runs/speed-2.0.rst``, sign-off ``slack``
+   * - G3
+     - The scan ports' budget scales with the period, and the plan's reason
+       for the ``scan_en`` to TAP class leaving the list was wrong.
+     - minor
+     - The 40% is the specification's own form of that limit
+       (``input_pct``). The plan now gives the measured cause: repair put
+       6 SLVT levels on the path, +144.5 ps in F1's sign-off.
+     - sign-off ``sdc`` and ``slack`` (bist)
+   * - G4
+     - With the reset bound equal to the period, a ``rst_n`` fall late in a
+       cycle reaches the outputs only after the next edge, against "the
+       first edge after it falls".
+     - moderate
+     - The specification now says "the first edge that comes at least 2 ns
+       after it falls"; the same held for release 1.x with its period. The
+       bound and the measured paths (0.37 and 0.20 ns) are in the plan.
+     - ``doc/interface.rst`` (Resets), sign-off ``constrained``
+   * - G5
+     - After C1 an idle block whose sender changes ``ld_desc`` while
+       ``ld_valid`` is low toggles the port register, the write-data muxes
+       and their hold buffers, which the idle figure does not include.
+     - moderate
+     - The specification asks the sender to hold ``ld_desc`` in idle for
+       the idle figure; ``make idle-power-noise`` measures the other case.
+     - ``check-idle-power``, ``idle-power-noise``
+   * - G6
+     - No run would tell a use of ``port_desc`` that is not qualified by
+       ``port_valid`` from release 1.1.
+     - moderate
+     - Already covered: ``test=workload`` and ``test=random`` drive random
+       words on ``ld_desc`` whenever ``ld_valid`` is low, which C1 loads.
+     - ``test=workload``, ``test=random``
+   * - G7
+     - A BIST start taken at the edge of an ``ld_`` handshake would leave a
+       descriptor whose queue write meets the BIST muxes.
+     - moderate
+     - Already handled in the design: a start first holds the launch ports
+       for two cycles and checks quiescence again before the run, so such
+       a descriptor makes the start refused. The bench's refusal case has
+       traffic present; the exact same-edge case is not in the locked
+       bench.
+     - ``test=bist`` (refused start with traffic)
+   * - G8
+     - One dont_touch tie per cluster would drive 86 pins that repair may
+       not buffer.
+     - moderate
+     - Each tie drives at most 12 pins (10 ties a cluster).
+     - sign-off ``electrical``
+   * - G9
+     - The spare mix carries about a quarter of an ECO 1 sized change, not
+       a third, and the shares given added to 101%.
+     - minor
+     - The plan gives the counts, the corrected shares and "about a
+       quarter"; an OA331 joins each cluster.
+     - ``doc/plan-2.0.rst``
+   * - G10
+     - Spare flops are outside scan, their clock is fixed at insertion,
+       and nothing counts them.
+     - moderate
+     - The plan states that a change using them must say whether it
+       stitches them, that they join the clock net before the tree is
+       built, and that no flow step removes flops; the floorplan check
+       counts them.
+     - ``check-floorplan`` (spare flops outside the chains)
+   * - G11
+     - ECO 1's ratio of moved neighbours, from an all-layer change, does
+       not bound a metal-only change with long nets to spare clusters.
+     - moderate
+     - The next change's plan takes the ratio from a routing trial of that
+       change on a copy of the database, before its sign-off run.
+     - ``doc/plan-2.0.rst`` (Spare cells)
+   * - G12
+     - The plan did not say how cell counts, the SLVT share, equivalence
+       and the structure check treat the spares.
+     - minor
+     - The plan says so: no fan-out, SLVT judged without the spares (which
+       would lower it), counts given apart.
+     - sign-off ``equiv``, ``rtl``, ``structure``; ``check-slvt``
+   * - G13
+     - The interface specification still gave 937.5 MHz, and software that
+       turns times into cycles cannot tell release 2.0 from 1.1 by ``ID``.
+     - moderate
+     - The specification now covers release 2.0 and its clock. ``ID``
+       keeps version 0x02, as release 2.0 asks, so the clock rate must come
+       from the chip; this stays open as a point for software.
+     - ``doc/interface.rst``
+   * - G14
+     - The 30 ps skew aim and the save latency were credited to the plan,
+       which holds neither in that form.
+     - minor
+     - The aim comes from row V3; the bench's 6 cycles is its worst case
+       and the plan's 3 cycles the case of a known victim. The 2.0 plan
+       says both.
+     - ``test=latency``
 
 Results
 -------

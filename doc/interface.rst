@@ -13,10 +13,14 @@ meet on one resource, and the behaviour across resets.
 The figures below are for ``NUM_CU`` = 16, the built configuration. Port
 widths do not depend on ``NUM_CU``.
 
-This text covers releases 1.0 and 1.1. Release 1.1 adds the report of
+This text covers releases 1.0, 1.1 and 2.0. Release 1.1 adds the report of
 retire-event protocol errors (the ``EVENT_ERROR`` register, ``STATUS`` bit 7
 and ID version 0x02, under Event protocol errors); everything else is the
-same in both, and each addition is marked with its release.
+same in both, and each addition is marked with its release. Release 2.0 has
+release 1.1's function at a fabric clock of 1,000 MHz. Its registers, ID
+included, read as in release 1.1, so software that turns times into cycles
+(``TIME``, deadlines, the save slack) must take the clock rate from the
+chip, not from the block.
 
 Terms
 -----
@@ -50,7 +54,8 @@ Clocks and resets
      - description
    * - ``fclk``
      - in
-     - fabric clock, 937.5 MHz (1.066667 ns); every port except the TAP
+     - fabric clock, 1,000 MHz (1.000 ns) in release 2.0, 937.5 MHz
+       (1.066667 ns) in releases 1.0 and 1.1; every port except the TAP
        is sampled and driven on its rising edge
    * - ``rst_n``
      - in
@@ -671,6 +676,11 @@ one:
 * an AHB-Lite transfer,
 * a BIST run or the bank clear after reset.
 
+The power of an idle block assumes that the sender holds ``ld_desc`` while
+``ld_valid`` is low. In release 2.0 the port register takes the pins in
+every cycle in which ``ld_ready`` is high, so a changing idle bus makes it
+toggle.
+
 While the block is idle, the clock pins ``rclk`` and ``wclk`` of the 20
 macros (the ``u_macro`` of each instance in the table under Memory BIST) do
 not rise. This holds whatever records are allocated, with queued descriptors
@@ -762,7 +772,7 @@ Resets
 ------
 
 ``rst_n`` low resets the ``fclk`` domain at once: at the first ``fclk`` edge
-after it falls, ``ld_ready``, ``pq_ready``, ``lc_valid``, ``sv_valid``,
+that comes at least 2 ns after it falls (at the latest the third edge), ``ld_ready``, ``pq_ready``, ``lc_valid``, ``sv_valid``,
 ``rt_credit`` and ``ahb_hreadyout`` are 0. Queues, records, free counters
 (back to the reset capacities), requests, the block, counters, the BIST
 status and a BIST run in progress are cleared. The TAP is not affected; its
