@@ -220,10 +220,73 @@ goals:
      - +0.012405
 
 Timing by mode and corner, sign-off's extraction, release 1.0 against
-release 1.1:
+release 1.1, from the two sign-off runs of the release 1.1 run
+(``runs/release-1.1.rst``; the figures ``setup_slack_MODE_CORNER_ns`` and
+``hold_slack_MODE_CORNER_ns`` of each report):
 
 .. list-table::
    :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, 1.0 (ps)
+     - setup, 1.1 (ps)
+     - hold, 1.0 (ps)
+     - hold, 1.1 (ps)
+   * - func
+     - SS
+     - +39.4
+     - +37.1
+     - +23.1
+     - +26.2
+   * - func
+     - TT
+     - +160.7
+     - +159.0
+     - +19.6
+     - +19.6
+   * - func
+     - FF
+     - +224.7
+     - +223.0
+     - +12.4
+     - +12.4
+   * - bist
+     - SS
+     - +39.4
+     - +37.1
+     - +23.1
+     - +26.2
+   * - bist
+     - TT
+     - +160.7
+     - +159.0
+     - +19.6
+     - +19.6
+   * - bist
+     - FF
+     - +224.7
+     - +223.0
+     - +12.4
+     - +12.4
+   * - shift
+     - SS
+     - +613.3
+     - +601.5
+     - +23.1
+     - +26.2
+   * - shift
+     - TT
+     - +725.2
+     - +717.1
+     - +19.6
+     - +19.6
+   * - shift
+     - FF
+     - +786.2
+     - +780.0
+     - +12.4
+     - +12.4
 
 Other figures of the two sign-off runs:
 
@@ -263,6 +326,18 @@ Other figures of the two sign-off runs:
    * - router violations, DRC markers judged
      - 0, 0
      - 0, 0
+
+The port registers' spread from their mean clock arrival rose from 15.8 to
+30.1 ps although ECO 1 touched no port register. The figure is the worst of
+all modes, and it comes from ``bist``: there ``scan_en`` is free, so it
+reaches the scan-enable pin of every scan flop, and all 9,178 scan flops
+count as registers of that input port. The worst of them in release 1.1 was
+ECO 1's ``u_event_check.record_q[3]``, clocked at 254.7 ps against a mean of
+224.6 ps at SS (sign-off ``clocks``, ``port_skew/bist/SS/fclk``), one of the
+new flops on a tracker leaf that the tree had not been balanced for. In
+``func``, where ``scan_en`` is held, the figure counts the 707 real port
+registers and was 9.9 ps. So the port figure follows the whole tree's skew
+in this design.
 
 Worst paths through the new logic
 ---------------------------------

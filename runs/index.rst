@@ -11,8 +11,9 @@ Runs that reached routing give the sign-off command's figures where one ran
 on them: setup at SS and hold at FF, each the worst of the three modes, on
 extracted parasitics. DRC there is the router checker's marker count in
 sign-off. Without a sign-off run the figures are the flow's own, at the stage
-named. The RTL of the routed runs is that of be85274 with the changes then
-in the work tree.
+named. The RTL of the routed runs up to R14 is that of be85274 with the
+changes then in the work tree; the later runs name their own commit. Runs
+F1 to F4 are those of release 2.0 at 1.000 ns (``runs/speed-2.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +239,47 @@ in the work tree.
      - 68,275 (sign-off's count)
      - 13,937
      - :doc:`release-1.1`
+   * - F1
+     - fb6fa30 with fclk at 1.000 ns (RTL of release 1.1)
+     - GDS; sign-off slack, electrical
+     - +8.1 (sign-off), +3.9 (flow)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - not judged
+     - see record
+     - see record
+     - :doc:`speed-2.0`
+   * - F2
+     - 82e9e53 (C1, 370 spare cells)
+     - GDS, flow figures; a sign-off run of its next form failed frozen
+     - +30.2 (flow)
+     - 0
+     - +11.9 (flow)
+     - 0
+     - not judged
+     - 67,574 and 370 spares
+     - see record
+     - :doc:`speed-2.0`
+   * - F3
+     - 2883bf1 (release 1.0's pins, 470 spares)
+     - GDS, flow figures; sign-off up to lvs
+     - +8.0 (flow)
+     - 0
+     - +12.4 (flow)
+     - 0
+     - not judged
+     - 67,522 and 470 spares
+     - see record
+     - :doc:`speed-2.0`
+   * - F4
+     - 99b3fab (repair keeps 20 ps)
+     - GDS, flow figures
+     - +54.4 (flow)
+     - 0
+     - +12.5 (flow)
+     - 0
+     - not judged
+     - 68,931 and 470 spares
+     - see record
+     - :doc:`speed-2.0`

@@ -63,3 +63,14 @@ $(PATH_CLASS_DIR)/routed_%.tsv: $(FINAL_DB) flow/path_classes.tcl flow/setup.tcl
 
 path-classes: $(PATH_CLASSES)
 	@for file in $(PATH_CLASSES); do echo "== $$file"; sed -n '5p' $$file; done
+
+# Clock arrival spread of the final layout at SS (flow/clock_spread.tcl)
+CLOCK_SPREAD := $(REPORT_DIR)/clock_spread_SS.txt
+
+.PHONY: clock-spread
+$(CLOCK_SPREAD): private FLOW_SDC = constraints/wrc_func.sdc
+$(CLOCK_SPREAD): $(FINAL_DB) flow/clock_spread.tcl flow/setup.tcl constraints/wrc_base.sdc constraints/wrc_func.sdc
+	$(call report_session,flow/clock_spread.tcl,$(FINAL_DB),func,SS,$@)
+
+clock-spread: $(CLOCK_SPREAD)
+	@cat $(CLOCK_SPREAD)
