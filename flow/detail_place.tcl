@@ -9,6 +9,19 @@ repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 buffer_ports -inputs -outputs
 
+# Repair may not rebuffer a port's own net, or a port ends up driving logic
+# beside its buffer (rst_n did so in F4).
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in {fclk tck}} {
+        continue
+    }
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+    }
+}
+
 # Spare cells, after the ties so that their own tie cells stay single
 source [file join [file dirname [info script]] spare_cells.tcl]
 

@@ -52,7 +52,8 @@ set clock_max_slew 70
 set clock_max_skew 15
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 10
-# The ECO repairs hold on extracted wires to 12 ps, the 10 ps above plus
-# the 1.3 ps by which sign-off's extraction read the worst hold path
-# shorter than the flow's in SO3, rounded up.
-set eco_hold_margin 12
+# The fix-up stage repairs hold on extracted wires to 15 ps: the 10 ps above
+# plus the 3.2 ps by which sign-off read the worst hold path shorter than
+# the flow in F4 (an input port timed from the mean-arrival register, whose
+# pick differs between the two extractions), rounded up.
+set eco_hold_margin 15
