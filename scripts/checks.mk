@@ -11,7 +11,7 @@ CHECK_WALL := 600
 FINAL_READY := $(wildcard $(FINAL_NETLIST))
 
 .PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-x-reset check-x-reset-bad \
-        check-slvt check-slvt-bad check-idle-power check-idle-power-bad
+        check-slvt check-slvt-bad check-idle-power check-idle-power-bad idle-power-noise
 
 # Cell models
 # The kit ships simulation models for RVT only. The LVT and SLVT cells behave
@@ -195,6 +195,39 @@ check-idle-power-bad: $(POWER_FIGURES)
 	@grep -q "^FAIL check-idle-power: .* 16.0% (limit 15%), SS corner" $(BAD_POWER_DIR)/ratio.log \
 	  || { echo "check-idle-power-bad: refused, but not for the slow corner"; exit 1; }
 	@echo "check-idle-power-bad: refused as expected"
+
+# Idle power with a changing descriptor bus
+# The idle run again with +ld_desc_noise, which drives a new random word onto
+# ld_desc in every cycle in which ld_valid is low, measured against the same
+# workload window. It is a measurement beside check-idle-power, not a check.
+NOISE_DIR := $(POWER_DIR)-noise
+NOISE_ACTIVITY := $(NOISE_DIR)/windows.txt
+NOISE_FIGURES := $(foreach corner,$(POWER_CORNERS),$(NOISE_DIR)/power_$(corner).txt)
+
+# The layout session reads the busy window from workload.vcd beside its
+# output, so a link stands in for the held runs' dump.
+$(NOISE_ACTIVITY) $(NOISE_DIR)/idle.vcd &: $(POWER_NETLIST) $(CELL_MODEL_DIR)/cells.f $(MACRO_MODELS) $(BENCH_FILES) \
+                                          scripts/power_dump_tb.sv scripts/power_windows.py $(POWER_ACTIVITY)
+	@rm -f $(NOISE_ACTIVITY) $(NOISE_DIR)/idle.vcd
+	$(call file_list,$(NOISE_DIR)/power.f,$(MACRO_MODELS) $(POWER_NETLIST) $(BENCH_FILES) scripts/power_dump_tb.sv)
+	@echo "power: idle run with ld_desc noise on $(POWER_NETLIST)"
+	@timeout $(CHECK_WALL) $(call activity_sim,$(NOISE_DIR)/power.f,power_dump_tb,+test=idle +ld_desc_noise +period_ns=$(FCLK_PERIOD_NS) +dump=$(NOISE_DIR)/idle.vcd,$(NOISE_DIR)/idle.log); \
+	  echo "power: idle run with ld_desc noise exit $$?"
+	ln -sfn ../$(notdir $(POWER_DIR))/workload.vcd $(NOISE_DIR)/workload.vcd
+	python3 scripts/power_windows.py $(NOISE_DIR)/idle.log $(POWER_DIR)/workload.log $(NOISE_ACTIVITY)
+
+# The session logs to FLOW_DIR/logs/power_CORNER.log like the held ones, so
+# FLOW_DIR points into the noise folder here. It needs override, because
+# FLOW_DIR is usually given on the command line.
+$(NOISE_DIR)/power_%.txt: private override FLOW_DIR := $(NOISE_DIR)
+$(NOISE_DIR)/power_%.txt: $(NOISE_ACTIVITY) $(POWER_DB) scripts/idle_power.tcl $(POWER_SDC) $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)
+	@rm -f $@
+	$(call power_session,$(POWER_DB),$@,$*,$(SIGNOFF_DIR)/parasitics/$*.spef)
+
+idle-power-noise: $(NOISE_FIGURES) $(POWER_FIGURES)
+	@python3 scripts/idle_power_ratio.py $(NOISE_FIGURES) --held $(POWER_FIGURES) --judge $(POWER_JUDGED) \
+	  --limit $(IDLE_LIMIT) --windows $(NOISE_ACTIVITY) --period-ns $(FCLK_PERIOD_NS) --stage $(POWER_STAGE) \
+	  --netlist $(POWER_NETLIST) --summary $(NOISE_DIR)/idle-power-noise.txt
 
 # Every check, then one summary line each in checks/summary.txt
 checks:

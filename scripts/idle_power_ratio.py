@@ -14,6 +14,8 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--windows", required=True, help="windows.txt of the activity runs")
 parser.add_argument("--period-ns", type=float, default=1.066667)
 parser.add_argument("--summary", help="file for the summary, verdict first")
+parser.add_argument("--held", nargs="+", help="power_CORNER.txt of the same workload window with ld_desc held, "
+                    "one a corner; the figures are then reported beside these and not judged")
 args = parser.parse_args()
 
 
@@ -40,12 +42,17 @@ def read_figures(path):
     return power
 
 
-corners = {}
-for path in args.figures:
-    power = read_figures(path)
-    if power["corner"] in corners:
-        sys.exit(f"idle power: corner {power['corner']} given twice")
-    corners[power["corner"]] = power
+def read_corners(paths):
+    found = {}
+    for path in paths:
+        power = read_figures(path)
+        if power["corner"] in found:
+            sys.exit(f"idle power: corner {power['corner']} given twice")
+        found[power["corner"]] = power
+    return found
+
+
+corners = read_corners(args.figures)
 if args.judge not in corners:
     sys.exit(f"idle power: no figures of the {args.judge} corner among {', '.join(args.figures)}")
 
@@ -75,6 +82,39 @@ def describe(corner):
     point = f"{corner} corner ({conditions['voltage_v']:g} V, {conditions['temperature_c']:g} C)"
     return idle, busy, 100.0 * idle / busy, point
 
+
+# Changing idle bus beside the held one
+# Both sets must share the full-load figure, or they did not use the same
+# workload window, database and parasitics.
+if args.held:
+    held = read_corners(args.held)
+    if set(held) != set(corners):
+        sys.exit(f"idle power: corners {', '.join(sorted(corners))} with a changing bus, "
+                 f"{', '.join(sorted(held))} with it held")
+    changing_shares = []
+    held_shares = []
+    full_loads = []
+    for corner in sorted(corners):
+        busy = corners[corner]["busy"]["cells_mw"]
+        held_busy = held[corner]["busy"]["cells_mw"]
+        if abs(busy - held_busy) > 0.001 * held_busy:
+            sys.exit(f"idle power: full load at {corner} is {busy:.3f} mW with a changing bus and "
+                     f"{held_busy:.3f} mW with it held, so the runs do not share a workload window")
+        idle = corners[corner]["idle"]["cells_mw"]
+        held_idle = held[corner]["idle"]["cells_mw"]
+        changing_shares.append(f"{corner} {100.0 * idle / busy:.1f}% ({idle:.3f} mW)")
+        held_shares.append(f"{corner} {100.0 * held_idle / held_busy:.1f}% ({held_idle:.3f} mW)")
+        full_loads.append(f"{corner} {busy:.3f} mW")
+    line = (f"idle-power-noise: the idle share of full-load standard-cell power is {' and '.join(changing_shares)} "
+            f"with ld_desc changing while ld_valid is low, and {' and '.join(held_shares)} with ld_desc held "
+            f"(limit {args.limit:g}% at {args.judge}, not judged here). Full load {' and '.join(full_loads)} at {load}, "
+            f"{basis} ({corners[args.judge]['parasitics']}), {args.netlist}, idle {windows['idle_start_ns']} to "
+            f"{windows['idle_end_ns']} ns of test=idle; an estimate, since the macros have a typical view only")
+    print(line)
+    if args.summary:
+        with open(args.summary, "w") as out:
+            out.write(line + "\n")
+    sys.exit(0)
 
 idle, busy, share, point = describe(args.judge)
 verdict = "PASS" if share <= args.limit else "FAIL"

@@ -9,6 +9,33 @@ module power_dump_tb;
   // the bench's copy of it is held at 0. The block's own nets are not touched.
   initial force bench.scan_out = '0;
 
+  // Idle bus noise
+  // With +ld_desc_noise, ld_desc takes a new random word in every cycle in
+  // which ld_valid is low. The source updates both at the falling edge, so the
+  // force waits 1 ps behind it to see this cycle's ld_valid.
+  bit desc_noise = 1'b0;
+  logic [127:0] noise_word;
+
+  initial begin
+    desc_noise = $test$plusargs("ld_desc_noise");
+    if (desc_noise)
+      forever begin
+        @(negedge bench.fclk);
+        #1ps;
+        if (bench.ld_valid === 1'b1) begin
+          release bench.ld_desc;
+        end else begin
+          noise_word = {$urandom, $urandom, $urandom, $urandom};
+          force bench.ld_desc = noise_word;
+        end
+      end
+  end
+
+  // A forced word must never pass as a descriptor.
+  always @(posedge bench.fclk)
+    if (desc_noise && bench.ld_valid === 1'b1 && bench.ld_desc !== bench.u_source.ld_desc)
+      bench.fail("ld_desc noise is still forced while ld_valid is high");
+
   string dump_file;
 
   initial begin
