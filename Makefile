@@ -201,7 +201,7 @@ BAD_SOURCE_DEF ?= $(SCAN_CHAINS_DEF)
 BAD_DEF := $(FLOW_DIR)/bad_floorplan.def
 check-floorplan-bad: $(BAD_SOURCE_DEF)
 	sed -e '/u_ram_low0/s/ FN ;/ S ;/' \
-	    -e '/- ld_valid /,/;/s/PLACED ( \([0-9]*\) [0-9]* ) N/PLACED ( \1 42 ) N/' \
+	    -e '/- ld_valid /,/;/s/\(PLACED\|FIXED\) ( \([0-9]*\) [0-9]* ) N/\1 ( \2 42 ) N/' \
 	    -e 's/^DIEAREA ( 0 0 ) ( 218160 109080 ) ;/DIEAREA ( 0 0 ) ( 218700 109080 ) ;/' $< > $(BAD_DEF)
 	@if python3 scripts/check_floorplan.py --def $(BAD_DEF) --settings flow/settings.tcl --global > $(BAD_DEF).log; then \
 	  cat $(BAD_DEF).log; echo "check-floorplan-bad: the bad layout passed"; exit 1; fi

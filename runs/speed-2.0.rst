@@ -157,3 +157,34 @@ global route keeps 20 ps of setup in hand (``setup_margin`` in
 
 F4 costs 1,409 cells and 2.1 points of SLVT for 46 ps of setup. It is the
 layout of the release run.
+
+Idle power with a changing descriptor bus
+-----------------------------------------
+
+C1 makes the port register follow ``ld_desc`` in idle when the sender
+changes it while ``ld_valid`` is low (review row G5). ``make
+idle-power-noise`` runs the bench's idle test again with a new random word
+on ``ld_desc`` in every such cycle and measures it against the same
+full-load window. On F4's layout (rebuilt from commit 99b3fab in a second
+folder, the flow's own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - idle, ``ld_desc`` held
+     - idle, ``ld_desc`` changing
+     - full load
+   * - SS
+     - 9.8% (2.103 mW)
+     - 13.6% (2.919 mW)
+     - 21.410 mW
+   * - TT
+     - 6.2% (1.581 mW)
+     - 10.2% (2.604 mW)
+     - 25.560 mW
+
+Nearly all of the rise is combinational power behind the port register (the
+write-data muxes and hold buffers), 0.65 to 1.38 mW at SS; the clock power
+does not change. Both stay inside the 15% limit at SS, which is judged with
+the bus held.
