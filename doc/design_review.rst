@@ -542,6 +542,43 @@ which keeps the count within twelve.
      - 1,307 cells added against the plan's bound of 1,600, and 4,911
        nets rerouted against 5,000.
 
+The rows of the release 2.0 plan were checked in its release run
+(``runs/release-2.0.rst``) and the layout runs before it
+(``runs/speed-2.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - #
+     - result
+   * - G1
+     - The final die is 218.16 x 109.08 um, and ``frozen`` passes against
+       release 1.0's final DEF (ports, pins, pin order, outline).
+   * - G2, G3
+     - Setup +49.5 ps at SS in func and bist; no north-input class is
+       within 40 ps of failing in the flow's view of the released layout.
+       The ``sdc`` check passes the scan ports' 40% budget.
+   * - G4
+     - ``constrained`` passes with ``rst_n`` and ``tap_trst_n`` bounded by
+       their exception; the specification states the 2 ns condition.
+   * - G5
+     - Idle power 9.9% at SS with ``ld_desc`` held (release run), and
+       13.6% against 9.8% with it changing (``make idle-power-noise`` on
+       F4, the flow's extraction).
+   * - G6, G7
+     - ``test=workload`` and ``test=random`` (noise on an idle
+       ``ld_desc``) and ``test=bist`` pass on the RTL and both netlists.
+   * - G8, G12
+     - ``electrical`` passes with ten ties a cluster; ``equiv``, ``rtl``,
+       ``structure`` and ``gatesim`` pass with the 470 spares, and
+       ``check-slvt`` gives the share without them (6.0%).
+   * - G10
+     - ``check-floorplan`` counts 40 spare flops outside the chains and
+       9,272 scan flops chained.
+   * - G9, G11, G13, G14
+     - Documents only (``doc/plan-2.0.rst``, ``doc/interface.rst``).
+
 Surviving mutants
 -----------------
 

@@ -10,15 +10,15 @@ specified in the interface specification (*Interface of the wave residency
 controller*). This note covers what the chip needs beyond that.
 
 Figures marked as measured were read from one layout, the hand-off layout.
-It is the layout of release 1.1 (``runs/release-1.1.rst``): the release 1.0
-layout (``runs/release-1.0.rst``) with ECO 1, which adds the report of
-retire-event protocol errors (``runs/eco-1.rst``). It is named by its final
-DEF and netlist, whose hashes stand at the head of ``doc/test_maps-1.1.rst``.
-Its sign-off report gave SIGNOFF PASS, and the manifest of the package built
-from it carries the same netlist hash. Release 1.1 keeps the outline, every
-pin and the place of every release 1.0 cell, so a chip that was planned with
-release 1.0 takes it in the same slot; its timing models and maps are new.
-Other figures are the specification's budgets.
+It is the layout of release 2.0 (``runs/release-2.0.rst``): release 1.1's
+function at a fabric clock of 1,000 MHz, laid out anew from its RTL
+(``doc/plan-2.0.rst``). It is named by its final DEF and netlist, whose
+hashes stand at the head of ``doc/test_maps-2.0.rst``, and the manifest of
+the package built from it carries the same netlist hash. Release 2.0 keeps
+release 1.0's outline, every pin and the pin order, so a chip that was
+planned with release 1.0 or 1.1 takes it in the same slot; its placement,
+timing models and maps are new. Other figures are the specification's
+budgets.
 
 Outline and pins
 ----------------
@@ -43,19 +43,19 @@ pins below, and the supplies at the M9 straps (see Power).
      - 166
      - M5
      - 580 ps
-     - 454.7 ps
+     - 388.0 ps
    * - south
      - ``lc_``, ``sv_``, ``rt_``
      - 309
      - M5
      - 430 ps
-     - 604.7 ps
+     - 538.0 ps
    * - west
      - ``ahb_``
      - 97
      - M4
      - 530 ps
-     - 504.7 ps
+     - 438.0 ps
    * - west
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 97
@@ -70,7 +70,9 @@ pins below, and the supplies at the M9 straps (see Power).
      - 11.97 ns
 
 The pin counts are those of the hand-off layout's abstract. ``fclk`` and
-``rst_n`` are placed at the centre of the north edge.
+``rst_n`` are placed at the centre of the north edge. The chip's shares are
+those of release 1.x, so at 1.000 ns the block's share of each ``fclk`` port
+is 66.7 ps smaller than there.
 
 Every port is registered inside the block close to its pin. Budgets count
 from the mean clock arrival at the block's port registers. An input delay is
@@ -97,7 +99,7 @@ Clocks
      - frequency
      - notes
    * - ``fclk``
-     - 937.5 MHz
+     - 1,000 MHz (937.5 MHz in releases 1.0 and 1.1)
      - every port except the TAP and chain 47 is sampled and driven on its
        rising edge
    * - ``tck``
@@ -111,7 +113,8 @@ Clocks
 The block's own trees start at the ``fclk`` and ``tck`` pins. The chip
 balances its sender and receiver registers against the mean arrival at the
 block's registers, which the hand-off layout's sign-off measured as follows
-(release 1.0: 222, 166 and 134 ps for ``fclk``, the same for ``tck``).
+(release 1.1: 225, 168 and 136 ps for ``fclk``, 107, 78 and 62 ps for
+``tck``).
 
 .. list-table::
    :header-rows: 1
@@ -121,13 +124,13 @@ block's registers, which the hand-off layout's sign-off measured as follows
      - TT
      - FF
    * - ``fclk``
-     - 225 ps
-     - 168 ps
-     - 136 ps
+     - 224 ps
+     - 165 ps
+     - 132 ps
    * - ``tck``
-     - 107 ps
-     - 78 ps
-     - 62 ps
+     - 133 ps
+     - 97 ps
+     - 77 ps
 
 Every crossing between ``fclk`` and ``tck`` is inside the block and ends in
 a synchronizer.
@@ -164,7 +167,7 @@ Modes
      - the chip drives
      - the block's SDC holds
    * - func
-     - ``scan_en`` = 0, ``fclk`` at 937.5 MHz, ``tck`` at 50 MHz
+     - ``scan_en`` = 0, ``fclk`` at 1,000 MHz, ``tck`` at 50 MHz
      - ``scan_en`` at 0 and the BIST muxes on the functional inputs
    * - bist
      - as func, and the run is started over AHB-Lite or the TAP
@@ -185,7 +188,7 @@ Memory BIST
 
 BIST runs March C- on all 20 macros at once, in three controllers. Which
 macro sits on which controller, its position there and its pass bit are in
-the BIST map in ``doc/test_maps-1.1.rst``. The north controller walks 128
+the BIST map in ``doc/test_maps-2.0.rst``. The north controller walks 128
 addresses and is busy for 1,282 cycles, and the west and east controllers
 walk 64 addresses in 642 cycles. The specification allows at most 1,500
 ``fclk`` cycles from the ``BIST_START`` write to the done bit, and the
@@ -227,27 +230,30 @@ From release 1.1 the block reports retire and save-done events for records
 that are not resident, events for a CU outside their lane and second events
 for a record held behind a waiting save. Bring-up software reads the first
 such error and a count in ``EVENT_ERROR`` (0x0024), sees its flag in
-``STATUS`` bit 7, clears it by writing 1, and tells the releases apart by
-the ID version (0x02 from release 1.1). The check changes nothing else, so
-a chip that drives the CU array's events correctly sees no difference.
+``STATUS`` bit 7, clears it by writing 1, and tells release 1.0 from the
+later ones by the ID version (0x02 from release 1.1). Release 2.0 reads as
+release 1.1, so software that turns times into ``fclk`` cycles (``TIME``,
+deadlines) must take the clock rate from the chip. The check changes
+nothing else, so a chip that drives the CU array's events correctly sees no
+difference.
 
 Scan
 ----
 
 The block has 48 chains on ``scan_in[47:0]`` and ``scan_out[47:0]``. In
-the hand-off layout chains 0 to 46 hold 193 to 200 ``fclk`` flops (the 85
-flops of ECO 1 joined the chains nearest to them) and chain 47 holds the 94
-``tck`` flops. No chain mixes the two clocks, and no chain
+the hand-off layout chains 0 to 46 hold 195 or 196 ``fclk`` flops and chain
+47 holds the 94 ``tck`` flops. The 40 spare flops (``spare_*``) are on no
+chain. No chain mixes the two clocks, and no chain
 ends on the first stage of a synchronizer. The chains are stitched in
 placement order, so their contents come from the scan map of each hand-off
-and not from the RTL. The scan map in ``doc/test_maps-1.1.rst`` lists every
+and not from the RTL. The scan map in ``doc/test_maps-2.0.rst`` lists every
 chain's flops in shift order. Each flop feeds the next one from its
 inverting output, so the map also says which flops hold the complement of
 the bit shifted in.
 
 To shift, hold ``scan_en`` at 1 and both resets high, and drive the
 100 MHz shift clock on ``fclk`` and ``tck``. Every root clock gate is then
-transparent. A load of the longest chain (200 flops) takes 2.00 us. In
+transparent. A load of the longest chain (196 flops) takes 1.96 us. In
 functional mode ``scan_out`` is not specified: the RTL drives 0, and the
 layout drives the last flop of each chain.
 
@@ -264,13 +270,13 @@ M7 carry signals and M8 and M9 the power mesh. The chip connects its grid
 to these straps.
 
 The block's static IR-drop limit is 3% per rail, judged from its M9 straps
-with 2 mW for each macro. The hand-off layout's sign-off measured 1.50% on
-``VDD`` (10.5 mV) and 1.56% on ``VSS`` (10.9 mV). The drop of the chip's
+with 2 mW for each macro. The hand-off layout's sign-off measured 1.55% on
+``VDD`` (10.8 mV) and 1.58% on ``VSS`` (11.0 mV). The drop of the chip's
 grid up to the straps adds to this, so the chip must budget its own share
 on top of the block's.
 
-The same sign-off put the block at 69.9 mW in the workload run at TT, of
-which 63.5 mW is the macros. That is 3.2 mW a macro on average, more than
+The same sign-off put the block at 72.4 mW in the workload run at TT and
+1.0 GHz, of which 64.8 mW is the macros. That is 3.2 mW a macro on average, more than
 the 2 mW that the IR-drop limit assumes. The macro figure rests on a
 typical-only register-file view and is an estimate.
 
@@ -279,9 +285,23 @@ request) must draw at most 15% of the block's full-load standard-cell
 power. The block closes root clock gates on every unit that has nothing to
 do, and only the port registers, the gates' enables, the timestamp counter,
 the clock trunk and leakage keep drawing power. The hand-off layout draws
-11.6% of full load in idle at SS (2.338 against 20.08 mW) and 6.7% at TT,
+9.9% of full load in idle at SS (2.099 against 21.11 mW) and 6.5% at TT,
 standard cells only and with the register files' typical view, so the
-figures are estimates.
+figures are estimates. They hold while the command processor keeps
+``ld_desc`` steady with ``ld_valid`` low. With a new word there in every idle
+cycle the port register follows it, and a layout run of release 2.0 drew
+13.6% at SS instead of 9.8% (``runs/speed-2.0.rst``).
+
+Spare cells
+-----------
+
+The block carries 470 spare cells in ten clusters, for changes in metal
+only: four at the tracker and the event check, one at each lane and two at
+the register block. Each holds 33 gates (inverters, buffers, NAND, NOR, AND,
+OR, AND-OR, OR-AND and XOR cells), 4 flops without scan and 10 tie cells
+that hold their inputs low. They are named ``spare_<cluster>_<kind>_<n>``,
+have no fan-out and are kept from repair. The flops are clocked with their
+nearest register and hold 0. The chip sees them only in the cell count.
 
 Hand-off package
 ----------------
@@ -354,6 +374,9 @@ Timing models
    * - ``wrc_shift_SS.lib``, ``wrc_shift_FF.lib``
      - shift
      - SS, FF
+   * - ``wrc_bist_SS.lib``, ``wrc_bist_TT.lib``, ``wrc_bist_FF.lib``
+     - bist
+     - SS, TT, FF
 
 Each model was written from the final layout with the same corner's SPEF,
 one session a corner, from the mode's SDC with ``set_driving_cell`` left
@@ -361,9 +384,8 @@ out. The first line of each file names its mode, corner, netlist and
 parasitics. The models hold setup and hold at every input that the block
 reads, clock-to-output at every output, and the clocks' own checks. The
 inputs that the interface ignores and the constant ``ahb_hresp`` have no
-arc. There is no bist model. In bist only the macros' input muxes
-change, and they sit behind the port registers, so the func models should
-serve, but that has not been checked.
+arc. Release 2.0 adds the bist models, written from the bist SDC, in which
+``scan_en`` is free; releases 1.0 and 1.1 had none.
 
 The models carry no derate on their clock-to-output arcs, while their setup
 and hold already include the block's 5% derate. The chip must derate the
@@ -444,29 +466,26 @@ Rebuilding the views
    * - ``make handoff``
      - the whole package, after ``timing-reports`` and ``power-reports``
    * - ``make views-commit``
-     - copies the release 1.0 views to ``views/1.0/`` and the maps to
-       ``doc/test_maps-1.0.rst``
-   * - ``make eco-views``, ``make eco-views-commit``, ``make eco-handoff``
-     - the same for release 1.1 from the ECO layout: views in
-       ``build/eco/flow/views/``, copies in ``views/1.1/`` and
-       ``doc/test_maps-1.1.rst``, and the package in
-       ``build/eco/flow/handoff/``
+     - copies the release 2.0 views to ``views/2.0/`` and the maps to
+       ``doc/test_maps-2.0.rst``
+   * - ``make release-1.0``, ``make release-1.1``
+     - rebuild an earlier release, its views included, from its own commit
 
-The committed views under ``views/1.1/`` are the abstract, the timing models
-and the SDCs of the hand-off layout, and ``views/1.0/`` holds those of
-release 1.0. Their header lines hold no date, path
-or commit, so a rebuild of the same layout gives the same files.
+The committed views under ``views/2.0/`` are the abstract, the timing models
+and the SDCs of the hand-off layout; ``views/1.0/`` and ``views/1.1/`` hold
+those of the earlier releases. Their header lines hold no date, path or
+commit, so a rebuild of the same layout gives the same files.
 
 Known limitations and open items
 --------------------------------
 
-* Hold at FF has 12.4 ps in the worst mode of the hand-off layout's
+* Hold at FF has 14.8 ps in the worst mode of the hand-off layout's
   sign-off, and inside a larger chip the flat timing of the block may read
   a few ps worse than the block alone.
-* The fclk register clock arrivals spread over 40.7 ps at SS in release 1.1
-  (26.0 ps in release 1.0): the 85 flops of ECO 1 hang on existing leaves
-  of the tracker's clock, and the latest of them arrive later than the
-  flops that the tree was balanced for.
+* The fclk register clock arrivals spread over 22.6 ps in release 2.0
+  (40.7 ps in release 1.1, 26.0 ps in release 1.0).
+* ``ID`` reads as in release 1.1, so software cannot tell release 2.0 from
+  1.1 by the block alone.
 * A descriptor that waits in the port register keeps the intake's
   register file clocked, so the chip's command processor should not hold
   ``ld_valid`` high against a full queue while the engine is meant to idle.
@@ -475,6 +494,6 @@ Known limitations and open items
   the IR-drop limit.
 * The register files have no layout, so DRC and LVS treat them as black
   boxes on their LEF pins.
-* The models leave out the reset bound, and no bist model is written.
+* The models leave out the reset bound.
 * The chip's own IR-drop share and its clock balancing to the arrivals above
   are the chip's to close.

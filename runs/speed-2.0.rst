@@ -155,8 +155,43 @@ global route keeps 20 ps of setup in hand (``setup_margin`` in
      - 4.8%
      - 6.9%
 
-F4 costs 1,409 cells and 2.1 points of SLVT for 46 ps of setup. It is the
-layout of the release run.
+F4 costs 1,409 cells and 2.1 points of SLVT for 46 ps of setup.
+
+Sign-off of F4 (``make signoff`` on its folder) passed setup by +61.9 ps at
+SS, and the clock skew at 26.3 ps, the port registers at 16.2 ps, clocks,
+gatesim, drc, mutants and the rest, but failed two items:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+   FAIL  goals        10 of 11 items passed
+           fail hold_slack_ns: 0.009318 (at least 0.01)
+
+Setup repair had rebuffered the ``rst_n`` net after ``buffer_ports``, so the
+port drove the reset synchronizer's RESETN pin beside a buffer. And the
+worst hold path at FF, ``scan_in[34]`` into the SI pin of a lane flop, read
++9.3 ps in sign-off against +12.5 ps in the flow: an input port is timed
+from the register nearest the mean clock arrival, and the two extractions
+picked registers whose arrivals differ by about 3 ps.
+
+F5: port nets kept, hold to 15 ps
+---------------------------------
+
+Commit 09ed7e9: the port nets are dont_touch from ``buffer_ports`` on, and
+the fix-up stage after routing repairs hold to 15 ps (``eco_hold_margin``).
+Its sign-off passed every check but ``rebuilt`` and ``record``, which had no
+views and no rows of release 2.0 yet: setup +49.5 ps at SS, hold +14.8 ps
+at FF, clock skew 22.6 ps, port registers 13.7 ps, clock pin slew 29.9 ps
+at TT, IR drop 1.58%, 69,606 placed cells, SLVT 6.0% of the cells without
+the spares. The release run rebuilt this layout byte for byte
+(:doc:`release-2.0`).
+
+The SLVT share fell from 11.4% in release 1.1 to 6.0%, against a budget of
+32%. Repair chose SLVT where a path needed it (the north inputs and the
+``scan_en`` tree among them) and met every path with 20 ps in hand, so no
+step forced more; more SLVT would buy setup that the release does not need
+at the cost of leakage.
 
 Idle power with a changing descriptor bus
 -----------------------------------------
