@@ -283,3 +283,26 @@ F1 to F4 are those of release 2.0 at 1.000 ns (``runs/speed-2.0.rst``).
      - 68,931 and 470 spares
      - see record
      - :doc:`speed-2.0`
+   * - F5
+     - 09ed7e9 (port nets kept, hold to 15 ps)
+     - GDS, sign-off (all but rebuilt and record, which had no views and
+       rows yet)
+     - +49.5
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 69,606 (sign-off's count, 470 spares in)
+     - 14,034
+     - :doc:`speed-2.0`
+   * - R16
+     - 62963a8 (release 2.0, layout of F5 byte for byte)
+     - GDS, sign-off of release 2.0 from a clean checkout
+     - +49.5
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 69,606 (sign-off's count)
+     - 14,034
+     - :doc:`release-2.0`

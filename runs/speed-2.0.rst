@@ -50,7 +50,10 @@ repair at the new clock put 6 levels of SLVT inverters and buffers on it
 left the list.
 
 The layout passed the slack and electrical checks of sign-off as it stood,
-by 8.1 ps.
+by 8.1 ps. That run's clocks and sdc checks gave no result: a later make in
+the same folder rebuilt it with the next RTL while they ran, so the run was
+stopped, and only the slack and electrical figures, written before the
+rebuild, are used here.
 
 F2: change C1 and the spare cells
 ---------------------------------
