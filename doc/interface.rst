@@ -13,14 +13,16 @@ meet on one resource, and the behaviour across resets.
 The figures below are for ``NUM_CU`` = 16, the built configuration. Port
 widths do not depend on ``NUM_CU``.
 
-This text covers releases 1.0, 1.1 and 2.0. Release 1.1 adds the report of
+This text covers releases 1.0, 1.1, 2.0 and 2.1. Release 1.1 adds the report of
 retire-event protocol errors (the ``EVENT_ERROR`` register, ``STATUS`` bit 7
 and ID version 0x02, under Event protocol errors); everything else is the
 same in both, and each addition is marked with its release. Release 2.0 has
 release 1.1's function at a fabric clock of 1,000 MHz. Its registers, ID
 included, read as in release 1.1, so software that turns times into cycles
 (``TIME``, deadlines, the save slack) must take the clock rate from the
-chip, not from the block.
+chip, not from the block. Release 2.1 is release 2.0 with a launch pause
+(the ``CTRL`` register and ``STATUS`` bit 17, under Launch pause) and ID
+version 0x03, by which software tells the 1,000 MHz part from release 1.1.
 
 Terms
 -----
@@ -356,6 +358,61 @@ descriptor counts against its queue from its acceptance until its CU has
 been chosen, 2 cycles before its launch command. While that descriptor waits, no other descriptor is taken,
 whatever its context.
 
+Launch pause (release 2.1)
+--------------------------
+
+The chip's power manager stops launches on one shader engine while it steps
+that engine's clock or supply, without stalling the command processor. It
+does so by writing 1 to ``LAUNCH_PAUSE`` (``CTRL`` bit 0), and resumes
+launches by writing 0. A write of the value that the bit already holds
+changes nothing.
+
+The write takes effect at cycle 2 after its address phase. Call that edge
+*P*. No context is picked at an edge after *P* while the bit stays 1. A
+descriptor picked at *P* or earlier still launches as usual, so launch
+commands can still be seen up to cycle 6 after *P* (cycle 8 after the
+write's address phase). While launches are paused:
+
+* descriptors are taken as before while their queue has room, and
+  ``ld_ready`` goes low, as before, when the descriptor in the port register
+  finds its queue full;
+* events, credits, ``CU_CAP`` writes, preemption requests and save commands,
+  BIST, the TAP and every other register work as before;
+* a preemption block whose requesting context has queued or waiting
+  descriptors does not lift, since none of them launches. It lifts once
+  launches resume and those descriptors have launched (see Preemption), or
+  when ``PREEMPT_CLEAR`` is written, and ``pq_ready`` stays low until then;
+* a BIST start is refused unless the block is quiescent, as before. Queued
+  descriptors make it not quiescent. A paused, quiescent block runs BIST,
+  and ``LAUNCH_PAUSE`` keeps its value through the run;
+* a block whose descriptors are held by the pause becomes idle like one
+  whose descriptors wait for room (see Idle clocks).
+
+``STATUS`` bit 17 (launches stopped) is 1 while ``LAUNCH_PAUSE`` is 1 and no
+picked descriptor is still on its way to its launch command. A read of
+``STATUS`` returns the state after the edge of its address phase, *R*. When
+bit 17 reads 1, ``lc_valid`` is low at cycle 2 after *R* and at every later
+edge until launches resume: the last launch command before the pause was
+seen at cycle 1 after *R* or earlier. Bit 17 is 1 from cycle 5 after *P*
+(cycle 7 after the write's address phase) at the latest, for as long as the
+pause stays, and 0 while ``LAUNCH_PAUSE`` is 0.
+
+A write of 0 takes effect at cycle 2 after its address phase. Call that
+edge *Q*. Picks resume at cycle 1 after *Q*. The launch latency bound of
+Launch operation holds again for every descriptor taken at cycle 1 after the
+write's address phase or later. A descriptor that was queued through the
+pause, at the head of the highest-priority context that is not blocked, gets
+its launch command at cycle 7 after *Q* at the latest (cycle 9 after the
+write's address phase) when some CU fits it.
+
+For example, the manager writes ``CTRL`` = 1 with its address phase at edge
+100. Picks stop after edge 102, the last launch command is seen at edge 108
+or before, and a ``STATUS`` read with its address phase at edge 107 or later
+returns bit 17 = 1. Descriptors sent meanwhile are taken until their queues
+are full. The manager writes ``CTRL`` = 0 with its address phase at edge
+300, and the head descriptor of the most urgent context is launched with
+``lc_valid`` seen at edge 309 or before.
+
 Retire lanes and credits
 ------------------------
 
@@ -529,8 +586,8 @@ after the one wait state of every read, because the macros then belong to the BI
    * - 0x0000
      - ``ID``
      - R
-     - 31:16 0x5752, 15:8 version (0x01 in release 1.0, 0x02 in release
-       1.1), 7:0 ``NUM_CU``
+     - 31:16 0x5752, 15:8 version (0x01 in release 1.0, 0x02 in releases
+       1.1 and 2.0, 0x03 in release 2.1), 7:0 ``NUM_CU``
    * - 0x0004
      - ``STATUS``
      - R
@@ -538,7 +595,7 @@ after the one wait state of every read, because the macros then belong to the BI
        macro failed), 4 request active, 5 block active, 6 shortfall,
        7 event error (release 1.1: the flag of ``EVENT_ERROR``; 0 in release
        1.0), 10:8 block level (request priority), 15:12 requesting context,
-       16 quiescent
+       16 quiescent, 17 launches stopped (release 2.1; see Launch pause)
    * - 0x0008
      - ``BIST_START``
      - W
@@ -579,6 +636,11 @@ after the one wait state of every read, because the macros then belong to the BI
        the last clear (fields 0 while the flag is 0),
        31:24 error count (stops at 255); other bits read 0. Writing 1 to
        bit 0 clears the register. See Event protocol errors
+   * - 0x0028
+     - ``CTRL``
+     - RW
+     - release 2.1 (unmapped before): 0 ``LAUNCH_PAUSE``, reset 0; other
+       bits read 0. See Launch pause
    * - 0x0100 + 4c
      - ``CU_CAP[c]``
      - RW
@@ -657,6 +719,21 @@ Where requests meet
    * - an event applied at the edge at which a launch makes its record
        resident (release 1.1)
      - the event is an error; the record stays allocated to the launched wave
+   * - a ``CTRL`` write of 1 and a pick at the edge at which the write takes
+       effect (release 2.1)
+     - the pick stands and its descriptor launches
+   * - a ``CTRL`` write of 1 and ``ld_`` handshakes near it (release 2.1)
+     - a descriptor taken at cycle 1 after the write's address phase or
+       earlier can still be picked at the edge at which the write takes
+       effect, and then launches; one taken at that edge or later waits in
+       its queue until launches resume
+   * - ``PREEMPT_CLEAR`` while launches are paused (release 2.1)
+     - the request ends and the block lifts as usual; launches stay paused
+   * - a ``pq_`` handshake while launches are paused (release 2.1)
+     - taken as usual; saves are sent, and the block lifts as described
+       under Launch pause
+   * - a BIST start while launches are paused (release 2.1)
+     - refused unless the block is quiescent; ``LAUNCH_PAUSE`` is kept
 
 Quiescent means that no descriptor is queued or held in the port register,
 no record is allocated on any CU, no request is active, no block is up and
@@ -684,7 +761,8 @@ toggle.
 While the block is idle, the clock pins ``rclk`` and ``wclk`` of the 20
 macros (the ``u_macro`` of each instance in the table under Memory BIST) do
 not rise. This holds whatever records are allocated, with queued descriptors
-waiting for room and with a save command waiting for ``sv_ready``. For
+waiting for room or held by a launch pause (release 2.1), and with a save
+command waiting for ``sv_ready``. For
 example, when every record of every CU is allocated and the ports are then
 left alone, no macro clock rises from 140 cycles after the last launch
 command on.
@@ -790,6 +868,9 @@ with the reset.
 
 In release 1.1, ``EVENT_ERROR`` is cleared by ``rst_n`` and not by
 ``tap_trst_n``.
+
+In release 2.1, ``CTRL`` is cleared by ``rst_n``, so launches are not paused
+after a reset. ``tap_trst_n`` and a BIST run leave it as it is.
 
 ``tap_trst_n`` low resets the TAP alone. Traffic on the other ports goes on.
 A BIST request from the TAP that the ``fclk`` side has not yet taken is

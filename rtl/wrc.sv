@@ -81,6 +81,10 @@ module wrc #(
   logic                        tracker_clk;
   logic                        tracker_clock_enable;
   logic                        launch_hold;
+  logic                        launch_pause;
+  logic                        launch_busy;
+  logic                        picks_in_flight;
+  logic                        placing;
   logic                        credit_enable;
   logic [15:0]                 waiting;
   logic [15:0][2:0]            context_priority;
@@ -306,6 +310,7 @@ module wrc #(
     .ld_desc            (ld_desc),
     .ld_ready           (ld_ready),
     .launch_hold        (launch_hold),
+    .launch_pause       (launch_pause),
     .block_active       (block_active),
     .block_level        (block_level),
     .block_context      (block_context),
@@ -319,6 +324,7 @@ module wrc #(
     .fit_result_pass    (fit_result_pass),
     .fit_result_context (fit_result_context),
     .empty              (intake_empty),
+    .picks_in_flight    (picks_in_flight),
     .bist               (bist_north),
     .bist_mismatch      (intake_mismatch),
     .clock_enable       (intake_clock_enable)
@@ -338,6 +344,7 @@ module wrc #(
     .fit_result_context  (fit_result_context),
     .waiting             (waiting),
     .context_priority    (context_priority),
+    .placing             (placing),
     .alloc_valid         (alloc_valid),
     .alloc_cu            (alloc_cu),
     .alloc_record        (alloc_record),
@@ -485,6 +492,9 @@ module wrc #(
   // Registers
   assign quiescent = intake_empty && !any_resident && preempt_idle && (&lane_idle);
 
+  // A pick on its way to the launch command port
+  assign launch_busy = picks_in_flight || placing || alloc_valid;
+
   wrc_regs #(
     .NumCu      (NumCu),
     .BistMacros (BistMacros)
@@ -533,6 +543,8 @@ module wrc #(
     .time_now             (time_now),
     .quiescent            (quiescent),
     .launch_hold          (launch_hold),
+    .launch_pause         (launch_pause),
+    .launch_busy          (launch_busy),
     .credit_enable        (credit_enable),
     .bist_active          (bist_active),
     .bist_run_start       (bist_run_start),

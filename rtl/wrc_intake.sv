@@ -18,6 +18,7 @@ module wrc_intake #(
   output logic                 ld_ready,
 
   input  logic                 launch_hold,
+  input  logic                 launch_pause,
   input  logic                 block_active,
   input  logic [2:0]           block_level,
   input  logic [3:0]           block_context,
@@ -33,6 +34,7 @@ module wrc_intake #(
   input  logic [3:0]           fit_result_context,
 
   output logic                 empty,
+  output logic                 picks_in_flight,
 
   input  wrc_pkg::bist_bus_t   bist,
   output logic [3:0]           bist_mismatch,
@@ -162,7 +164,7 @@ module wrc_intake #(
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       available[k] = write_pointer[k] != read_pointer[k] || fill_up[k];
-      eligible[k] = available[k] && !waiting[k] && !blocked[k] && !launch_hold;
+      eligible[k] = available[k] && !waiting[k] && !blocked[k] && !launch_hold && !launch_pause;
     end
   end
 
@@ -369,12 +371,13 @@ module wrc_intake #(
 
   assign context_priority = stored_priority;
   assign empty = !port_valid && !(|queued) && !address_valid && !macro_valid && !read_valid;
+  assign picks_in_flight = address_valid || macro_valid || read_valid;
 
   // Clock enable
   logic [15:0] runnable;
 
   assign runnable = available & ~waiting;
-  assign clock_enable = port_valid || ((|runnable) && !launch_hold) || address_valid || macro_valid ||
+  assign clock_enable = port_valid || ((|runnable) && !launch_hold && !launch_pause) || address_valid || macro_valid ||
                         read_valid || fit_result_valid;
 
 endmodule

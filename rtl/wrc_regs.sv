@@ -60,6 +60,8 @@ module wrc_regs #(
 
   input  logic                   quiescent,
   output logic                   launch_hold,
+  output logic                   launch_pause,
+  input  logic                   launch_busy,
   output logic                   credit_enable,
   output logic                   bist_active,
   output logic                   bist_run_start,
@@ -90,6 +92,7 @@ module wrc_regs #(
   localparam logic [13:0] WordLaunchCount   = 14'h0007;
   localparam logic [13:0] WordEventCount    = 14'h0008;
   localparam logic [13:0] WordEventError    = 14'h0009;
+  localparam logic [13:0] WordControl       = 14'h000A;
 
   // Regions (byte address bits 15:7 and 15:12)
   localparam logic [8:0] RegionCapacity = 9'h002;
@@ -98,7 +101,7 @@ module wrc_regs #(
   localparam logic [3:0] WindowCharge   = 4'h2;
   localparam logic [3:0] WindowRelease  = 4'h3;
 
-  localparam logic [31:0] IdValue = {16'h5752, 8'h02, 8'(NumCu)};
+  localparam logic [31:0] IdValue = {16'h5752, 8'h03, 8'(NumCu)};
 
   // AHB port state
   logic        transfer_q;
@@ -237,9 +240,10 @@ module wrc_regs #(
   end
 
   // Status words
+  logic        launch_pause_q;
   logic [31:0] status_word;
 
-  assign status_word = {15'd0, quiescent,
+  assign status_word = {14'd0, launch_pause_q && !launch_busy, quiescent,
                         block_context, 1'b0, block_level,
                         event_error[0], shortfall, block_active, request_active,
                         |bist_fail, refused_q, done_q, running_q || hold_q};
@@ -269,6 +273,7 @@ module wrc_regs #(
         WordLaunchCount:  read_value = launch_count;
         WordEventCount:   read_value = event_count_q;
         WordEventError:   read_value = event_error;
+        WordControl:      read_value = {31'd0, launch_pause_q};
         default:          read_value = '0;
       endcase
     end
@@ -400,6 +405,16 @@ module wrc_regs #(
   assign preempt_clear   = write_strobe_q && write_address_q == WordPreemptClear && write_data_q[0];
   assign ahb_bist_start  = write_strobe_q && write_address_q == WordBistStart && write_data_q[0];
   assign event_error_clear = write_strobe_q && write_address_q == WordEventError && write_data_q[0];
+
+  // Launch pause (CTRL bit 0)
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      launch_pause_q <= 1'b0;
+    else if (write_strobe_q && write_address_q == WordControl)
+      launch_pause_q <= write_data_q[0];
+  end
+
+  assign launch_pause = launch_pause_q;
 
   // Timestamp
   always_ff @(posedge clk) begin

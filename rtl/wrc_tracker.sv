@@ -24,6 +24,7 @@ module wrc_tracker #(
   output logic [15:0]             waiting,
   input  logic [15:0][2:0]        context_priority,
 
+  output logic                    placing,
   output logic                    alloc_valid,
   output logic [4:0]              alloc_cu,
   output logic [4:0]              alloc_record,
@@ -600,6 +601,8 @@ module wrc_tracker #(
   logic checker_busy;
 
   assign checker_busy = (|unvisited) || (counters_rose && (|waiting)) || checking_valid;
+
+  assign placing = placed_valid;
 
   assign clock_enable = head_valid || fit_result_valid || placed_valid || alloc_valid ||
                         (|launch_valid) || (|probe_valid) || (|result_valid) || charge_read_done ||
