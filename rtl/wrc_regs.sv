@@ -406,8 +406,9 @@ module wrc_regs #(
   assign ahb_bist_start  = write_strobe_q && write_address_q == WordBistStart && write_data_q[0];
   assign event_error_clear = write_strobe_q && write_address_q == WordEventError && write_data_q[0];
 
-  // Launch pause (CTRL bit 0)
-  always_ff @(posedge clk) begin
+  // Launch pause (CTRL bit 0). The register runs on the gated clock, which
+  // runs for every write's data phase and during reset.
+  always_ff @(posedge gated_clk) begin
     if (!reset_n)
       launch_pause_q <= 1'b0;
     else if (write_strobe_q && write_address_q == WordControl)
