@@ -43,9 +43,11 @@ define picture_with
 	  || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 endef
 
-# Equivalence of the stitched netlist with the RTL
+# Equivalence of the stitched netlist with the RTL. EQUIV_NETLIST and
+# EQUIV_DIR name another netlist, such as the ECO's final one, and its folder.
 EQUIV_TOOL ?= eqcheck
-EQUIV_DIR := $(FLOW_DIR)/equiv
+EQUIV_DIR ?= $(FLOW_DIR)/equiv
+EQUIV_NETLIST ?= $(SCAN_CHAINS_NETLIST)
 EQUIV_WALL := 900
 EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
                 $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
@@ -75,7 +77,7 @@ define equiv_job
 	  echo "log_file: eqcheck.log"; } > $(1)
 endef
 
-equiv: $(SCAN_CHAINS_NETLIST) $(SYNTH_NETLIST)
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@test $(words $(EQUIV_LIBS)) -eq 17 || { echo "equiv: 17 Liberty files expected in $(PLATFORM_DIR)/lib/NLDM, $(words $(EQUIV_LIBS)) found"; exit 1; }
 	@test -f $(FLOW_DIR)/synth/stages/hints.lec || { echo "equiv: synthesis left no stages in $(FLOW_DIR)/synth/stages"; exit 1; }
 	rm -rf $(EQUIV_DIR)
@@ -88,7 +90,7 @@ equiv: $(SCAN_CHAINS_NETLIST) $(SYNTH_NETLIST)
 
 # Netlist copy with scan_out as a wire
 	sed -E -e '1,/\);/{/^ *scan_out,$$/d; s/, *scan_out\);/);/}' \
-	  -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' $(SCAN_CHAINS_NETLIST) > $(EQUIV_DIR)/in/wrc.v
+	  -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/wrc.v
 	@if grep -qE "^ *(input|output) .*scan_out;|^ *scan_out[,)]" $(EQUIV_DIR)/in/wrc.v \
 	  || ! grep -qE "^ *wire (\[47:0\] )?scan_out;" $(EQUIV_DIR)/in/wrc.v; then \
 	  echo "equiv: scan_out is still a port of the netlist copy"; exit 1; fi
