@@ -7,10 +7,10 @@
 # its own, build/release-N/src (with its own build folder inside), runs that
 # commit's own `make signoff` there, and compares the final DEFs with the
 # released ones. The verdicts and the DEF comparison go to
-# build/release-N/result.txt. The sign-off command's lock check compares a
-# project with ../shared/lock beside it, which the release's tree does not have,
-# so that check is not applicable in these runs; the lock of a release was
-# judged by its own release run (runs/release-1.0.rst, runs/release-1.1.rst).
+# build/release-N/result.txt. The sign-off command's lock check needs the
+# project's lock, which the release's tree does not have, so that check is not
+# applicable in these runs; the lock of a release was judged by its own release
+# run (runs/release-1.0.rst, runs/release-1.1.rst).
 #
 # make release-1.0-layout builds only the release 1.0 final DEF, which the
 # current configuration's [frozen] check starts from (ports, pins, pin order
