@@ -45,8 +45,12 @@ $(BUILD)/release-%/src.stamp: FORCE
 	  fi; \
 	  echo $$commit > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The release's make gets no flags from this one but the thread count. Its
+# layout stages keep the thread count of its own flow/settings.tcl.
+release_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make -C $(BUILD)/release-$(1)/src THREADS=$(THREADS)
+
 release-1.0-layout: $(BUILD)/release-1.0/src.stamp
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make -C $(BUILD)/release-1.0/src build/flow/wrc_final.def
+	$(call release_make,1.0) build/flow/wrc_final.def
 
 $(RELEASE_1.0_LAYOUT): release-1.0-layout
 
@@ -55,7 +59,7 @@ define release_signoff
 release-$(1): $$(BUILD)/release-$(1)/src.stamp
 	@echo "release $(1): make signoff in $$(BUILD)/release-$(1)/src, log in $$(BUILD)/release-$(1)/make.log"
 	@start=$$$$(date +%s); \
-	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make -C $$(BUILD)/release-$(1)/src signoff > $$(BUILD)/release-$(1)/make.log 2>&1; status=$$$$?; \
+	  $$(call release_make,$(1)) signoff > $$(BUILD)/release-$(1)/make.log 2>&1; status=$$$$?; \
 	  { echo "release $(1): commit $$(RELEASE_$(1)_COMMIT)"; \
 	    echo "make signoff: exit $$$$status after $$$$(( $$$$(date +%s) - start )) s"; \
 	    grep -E "^SIGNOFF|^(FAIL|OPEN|ERROR) |^PASS |^equiv" $$(BUILD)/release-$(1)/make.log; \
