@@ -468,8 +468,10 @@ Rebuilding the views
    * - ``make views-commit``
      - copies the release 2.0 views to ``views/2.0/`` and the maps to
        ``doc/test_maps-2.0.rst``
-   * - ``make release-1.0``, ``make release-1.1``
-     - rebuild an earlier release, its views included, from its own commit
+   * - ``make release-1.0``, ``make release-1.1``, ``make release-2.0``
+     - rebuild a release, its views included, from its own commit
+   * - ``make release-2.0-layout``
+     - release 2.0's final database and DEF alone, for a metal-only change
 
 The committed views under ``views/2.0/`` are the abstract, the timing models
 and the SDCs of the hand-off layout; ``views/1.0/`` and ``views/1.1/`` hold

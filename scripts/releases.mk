@@ -2,6 +2,7 @@
 #
 # make release-1.0   release 1.0 (fclk 937.5 MHz, function 1.0)
 # make release-1.1   release 1.1 (release 1.0 layout plus ECO 1, function 1.1)
+# make release-2.0   release 2.0 (fclk 1,000 MHz, function 1.1, new layout)
 #
 # Each target checks its release commit out as a git worktree in a folder of
 # its own, build/release-N/src (with its own build folder inside), runs that
@@ -10,22 +11,31 @@
 # build/release-N/result.txt. The sign-off command's lock check needs the
 # project's lock, which the release's tree does not have, so that check is not
 # applicable in these runs; the lock of a release was judged by its own release
-# run (runs/release-1.0.rst, runs/release-1.1.rst).
+# run (runs/release-1.0.rst, runs/release-1.1.rst, runs/release-2.0.rst).
 #
 # make release-1.0-layout builds only the release 1.0 final DEF, which the
 # current configuration's [frozen] check starts from (ports, pins, pin order
-# and outline of release 1.0).
+# and outline of release 1.0). make release-2.0-layout builds only the
+# release 2.0 final database and DEF, the start of a metal-only change of
+# release 2.0.
 
 RELEASE_1.0_COMMIT := 8549fa04fdd9813c2736e8e623dda36a2f572006
 RELEASE_1.1_COMMIT := 272d2b984d648afc715e3b64ad991ac4c37d2ee6
-# Final DEFs of the release runs (runs/release-1.0.rst, runs/release-1.1.rst)
+RELEASE_2.0_COMMIT := 62963a8196f4f092246d0c72d0e7a10bfd8d0480
+# Final DEFs of the release runs (runs/release-1.0.rst, runs/release-1.1.rst,
+# doc/test_maps-2.0.rst). Release 2.0's sign-off also builds release 1.0's
+# final DEF for its frozen check.
 RELEASE_1.0_DEFS := flow/wrc_final.def=daece4a8593332d68d9ac84b8391c85120f3585179ece77a61f601237330c9c1
 RELEASE_1.1_DEFS := flow/wrc_final.def=daece4a8593332d68d9ac84b8391c85120f3585179ece77a61f601237330c9c1 \
                     eco/flow/wrc_final.def=a44ae4a17e08e4cfe0f8cae557ae1a89fe149e3d85e212ceacd002ce8266b3c4
+RELEASE_2.0_DEFS := flow/wrc_final.def=93587c12e8641c8f2b8dec8639139708b475423eff41dec0001e16a5e2257368 \
+                    release-1.0/src/build/flow/wrc_final.def=daece4a8593332d68d9ac84b8391c85120f3585179ece77a61f601237330c9c1
 
 RELEASE_1.0_LAYOUT := $(BUILD)/release-1.0/src/build/flow/wrc_final.def
+RELEASE_2.0_DB := $(BUILD)/release-2.0/src/build/flow/6_2_final.odb
+RELEASE_2.0_LAYOUT := $(BUILD)/release-2.0/src/build/flow/wrc_final.def
 
-.PHONY: release-1.0 release-1.1 release-1.0-layout
+.PHONY: release-1.0 release-1.1 release-2.0 release-1.0-layout release-2.0-layout
 
 # The release's tree is a detached git worktree at its commit, so that the
 # scripts that name the commit (the test maps, the package manifest) find it.
@@ -54,6 +64,11 @@ release-1.0-layout: $(BUILD)/release-1.0/src.stamp
 
 $(RELEASE_1.0_LAYOUT): release-1.0-layout
 
+release-2.0-layout: $(BUILD)/release-2.0/src.stamp
+	$(call release_make,2.0) build/flow/6_2_final.odb build/flow/wrc_final.def
+
+$(RELEASE_2.0_DB) $(RELEASE_2.0_LAYOUT): release-2.0-layout
+
 # Sign-off of an earlier release in its own tree; the DEF comparison follows.
 define release_signoff
 release-$(1): $$(BUILD)/release-$(1)/src.stamp
@@ -71,7 +86,7 @@ release-$(1): $$(BUILD)/release-$(1)/src.stamp
 	    done; } | tee $$(BUILD)/release-$(1)/result.txt
 	@! grep -q "^DIFFERS" $$(BUILD)/release-$(1)/result.txt
 endef
-$(foreach r,1.0 1.1,$(eval $(call release_signoff,$(r))))
+$(foreach r,1.0 1.1 2.0,$(eval $(call release_signoff,$(r))))
 
 # The pin list of the pin stage, generated from the release 1.0 layout. The
 # target writes it anew and compares it with the committed copy.
