@@ -5,13 +5,27 @@
 # make release-2.0   release 2.0 (fclk 1,000 MHz, function 1.1, new layout)
 #
 # Each target checks its release commit out as a git worktree in a folder of
-# its own, build/release-N/src (with its own build folder inside), runs that
-# commit's own `make signoff` there, and compares the final DEFs with the
-# released ones. The verdicts and the DEF comparison go to
-# build/release-N/result.txt. The sign-off command's lock check needs the
-# project's lock, which the release's tree does not have, so that check is not
-# applicable in these runs; the lock of a release was judged by its own release
-# run (runs/release-1.0.rst, runs/release-1.1.rst, runs/release-2.0.rst).
+# its own, build/release-N/src (with its own build folder inside), writes the
+# runs/signoff.csv of the release's record commit into that tree, runs the
+# release commit's own `make signoff` there, and compares the final DEFs with
+# the released ones. The verdicts and the DEF comparison go to
+# build/release-N/result.txt, and the target fails unless `make signoff`
+# passed and every DEF is the released one.
+#
+# The record check compares the run's figures with the rows of
+# runs/signoff.csv for its configurations, and the rows of releases 1.1 and
+# 2.0 were committed after their release commits: those of 1.1 (wrc and
+# wrc-eco1) in 36cba7b, those of 2.0 (wrc) in 96f9762. The release commit's
+# own file lacks them (1.1) or holds release 1.0's figures under wrc (2.0),
+# so the rebuild replaces that one file with the record commit's copy. The
+# tree then differs from its commit in that file only, and the rebuild's test
+# maps and package manifest call the commit dirty. Release 1.0's rows came in
+# 17e58dc, before its release commit, so there the copy changes nothing.
+#
+# The sign-off command's lock check needs the project's lock, which the
+# release's tree does not have, so that check is not applicable in these runs.
+# The lock of a release was judged by its own release run (runs/release-1.0.rst,
+# runs/release-1.1.rst, runs/release-2.0.rst).
 #
 # make release-1.0-layout builds only the release 1.0 final DEF, which the
 # current configuration's [frozen] check starts from (ports, pins, pin order
@@ -22,6 +36,12 @@
 RELEASE_1.0_COMMIT := 8549fa04fdd9813c2736e8e623dda36a2f572006
 RELEASE_1.1_COMMIT := 272d2b984d648afc715e3b64ad991ac4c37d2ee6
 RELEASE_2.0_COMMIT := 62963a8196f4f092246d0c72d0e7a10bfd8d0480
+
+# Record commits, whose runs/signoff.csv holds the rows of each release run
+RELEASE_1.0_RECORD := 17e58dc96a641f3193020ee45c96d6b617b2790f
+RELEASE_1.1_RECORD := 36cba7b7ade5cb43b49d75e3edb00afcebebe5ce
+RELEASE_2.0_RECORD := 96f9762916cbc3be1802a89b95cfb35ffdfebb44
+
 # Final DEFs of the release runs (runs/release-1.0.rst, runs/release-1.1.rst,
 # doc/test_maps-2.0.rst). Release 2.0's sign-off also builds release 1.0's
 # final DEF for its frozen check.
@@ -72,10 +92,11 @@ $(RELEASE_2.0_DB) $(RELEASE_2.0_LAYOUT): release-2.0-layout
 # Sign-off of an earlier release in its own tree; the DEF comparison follows.
 define release_signoff
 release-$(1): $$(BUILD)/release-$(1)/src.stamp
+	git show $$(RELEASE_$(1)_RECORD):runs/signoff.csv > $$(BUILD)/release-$(1)/src/runs/signoff.csv
 	@echo "release $(1): make signoff in $$(BUILD)/release-$(1)/src, log in $$(BUILD)/release-$(1)/make.log"
 	@start=$$$$(date +%s); \
 	  $$(call release_make,$(1)) signoff > $$(BUILD)/release-$(1)/make.log 2>&1; status=$$$$?; \
-	  { echo "release $(1): commit $$(RELEASE_$(1)_COMMIT)"; \
+	  { echo "release $(1): commit $$(RELEASE_$(1)_COMMIT), runs/signoff.csv of $$(RELEASE_$(1)_RECORD)"; \
 	    echo "make signoff: exit $$$$status after $$$$(( $$$$(date +%s) - start )) s"; \
 	    grep -E "^SIGNOFF|^(FAIL|OPEN|ERROR) |^PASS |^equiv" $$(BUILD)/release-$(1)/make.log; \
 	    for pair in $$(RELEASE_$(1)_DEFS); do \
@@ -84,7 +105,7 @@ release-$(1): $$(BUILD)/release-$(1)/src.stamp
 	      if [ "$$$$got" = "$$$$want" ]; then echo "SAME $$$$file sha256 $$$$got"; \
 	      else echo "DIFFERS $$$$file sha256 $$$${got:-missing}, released $$$$want"; fi; \
 	    done; } | tee $$(BUILD)/release-$(1)/result.txt
-	@! grep -q "^DIFFERS" $$(BUILD)/release-$(1)/result.txt
+	@grep -q "^make signoff: exit 0 " $$(BUILD)/release-$(1)/result.txt && ! grep -q "^DIFFERS" $$(BUILD)/release-$(1)/result.txt
 endef
 $(foreach r,1.0 1.1 2.0,$(eval $(call release_signoff,$(r))))
 
