@@ -45,6 +45,24 @@ all: gds
 include tools/tools.mk
 include scripts/releases.mk
 
+# Release 2.1 is a metal-only change of release 2.0 (doc/eco-2.rst). With
+# METAL_ECO=1 the flow's folder starts from release 2.0's routed database:
+# placement, scan chains and clock tree are release 2.0's, and the change
+# stage makes the patch of eco/ on spare cells. Synthesis still runs on the
+# RTL, for equivalence. make release-2.1-layout runs it in build/eco/flow.
+METAL_ECO ?= 0
+METAL_DIR := $(BUILD)/eco/flow
+METAL_BASE := $(BUILD)/release-2.0/src/build/flow
+ECO_PATCH := eco/release-2.1.tcl
+export ECO_PATCH
+ifeq ($(METAL_ECO),1)
+PLACED_DB := $(METAL_BASE)/3_3_detail_place.odb
+PLACED_DEF := $(METAL_BASE)/wrc_placed.def
+SCAN_CHAINS_DEF := $(METAL_BASE)/3_2_scan_chains.def
+SCAN_CHAINS_NETLIST := $(METAL_BASE)/3_2_scan_chains.v
+SCAN_CHAINS_MAP := $(METAL_BASE)/scan_chains.tsv
+endif
+
 # Content stamps
 # A stage reruns when the hash of its inputs changes, not their dates: the
 # stamp is rewritten only when the hash differs.
@@ -76,6 +94,7 @@ synth-sizes:
 	  $(MAKE) NUM_CU=$$size FLOW_DIR=$(BUILD)/sizes/$$size $(BUILD)/sizes/$$size/synth/wrc.v || exit 1; \
 	done
 
+ifneq ($(METAL_ECO),1)
 # Floorplan
 $(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,,$(call settings,Run); $(call settings,Floorplan);)
@@ -172,6 +191,17 @@ $(FLOW_DIR)/eco.stamp: $(ROUTED_DB) flow/eco.tcl $(LAYOUT_COMMON) FORCE
 
 $(ECO_DB): $(FLOW_DIR)/eco.stamp
 	$(call layout_stage,flow/eco.tcl,$(ROUTED_DB),$@)
+else
+# Release 2.0's stages, built in its own tree
+$(PLACED_DB) $(PLACED_DEF) $(SCAN_CHAINS_DEF) $(SCAN_CHAINS_NETLIST) $(SCAN_CHAINS_MAP): release-2.0-layout
+
+# The metal-only change on spare cells
+$(FLOW_DIR)/eco.stamp: $(RELEASE_2.0_DB) eco/layout.tcl $(ECO_PATCH) $(LAYOUT_COMMON) FORCE
+	$(call stamp,,$(call settings,Run); $(call settings,Routing);)
+
+$(ECO_DB): $(FLOW_DIR)/eco.stamp
+	$(call layout_stage,eco/layout.tcl,$(RELEASE_2.0_DB),$@)
+endif
 
 eco: $(ECO_DB)
 
@@ -230,7 +260,7 @@ ci-flow: $(SCAN_CHAINS_DEF)
 	$(MAKE) check-scan-bad
 
 # Constraints and taps of the global placement, in every mode
-SIGNOFF_CONFIG := signoff/wrc.toml
+SIGNOFF_CONFIG ?= signoff/wrc.toml
 early: $(SCAN_CHAINS_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(SCAN_CHAINS_DEF) --out $(BUILD)/signoff/wrc.early -j $(THREADS)
 
@@ -248,13 +278,32 @@ SIGNOFF_JOBS := 4
 SIGNOFF_DIR := $(FLOW_DIR)/signoff
 SIGNOFF_LOG := $(FLOW_DIR)/logs/signoff.log
 SIGNOFF_RECORD ?=
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views-release $(RELEASE_1.0_LAYOUT)
+SIGNOFF_START := $(if $(filter 1,$(METAL_ECO)),$(RELEASE_2.0_LAYOUT),$(RELEASE_1.0_LAYOUT))
+signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views-release $(SIGNOFF_START)
 	@mkdir -p $(FLOW_DIR)/logs
-	@echo "signoff: running, log in $(SIGNOFF_LOG)"
-	@signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D base=$(dir $(RELEASE_1.0_LAYOUT)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
+	@echo "signoff: running $(SIGNOFF_CONFIG), log in $(SIGNOFF_LOG)"
+	@signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D base=$(dir $(SIGNOFF_START)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
 	  status=$$?; grep -E "^(FAIL|OPEN|ERROR)|^SIGNOFF" $(SIGNOFF_LOG); \
-	  $(MAKE) --no-print-directory checks FLOW_DIR=$(FLOW_DIR) || status=1; \
+	  $(MAKE) --no-print-directory checks FLOW_DIR=$(FLOW_DIR) METAL_ECO=$(METAL_ECO) || status=1; \
 	  exit $$status
+
+# Release 2.1: release 2.0 rebuilt from its commit, the metal-only change,
+# sign-off of signoff/wrc-eco2.toml, the project's own checks, the checks of
+# the change and the equivalence of its netlist with the RTL
+METAL_MAKE := $(MAKE) --no-print-directory METAL_ECO=1 FLOW_DIR=$(METAL_DIR)
+.PHONY: signoff signoff-layout release-2.1-layout
+release-2.1-layout:
+	$(METAL_MAKE) gds
+
+signoff: release-2.1-layout
+	@status=0; \
+	  $(METAL_MAKE) SIGNOFF_CONFIG=signoff/wrc-eco2.toml signoff-run || status=1; \
+	  $(METAL_MAKE) check-metal-only || status=1; \
+	  $(METAL_MAKE) equiv EQUIV_NETLIST=$(METAL_DIR)/wrc_final.v EQUIV_DIR=$(METAL_DIR)/equiv || status=1; \
+	  exit $$status
+
+# Sign-off of a new layout from the RTL (signoff/wrc.toml)
+signoff-layout: signoff-run
 
 # Pictures of the placed and routed designs
 picture: $(PICTURE)
@@ -281,6 +330,7 @@ clean:
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/reports.mk
+include scripts/eco.mk
 
 # Hand-off views
 # Each corner's timing model comes from a session of its own: with several
