@@ -210,3 +210,13 @@ define power_session
 	  || { tail -20 $(FLOW_DIR)/logs/power_$(3).log; exit 1; }
 	@$(let FLOW_SDC,$(POWER_SDC),$(call unmatched_constraints,$(FLOW_DIR)/logs/power_$(3).log))
 endef
+
+# Port paths: one laypnr session at one corner (scripts/ports.mk)
+# $(call port_paths,database,parasitics,rows,output)
+define port_paths
+	@mkdir -p $(dir $(4))
+	FLOW_INPUT=$(1) FLOW_SPEF=$(2) FLOW_PATHS=$(3) FLOW_OUTPUT=$(4) FLOW_SDC=$(PORT_PATHS_SDC) \
+	FLOW_MODE=$(PORT_PATHS_MODE) FLOW_CORNER=$(PORT_PATHS_CORNER) FLOW_THREADS=$(PORT_PATHS_THREADS) \
+	$(LAYOUT_TOOL) -exit flow/port_paths.tcl > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
+	@$(let FLOW_SDC,$(PORT_PATHS_SDC),$(call unmatched_constraints,$(basename $(4)).log))
+endef
