@@ -331,6 +331,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/reports.mk
 include scripts/eco.mk
+include scripts/ports.mk
 
 # Hand-off views
 # Each corner's timing model comes from a session of its own: with several

@@ -243,4 +243,4 @@ checks:
 	test $$failed -eq 0
 
 # Every check refuses its bad input
-checks-bad: check-scan-shift-bad check-x-reset-bad check-slvt-bad check-idle-power-bad check-views-bad
+checks-bad: check-scan-shift-bad check-x-reset-bad check-slvt-bad check-idle-power-bad check-views-bad check-port-distance-bad
