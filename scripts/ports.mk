@@ -8,7 +8,7 @@ PORT_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 PORT_SETTINGS := flow/port_distance.toml
 PORT_DISTANCE = python3 scripts/port_distance.py $(1) --lef $(PORT_LEFS)
 
-.PHONY: port-distance check-port-distance check-port-distance-bad
+.PHONY: port-distance port-paths check-port-distance check-port-distance-bad
 
 # Table of any placed or routed DEF:
 #   make port-distance PORT_DEF=path/to/wrc_final.def PORT_NAME=release-2.1
@@ -16,6 +16,31 @@ port-distance: $(PORT_DEF) scripts/port_distance.py
 	@mkdir -p $(PORT_DIR)
 	@$(call PORT_DISTANCE,$(PORT_DEF)) $(PORT_OPTIONS) > $(PORT_DIR)/$(PORT_NAME).txt; \
 	  status=$$?; cat $(PORT_DIR)/$(PORT_NAME).txt; exit $$status
+
+# Delays of each port's path to its farthest register and of each
+# interface's tightest path, from a layout session on the database of the
+# same layout. The slope printed at the end is the least-squares delay per
+# um of distance over the ports of each interface with ten or more.
+PORT_PATHS_DB ?= $(FINAL_DB)
+PORT_PATHS_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+PORT_PATHS_MODE := func
+PORT_PATHS_CORNER := SS
+PORT_PATHS_SDC := constraints/wrc_$(PORT_PATHS_MODE).sdc
+PORT_PATHS_THREADS := 4
+PORT_PATHS := $(PORT_DIR)/$(PORT_NAME)_paths_$(PORT_PATHS_MODE)_$(PORT_PATHS_CORNER).tsv
+
+port-paths: $(PORT_DEF) $(PORT_PATHS_DB) $(PORT_PATHS_SPEF) scripts/port_distance.py flow/port_paths.tcl \
+            flow/setup.tcl constraints/wrc_base.sdc $(PORT_PATHS_SDC)
+	@mkdir -p $(PORT_DIR)
+	$(call PORT_DISTANCE,$(PORT_DEF)) --paths $(PORT_DIR)/$(PORT_NAME)_rows.tsv > /dev/null
+	$(call port_paths,$(PORT_PATHS_DB),$(PORT_PATHS_SPEF),$(PORT_DIR)/$(PORT_NAME)_rows.tsv,$(PORT_PATHS))
+	@awk -F'\t' '$$1 == "interface" || $$6 == "farthest" || $$6 == "tightest"' $(PORT_PATHS) | column -t -s "$$(printf '\t')"
+	@awk -F'\t' '$$6 != "tightest" && $$7 ~ /^-?[0-9]/ { key = $$1 " " $$2; count[key]++; x[key] += $$5; y[key] += $$12; \
+	    xx[key] += $$5 * $$5; xy[key] += $$5 * $$12 } \
+	  END { for (key in count) if (count[key] >= 10) { slope = (count[key] * xy[key] - x[key] * y[key]) / (count[key] * xx[key] - x[key] * x[key]); \
+	    printf "%-10s %4d ports  %5.2f ps per um  %6.1f ps at the pin\n", key, count[key], slope, (y[key] - slope * x[key]) / count[key] } }' \
+	  $(PORT_PATHS) | sort
+	@echo "port-paths: written to $(PORT_PATHS)"
 
 # The settings' bar on the placed design. Release 2.0's placement does not
 # meet it; the next base layout must (doc/plan-2.0.rst).
