@@ -74,7 +74,12 @@ The pin counts are those of the hand-off layout's abstract. ``fclk`` and
 those of release 1.x, so at 1.000 ns the block's share of each ``fclk`` port
 is 66.7 ps smaller than there.
 
-Every port is registered inside the block close to its pin. Budgets count
+Every output comes from a register through buffers, and every input that
+the block reads is sampled by registers at the first ``fclk`` edge (``tck``
+for the TAP), some after a few gates of logic. Placement did not keep these
+registers near their pins, though. In release 2.0 the AHB-Lite registers
+sit 85 to 174 um from their west-edge pins and the farthest ``lc_`` register
+121 um from its pin (Port registers, below). Budgets count
 from the mean clock arrival at the block's port registers. An input delay is
 the chip's share from that clock edge to the pin, and an output delay is the
 chip's share from the pin to the next edge. The block's share is the period
@@ -87,6 +92,294 @@ and ``tap_trst_n`` are asynchronous and carry no budget.
 The block is signed off with every input driven by a ``BUFx2_ASAP7_75t_R``,
 the clock ports by a ``BUFx4_ASAP7_75t_R``, and 10 fF on every output. A
 weaker driver or a larger load needs a buffer at the chip level.
+
+Port registers
+--------------
+
+We trace each signal pin of the final DEF forward (an output backward)
+through at most four gates to its first registers, and measure the
+Manhattan distance from the pin to each register's centre.
+``make port-distance PORT_DEF=<DEF> PORT_NAME=<name>`` prints the table for
+any DEF (``scripts/port_distance.py``). The gates counted include hold
+buffers, load-enable muxes and the inverter that follows a flop with only
+an inverted output. The release 2.0 figures come from the final DEF of the
+release run (commit 62963a8, clean clone, ``runs/release-2.0.rst``, DEF
+sha256 ``93587c12...``), the release 1.0 figures from its final DEF
+(``make release-1.0-layout``, sha256 ``daece4a8...``). Both were measured
+with the script of commit bc2615a.
+
+.. list-table:: First registers within four gates, distance from the pin in um
+   :header-rows: 1
+   :widths: 10 8 12 14 30 14 12
+
+   * - ports
+     - dir
+     - registered (of all)
+     - 2.0 min to max
+     - 2.0 farthest pair
+     - 1.0 min to max
+     - 2.1 min to max
+   * - ``ld_``
+     - in
+     - 65 of 129
+     - 5.3 to 53.8
+     - ``ld_desc[4]``, ``u_intake.port_desc[4]``
+     - 3.1 to 54.6
+     - not yet measured
+   * - ``ld_``
+     - out
+     - 1 of 1
+     - 16.1
+     - ``ld_ready``
+     - 18.1
+     - not yet measured
+   * - ``pq_``
+     - in
+     - 25 of 33
+     - 5.2 to 77.7
+     - ``pq_req[18]``, ``u_preempt.taken_mask[6]``
+     - 3.7 to 59.0
+     - not yet measured
+   * - ``pq_``
+     - out
+     - 1 of 1
+     - 14.6
+     - ``pq_ready``
+     - 54.4
+     - not yet measured
+   * - ``lc_``
+     - out
+     - 139 of 139
+     - 2.7 to 120.9
+     - ``lc_desc[45]``, ``u_launch.lc_desc[45]``
+     - 1.6 to 96.6
+     - not yet measured
+   * - ``sv_``
+     - in
+     - 1 of 1
+     - 2.7 to 35.9
+     - ``sv_ready``, ``u_preempt.save_taken``
+     - none within four gates
+     - not yet measured
+   * - ``sv_``
+     - out
+     - 64 of 65
+     - 1.8 to 56.1
+     - ``sv_cmd[5]``, ``u_preempt.sv_cmd[5]``
+     - 2.2 to 94.5
+     - not yet measured
+   * - ``rt_``
+     - in
+     - 96 of 100
+     - 29.2 to 85.2
+     - ``rt_valid[2]``, ``g_lane[2].u_lane.arrived``
+     - 37.0 to 100.9
+     - not yet measured
+   * - ``rt_``
+     - out
+     - 4 of 4
+     - 53.5 to 66.4
+     - ``rt_credit[3]``
+     - 59.0 to 68.8
+     - not yet measured
+   * - ``ahb_``
+     - in
+     - 39 of 63
+     - 84.6 to 136.3
+     - ``ahb_haddr[2]``, ``u_regs.address_q[0]``
+     - 83.1 to 160.4
+     - not yet measured
+   * - ``ahb_``
+     - out
+     - 33 of 34
+     - 91.0 to 174.3
+     - ``ahb_hrdata[26]``, ``u_regs.hrdata_q[26]``
+     - 30.2 to 183.7
+     - not yet measured
+   * - ``tap_``
+     - in
+     - 2 of 2
+     - 130.1 to 134.0
+     - ``tap_tms``, ``u_tap.state_q[1]``
+     - 41.1 to 53.4
+     - not yet measured
+   * - ``tap_``
+     - out
+     - 1 of 1
+     - 4.3 to 84.5
+     - ``tap_tdo``, ``u_tap.tdo_q``
+     - 32.5
+     - not yet measured
+   * - ``scan_``
+     - in
+     - 36 of 49
+     - 30.5 to 154.7
+     - ``scan_en``, ``u_tap.u_status_sync.sync_out[17]`` (scan enable)
+     - 14.8 to 100.0
+     - not yet measured
+   * - ``scan_``
+     - out
+     - 47 of 48
+     - 4.3 to 138.1
+     - ``scan_out[47]``, ``u_tap.u_status_sync.sync_out[1]``
+     - 5.2 to 84.4
+     - not yet measured
+   * - ``rst_n``, ``tap_trst_n``
+     - in
+     - 2 of 2
+     - 2.8 to 73.6
+     - ``rst_n``, ``u_reset_sync.reset_n``
+     - 2.8 to 103.1
+     - not yet measured
+
+Release 2.1 changes metal only and moves no cell, so its column must equal
+release 2.0's. It is to be filled from the 2.1 final DEF with
+``make port-distance PORT_DEF=<2.1 final DEF> PORT_NAME=release-2.1``.
+The clock ports are left out, since their first gates are the clock tree.
+
+Thirty-three inputs and ``ahb_hresp`` reach no register in either release.
+The interface ignores them or the block does not read them:
+``ahb_haddr[1:0]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hsize``,
+``ahb_htrans[0]``, ``ahb_hwdata[15]`` and ``ahb_hwdata[31:22]``,
+``pq_req[7]`` and ``pq_req[31:28]``, and bit 0 of each lane's
+``rt_event``. ``ahb_hresp`` is tied to 0. The other ports with fewer
+registers than ports have their first registers behind more than four
+gates in the final DEF. In release 2.0 these are 63 ``ld_desc`` bits,
+``ld_valid``, three ``pq_req`` bits, ``sv_cmd[6]`` and 14 scan ports,
+mostly behind hold buffers that the flow adds after routing. In the placed
+DEF of the same run every ``ld_`` and ``pq_`` port has its registers within
+four gates.
+
+Delays of the farthest pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paths of the farthest pair of each interface were timed at SS (0.63 V,
+100 C, 5% OCV) in mode func on the release 2.0 final database with the SS
+SPEF of the release run's sign-off, by ``make port-paths`` (the session
+``flow/port_paths.tcl``, commit bc2615a, four threads). The gates are the
+cells between the pin and the register, the register's own clock-to-output
+apart, and the wire delay is the sum of the steps into each pin. The timer takes the worst path between the pair, which can pass more
+gates than the shortest one that the trace counts (``tap_tms``).
+
+.. list-table:: Release 2.0, farthest port registers, setup at SS, ps
+   :header-rows: 1
+   :widths: 22 9 7 10 12 10 10
+
+   * - port and register
+     - um
+     - gates
+     - gate delay
+     - clock to output
+     - wire delay
+     - slack
+   * - ``ld_desc[4]``, ``u_intake.port_desc[4]``
+     - 53.8
+     - 4
+     - 168.8
+     -
+     - 6.2
+     - 150.9
+   * - ``ld_ready``
+     - 16.1
+     - 2
+     - 117.2
+     - 66.4
+     - 4.2
+     - 168.8
+   * - ``pq_req[18]``, ``u_preempt.taken_mask[6]``
+     - 77.7
+     - 3
+     - 162.8
+     -
+     - 15.1
+     - 140.1
+   * - ``pq_ready``
+     - 14.6
+     - 2
+     - 152.4
+     - 70.3
+     - 2.5
+     - 132.4
+   * - ``lc_desc[45]``
+     - 120.9
+     - 2
+     - 171.2
+     - 124.2
+     - 20.8
+     - 189.5
+   * - ``sv_ready``, ``u_preempt.save_taken``
+     - 35.9
+     - 4
+     - 154.0
+     -
+     - 3.5
+     - 318.8
+   * - ``sv_cmd[5]``
+     - 56.1
+     - 4
+     - 219.5
+     - 63.8
+     - 8.0
+     - 217.6
+   * - ``rt_valid[2]``, ``g_lane[2].u_lane.arrived``
+     - 85.2
+     - 4
+     - 162.4
+     -
+     - 7.0
+     - 280.7
+   * - ``rt_credit[3]``
+     - 66.4
+     - 2
+     - 148.1
+     - 89.6
+     - 7.3
+     - 261.7
+   * - ``ahb_haddr[2]``, ``u_regs.address_q[0]``
+     - 136.3
+     - 4
+     - 195.8
+     -
+     - 16.6
+     - 162.7
+   * - ``ahb_hrdata[26]``
+     - 174.3
+     - 3
+     - 180.8
+     - 61.9
+     - 44.8
+     - 122.0
+   * - ``tap_tms``, ``u_tap.state_q[1]``
+     - 134.0
+     - 5
+     - 334.9
+     -
+     - 19.6
+     - 11,564.8
+   * - ``tap_tdo``
+     - 84.5
+     - 2
+     - 164.1
+     - 109.3
+     - 14.1
+     - 1,657.4
+   * - ``scan_out[47]``, ``u_tap.u_status_sync.sync_out[1]``
+     - 138.1
+     - 3
+     - 200.6
+     - 112.5
+     - 15.1
+     - 11,627.4
+
+``scan_en`` is held at 0 in func, so its pair has no path there. Every pair
+meets its budget, the far ones by more than 120 ps, so the distance costs
+release 2.0 no timing. It costs delay all the same: over the 139 ``lc_``
+outputs the delay from register clock to pin grows by 1.56 ps per um of
+distance (least squares, 2.7 to 120.9 um, same run), and over the 64
+``sv_`` outputs by 1.73 ps per um. Most of it is in the gates, because the
+repair buffers the long wires; the wire itself takes 0.08 to 0.26 ps per
+um on the paths above. The next base layout places these registers at their
+edge (``doc/plan-2.0.rst``, Port registers in the next base layout).
 
 Clocks
 ------
@@ -499,3 +792,6 @@ Known limitations and open items
 * The models leave out the reset bound.
 * The chip's own IR-drop share and its clock balancing to the arrivals above
   are the chip's to close.
+* The port registers of release 2.0 sit up to 174 um from their pins (Port
+  registers). Their paths meet the budgets, but the block's share that they
+  use grows with the distance.
