@@ -372,3 +372,109 @@ a copy of the RTL whose ``ld_ready`` ignores the queue room makes it fail
 The equivalence of the final netlist with the RTL and with the synthesized
 netlist is proved by the sign-off run, and the spares, having no fan-out,
 are outside both.
+
+Port registers in the next base layout
+--------------------------------------
+
+Release 2.0 was placed without any hold on its port registers, and the
+placer pulled them towards the logic they feed. The AHB-Lite registers sit
+85 to 174 um from their west-edge pins and the ``lc_`` registers up to
+121 um from theirs (``doc/integration.rst``, Port registers). Every such
+path still met its budget, but at the 1.56 ps per um found below a register
+100 um from its pin spends about 150 ps of the block's share on distance,
+which the chip cannot see from the pin places. The next base
+layout therefore places the port registers at their edge before global
+placement, and holds the placed design to a distance bar.
+
+Placement
+~~~~~~~~~
+
+A new floorplan step, after the pins and before global placement, does the
+following for each interface of the check:
+
+#. It finds the interface's pins by query (``ld_*``, ``ahb_*`` and so on)
+   and takes the span of their places along the edge.
+#. It finds the port registers by query from the pins, as the check traces
+   them: the fan-out of each input, or the fan-in of each output, through
+   at most four gates to the first flops. The gates on the way (input and
+   output buffers, load-enable muxes) go with them.
+#. It creates a fence region (``odb::dbRegion``) over that span, reaching
+   the bar into the core, and adds those cells to it.
+
+The north and south regions then lie in the band of about 11.7 um between
+the die edge and the macro rows (the core margin and the 10.8 um macro
+inset), and may go further only in the channels between the macro pairs.
+The AHB-Lite pins (y 56.7 to 97.1 um) face the west end of the north macro
+row, whose first macro stands 14.6 um from the edge, so their region is
+that deep less the macro's halo. The TAP pins sit below that row. Global
+placement keeps the members inside their fences, and
+detailed placement legalizes them there. The first trial layout of the next
+base shows whether the placer honours the fences; if it does not, the step
+places each register with ``place_inst`` at its pin instead.
+
+The bar
+~~~~~~~
+
+The bar comes from the narrowest budget that a port path has to share with
+logic. The north inputs have 388 ps inside the block at 1.000 ns. Their
+tightest path in release 2.0 runs from ``ld_valid`` through 8 gates into
+the block flag ``u_intake.blocked[7]``, logic that the specification ties
+to the taking edge: 277.1 ps of gates, 2.0 ps of wire and 48.3 ps of
+slack at SS (``make port-paths`` on the release 2.0 final database with its
+sign-off SPEF, commit bc2615a). The repair keeps 20 ps of setup in hand
+(``setup_margin``, F4), which leaves 28.3 ps that distance may take.
+Moving a register away from its pin costs 1.56 ps per um at SS, the slope
+of register-to-pin delay over the 139 ``lc_`` outputs of the same run
+(1.73 ps over the 64 ``sv_`` outputs). So the bar is 28.3 / 1.56 = 18.1,
+rounded down to 18 um, close to the 15 um that ``doc/plan.rst`` aimed for.
+
+Every interface takes this bar. The other edges have more slack today (the
+tightest AHB-Lite paths keep 83 ps, the south ones 150 ps and more), but
+the chip's shares are fixed in ps, so a faster grade takes the same time
+from every edge, as release 2.0 took 66.7 ps. The TAP has 11.97 ns and no
+timing need for the bar, and takes it because its pins share the west edge
+with AHB-Lite.
+
+.. list-table:: Bars and exceptions (``flow/port_distance.toml``)
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - ports
+     - bar
+     - reason
+   * - ``ld_``, ``pq_``, ``lc_``, ``sv_``, ``rt_``, ``ahb_``, ``tap_``
+     - 18 um
+     - the north inputs' budget, above
+   * - ``fclk``, ``tck``
+     - none
+     - clock roots, timed by arrival and skew
+   * - ``rst_n``, ``tap_trst_n``
+     - none
+     - asynchronous, bounded to 1 ns into their synchronizers
+   * - ``scan_en``
+     - none
+     - a buffer tree to every scan flop; held at 0 in func
+   * - ``scan_in``, ``scan_out``
+     - none
+     - the chain ends follow the stitching, and shift leaves 5.97 ns
+   * - ``ahb_haddr[1:0]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hsize``,
+       ``ahb_htrans[0]``, ``ahb_hwdata[15]``, ``ahb_hwdata[31:22]``,
+       ``pq_req[7]``, ``pq_req[31:28]``, bit 0 of each lane's
+       ``rt_event``, ``ahb_hresp``
+     - none
+     - read by no register, or tied
+
+Check
+~~~~~
+
+``make check-port-distance`` runs ``scripts/port_distance.py`` with these
+bars on the layout's placed DEF (``wrc_placed.def``), before the clock tree
+and hold repair add buffers that lengthen the traces. It fails on any
+register beyond its bar and on any checked port without a register within
+four gates, and ``make check-port-distance-bad`` shows it refusing a
+register moved 200 um from its pin. On release 2.0's placed DEF it fails
+at 376 of the 539 checked ports: 615 registers lie beyond 18 um, up to
+174.3 um (``ahb_hrdata[26]``), and ``ahb_haddr[5]`` has no register within
+four gates (``make check-port-distance`` on the release run's placed DEF,
+commit bc2615a). The next base layout is done when the check passes on
+its placed DEF; the check then joins the project's own checks.
