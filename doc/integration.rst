@@ -106,7 +106,7 @@ an inverted output. The release 2.0 figures come from the final DEF of the
 release run (commit 62963a8, clean clone, ``runs/release-2.0.rst``, DEF
 sha256 ``93587c12...``), the release 1.0 figures from its final DEF
 (``make release-1.0-layout``, sha256 ``daece4a8...``). Both were measured
-with the script of commit bc2615a.
+with the script of commit a12884e.
 
 .. list-table:: First registers within four gates, distance from the pin in um
    :header-rows: 1
@@ -256,7 +256,7 @@ Delays of the farthest pairs
 The paths of the farthest pair of each interface were timed at SS (0.63 V,
 100 C, 5% OCV) in mode func on the release 2.0 final database with the SS
 SPEF of the release run's sign-off, by ``make port-paths`` (the session
-``flow/port_paths.tcl``, commit bc2615a, four threads). The gates are the
+``flow/port_paths.tcl``, commit a12884e, four threads). The gates are the
 cells between the pin and the register, the register's own clock-to-output
 apart, and the wire delay is the sum of the steps into each pin. The timer takes the worst path between the pair, which can pass more
 gates than the shortest one that the trace counts (``tap_tms``).

@@ -421,7 +421,7 @@ tightest path in release 2.0 runs from ``ld_valid`` through 8 gates into
 the block flag ``u_intake.blocked[7]``, logic that the specification ties
 to the taking edge: 277.1 ps of gates, 2.0 ps of wire and 48.3 ps of
 slack at SS (``make port-paths`` on the release 2.0 final database with its
-sign-off SPEF, commit bc2615a). The repair keeps 20 ps of setup in hand
+sign-off SPEF, commit a12884e). The repair keeps 20 ps of setup in hand
 (``setup_margin``, F4), which leaves 28.3 ps that distance may take.
 Moving a register away from its pin costs 1.56 ps per um at SS, the slope
 of register-to-pin delay over the 139 ``lc_`` outputs of the same run
@@ -476,5 +476,5 @@ register moved 200 um from its pin. On release 2.0's placed DEF it fails
 at 376 of the 539 checked ports: 615 registers lie beyond 18 um, up to
 174.3 um (``ahb_hrdata[26]``), and ``ahb_haddr[5]`` has no register within
 four gates (``make check-port-distance`` on the release run's placed DEF,
-commit bc2615a). The next base layout is done when the check passes on
+commit a12884e). The next base layout is done when the check passes on
 its placed DEF; the check then joins the project's own checks.
