@@ -146,10 +146,12 @@ endef
 
 # Hand-off reports: one laypnr session a mode and corner
 # $(call report_session,script,database,mode,corner,output,parasitics)
+REPORT_TIMER_SETTINGS := tools/report_timer.tcl
+
 define report_session
 	@mkdir -p $(dir $(5)) $(FLOW_DIR)/logs
 	FLOW_INPUT=$(2) FLOW_OUTPUT=$(5) FLOW_SDC=$(FLOW_SDC) FLOW_MODE=$(3) FLOW_CORNER=$(4) FLOW_SPEF=$(6) \
-	FLOW_THREADS=$(REPORT_THREADS) FLOW_PORT_GROUPS=$(REPORT_PORT_GROUPS) \
+	FLOW_THREADS=$(REPORT_THREADS) FLOW_PORT_GROUPS=$(REPORT_PORT_GROUPS) FLOW_TIMER_SETTINGS=$(REPORT_TIMER_SETTINGS) \
 	$(LAYOUT_TOOL) -exit $(1) > $(FLOW_DIR)/logs/reports_$(3)_$(4).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/reports_$(3)_$(4).log; exit 1; }
 	@$(call unmatched_constraints,$(FLOW_DIR)/logs/reports_$(3)_$(4).log)
