@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] setup.tcl]
 if {[info exists ::env(FLOW_THREADS)]} {
     set_thread_count $::env(FLOW_THREADS)
 }
+
+# The layout tool's own timer settings, so that every gate is read as sign-off
+# reads it. The layout stages keep the tool's defaults.
+source $::env(FLOW_TIMER_SETTINGS)
+
 set database $::env(FLOW_INPUT)
 set report_dir [file dirname $::env(FLOW_OUTPUT)]
 set name ${mode}_$corner
@@ -60,6 +65,7 @@ proc header {file title} {
     puts $file "# mode        $mode, $::env(FLOW_SDC), propagated clocks"
     puts $file "# derates     5% OCV: set_timing_derate -early 0.95 and -late 1.05 on cell and net delays"
     puts $file "#             register files 10%: set_timing_derate -cell_delay -early 0.90 and -late 1.10 on fakeregfile_64x64 and fakeregfile_128x64"
+    puts $file "# timer       $::env(FLOW_TIMER_SETTINGS): inputs of a gate on one net timed one by one, as in sign-off"
     puts $file "# times in ps; written by flow/reports_timing.tcl in the layout tool"
     puts $file ""
 }

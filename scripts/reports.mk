@@ -25,7 +25,7 @@ $(REPORT_PORT_GROUPS): signoff/wrc.limits.toml scripts/port_groups.py
 
 $(TIMING_REPORT_DIR)/timing_%.rpt: private FLOW_SDC = constraints/wrc_$(call report_mode,$*).sdc
 $(TIMING_REPORT_DIR)/timing_%.rpt: $(FINAL_DB) flow/reports_timing.tcl flow/setup.tcl $(foreach mode,$(REPORT_MODES),constraints/wrc_$(mode).sdc) \
-                                   constraints/wrc_base.sdc $(REPORT_PORT_GROUPS) $(REPORT_SPEFS)
+                                   constraints/wrc_base.sdc $(REPORT_PORT_GROUPS) $(REPORT_SPEFS) $(REPORT_TIMER_SETTINGS)
 	$(call report_session,flow/reports_timing.tcl,$(FINAL_DB),$(call report_mode,$*),$(call report_corner,$*),$@,$(SIGNOFF_DIR)/parasitics/$(call report_corner,$*).spef)
 
 timing-reports: $(TIMING_REPORTS)
