@@ -306,3 +306,18 @@ F1 to F4 are those of release 2.0 at 1.000 ns (``runs/speed-2.0.rst``).
      - 69,606 (sign-off's count)
      - 14,034
      - :doc:`release-2.0`
+
+Report sessions
+---------------
+
+:doc:`timing-01-own-and-signoff` compares the package's timing reports with
+sign-off on the release 2.0 layout (R16). The reports read func setup at SS
+at +43.8 ps against sign-off's +49.5 ps, all of it at the preemption choice
+registers. The clock paths, the pessimism credit, the derates and the
+parasitics were the same in both. The cause was the layout tool's timing of
+gate inputs tied to one net as switching together, which slowed two OA33x
+gates of the choice logic by 19 and 23 ps. With that model off in the report
+sessions (``tools/report_timer.tcl``), the choice registers agree with
+sign-off within 0.2 ps and func setup at SS reads +50.7 ps, 1.2 ps above
+sign-off because of the register that the port delays count from. The layout
+is unchanged.
