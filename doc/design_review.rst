@@ -9,7 +9,10 @@ the frozen outline. Rows E1 to E15 come from a review of the ECO 1 plan
 (``doc/eco-1.rst``, release 1.1), made on the interface specification, the
 plan and the ECO plan alone. Rows G1 to G14 come from a review of the
 release 2.0 plan (``doc/plan-2.0.rst``), made the same way on the interface
-specification, the plan and the 2.0 plan alone.
+specification, the plan and the 2.0 plan alone. Rows M1 to M13 come from a
+review of the ECO 2 plan (``doc/eco-2.rst``, release 2.1), made the same way
+on the interface specification, the plan, the 2.0 plan and the ECO 2 plan
+alone.
 Every fix below is in the plan and the interface specification. The last
 column names where each finding is covered, either a run of the top-level
 testbench (its ``test=`` plusarg) or a run of the flow. Results are in the
@@ -457,6 +460,111 @@ run records (``runs/``) and the README.
        and the plan's 3 cycles the case of a known victim. The 2.0 plan
        says both.
      - ``test=latency``
+   * - M1
+     - The clusters have only TIELO ties, so an input left on a tie net
+       would force a cone to 0: an AND4 with three valid bits would keep
+       ``STATUS`` bit 17 at 0, and an AO32 taking over an OR3 input with
+       B1 and B2 tied would lose that input's read term.
+     - major
+     - The patch gives the unused inputs a net that another input already
+       has (``read_valid``'s QN twice on the AND4, the OR3 input on both B1
+       and B2), and leaves on a tie only the inputs of a product term that
+       may be 0. The plan names each.
+     - sign-off ``equiv``, ``rtl``, ``gatesim``; ``test=pause_status``,
+       ``test=id``
+   * - M2
+     - The register block's gate is transparent in shift, so the pause
+       flop would take a value from the shifting write registers and hold
+       it into capture, where an unknown pause reaches all 16 eligibility
+       terms; the plan's fault count was far too low.
+     - major
+     - The flop's reset term is reset_n and not ``scan_en`` (an inverter
+       and an AND from ``regs_0``), so it holds 0 in every capture. The
+       plan states what scan still leaves untested.
+     - ``check-scan-shift`` on the changed netlist watches the flop;
+       ``check-scan-pause-bad``
+   * - M3
+     - Hold at the spare flop's D was argued, not measured, and the path
+       from ``write_data_q[0]`` has only the AO332 in it, from an ungated
+       clock into a gated one.
+     - moderate
+     - Measured in the routing trial (+57.4 ps at FF); sign-off times it
+       in every mode.
+     - sign-off ``timing`` (hold); ``runs/eco-2.rst``
+   * - M4
+     - The pick enable's cost (about 65 ps on a path with 55 ps) did not
+       add up to the +36.1 ps shown.
+     - moderate
+     - The plan gives the arrivals before and after: release 2.0's worst
+       path to that register came through another branch; through the
+       buffer it had about 104 ps. ``ld_ready`` and the intake gate's
+       enable are given too.
+     - sign-off ``timing``; ``runs/eco-2.rst``
+   * - M5
+     - A ``CTRL`` write followed by a ``CTRL`` read in the bus's next
+       transfer had no specified outcome.
+     - moderate
+     - The specification says that the read returns the old value and a
+       read one cycle later the new one.
+     - ``test=ctrl``
+   * - M6
+     - The idle-clock rule with descriptors held by a pause was not
+       tested, nor a resume after the clocks stopped.
+     - moderate
+     - The intake's clock enable drops runnable contexts while paused. A
+       run holds descriptors through a pause for over 140 quiet cycles,
+       checks that no macro clock rises, and resumes.
+     - ``test=pause_idle``
+   * - M7
+     - ``ld_`` handshakes at the exact edges around a pause write were not
+       tested, and the plan put the gated clock's edge one cycle early.
+     - moderate
+     - The plan's wording is corrected (the gate passes the edge at cycle 2
+       after the write's address phase). A run takes descriptors at
+       cycles 0 to 3 after the write and reads ``STATUS`` at cycles 6 and
+       7.
+     - ``test=pause_edges``
+   * - M8
+     - The bound seemed to use the router's own count, not the final DEF
+       against release 2.0's, as sign-off counts.
+     - minor
+     - The trial's count is the final DEF against release 2.0's; the plan
+       says so, and the spread of the earlier trials (about 30%).
+     - sign-off ``frozen`` (``nets_rerouted``)
+   * - M9
+     - Nothing stopped the change when the rebuilt release 2.0 differed
+       from the released layout.
+     - moderate
+     - The change stage first compares the rebuilt final DEF's sha256 with
+       the released one and stops on a difference.
+     - ``check-release-2.0-base``
+   * - M10
+     - A BIST start and an ``ld_`` handshake at the same edge had no
+       specified outcome (row G7).
+     - moderate
+     - The specification says that the descriptor is taken and the start
+       refused.
+     - ``test=bist_ld_edge``
+   * - M11
+     - The pause flop is not tested by scan, and a pause stuck at 1 would
+       stop every launch of a shader engine.
+     - minor
+     - The plan names a functional production pattern and says that
+       release 2.1 needs scan patterns of its own. The project makes
+       neither.
+     - open; README
+   * - M12
+     - "All clusters within 30 um" contradicted the nets table.
+     - minor
+     - The plan gives the longest new nets and their slack.
+     - ``doc/eco-2.rst``
+   * - M13
+     - Specification text: no clock rate for 2.1, the pick rule without the
+       pause, an open end on the "no ``lc_valid``" guarantee, byte writes
+       and writes captured in reset.
+     - minor
+     - All five are in the specification now.
+     - ``doc/interface.rst``
 
 Results
 -------

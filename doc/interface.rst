@@ -16,7 +16,8 @@ widths do not depend on ``NUM_CU``.
 This text covers releases 1.0, 1.1, 2.0 and 2.1. Release 1.1 adds the report of
 retire-event protocol errors (the ``EVENT_ERROR`` register, ``STATUS`` bit 7
 and ID version 0x02, under Event protocol errors); everything else is the
-same in both, and each addition is marked with its release. Release 2.0 has
+same in all of them unless marked, and each addition is marked with its
+release. Release 2.0 has
 release 1.1's function at a fabric clock of 1,000 MHz. Its registers, ID
 included, read as in release 1.1, so software that turns times into cycles
 (``TIME``, deadlines, the save slack) must take the clock rate from the
@@ -56,7 +57,7 @@ Clocks and resets
      - description
    * - ``fclk``
      - in
-     - fabric clock, 1,000 MHz (1.000 ns) in release 2.0, 937.5 MHz
+     - fabric clock, 1,000 MHz (1.000 ns) in releases 2.0 and 2.1, 937.5 MHz
        (1.066667 ns) in releases 1.0 and 1.1; every port except the TAP
        is sampled and driven on its rising edge
    * - ``rst_n``
@@ -319,7 +320,8 @@ Launch operation
 A descriptor is taken when ``ld_valid`` and ``ld_ready`` are high at an edge.
 It joins the tail of its context's queue. The block picks a context each
 cycle among those that have a queued descriptor, are not blocked by a
-preemption request and are not waiting for room. A higher-priority context
+preemption request and are not waiting for room, while launches are not
+paused (release 2.1, see Launch pause). A higher-priority context
 is picked before a lower one; among contexts of one priority the choice is
 round robin. The head descriptor of the picked context then goes to the fit
 stage, where every CU is compared at once.
@@ -388,12 +390,21 @@ write's address phase). While launches are paused:
 * a block whose descriptors are held by the pause becomes idle like one
   whose descriptors wait for room (see Idle clocks).
 
+A read of ``CTRL`` returns the state after the edge of its address phase,
+like every register read. A read whose address phase is at cycle 1 after a
+``CTRL`` write's (the bus's next transfer) therefore returns the value from
+before the write, and one at cycle 2 or later the written value. ``CTRL``
+is written whatever ``ahb_hsize``, with bit 0 taken from ``ahb_hwdata[0]``,
+as every register is. A ``CTRL`` write whose address phase is captured during
+reset takes effect like any register write once the internal reset ends.
+
 ``STATUS`` bit 17 (launches stopped) is 1 while ``LAUNCH_PAUSE`` is 1 and no
 picked descriptor is still on its way to its launch command. A read of
 ``STATUS`` returns the state after the edge of its address phase, *R*. When
 bit 17 reads 1, ``lc_valid`` is low at cycle 2 after *R* and at every later
-edge until launches resume: the last launch command before the pause was
-seen at cycle 1 after *R* or earlier. Bit 17 is 1 from cycle 5 after *P*
+edge up to cycle 6 after *Q* of the write that resumes launches (see below):
+the last launch command before the pause was seen at cycle 1 after *R* or
+earlier. Bit 17 is 1 from cycle 5 after *P*
 (cycle 7 after the write's address phase) at the latest, for as long as the
 pause stays, and 0 while ``LAUNCH_PAUSE`` is 0.
 
@@ -719,6 +730,14 @@ Where requests meet
    * - an event applied at the edge at which a launch makes its record
        resident (release 1.1)
      - the event is an error; the record stays allocated to the launched wave
+   * - a BIST start and an ``ld_`` handshake at the same edge
+     - the descriptor is taken and queued, and the start is refused, since
+       the block is not quiescent when the start checks it; the descriptor
+       launches as usual
+   * - a ``CTRL`` write and a read of ``CTRL`` or ``STATUS`` in the bus's
+       next transfer (release 2.1)
+     - the read returns the state from before the write; a read one cycle
+       later returns the written value
    * - a ``CTRL`` write of 1 and a pick at the edge at which the write takes
        effect (release 2.1)
      - the pick stands and its descriptor launches

@@ -1,6 +1,10 @@
 # Release 2.1 on the release 2.0 layout: the launch pause and ID version 0x03,
 # made from spare cells (doc/eco-2.rst). Nets named eco_* are new; the others
-# are release 2.0's, by their names in its final netlist.
+# are release 2.0's, by their names in its final netlist: net4418, net9238
+# and net2799 are buffered reset_n, net13165 a buffered scan_en, net104 is
+# write_data_q[0] and _017386_ write_strobe_q, and the _0xxxxx_ nets are read
+# and write decodes, valid flops' QN and OR-tree inputs as doc/eco-2.rst
+# lists. A pin listed twice takes the same net on both inputs.
 
 # Spare cells taken, with the nets of the pins that change. Pins left out stay
 # on their cluster's tie net.
@@ -21,9 +25,17 @@ set eco_cells {
         A eco_pause_n
         Y eco_pause
     }
+    spare_regs_0_INVx1_2 {
+        A net13165
+        Y eco_scan_en_n
+    }
+    spare_regs_0_AND2x2_1 {
+        A net4418       B eco_scan_en_n
+        Y eco_pause_keep
+    }
     spare_regs_0_AO332x1_0 {
-        A1 net4418      A2 eco_ctrl_write      A3 net104
-        B1 net4418      B2 eco_ctrl_write_n    B3 eco_pause
+        A1 eco_pause_keep   A2 eco_ctrl_write      A3 net104
+        B1 eco_pause_keep   B2 eco_ctrl_write_n    B3 eco_pause
         Y eco_pause_next
     }
     spare_regs_0_flop_0 {

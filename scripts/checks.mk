@@ -49,7 +49,8 @@ check-scan-shift: $(SCAN_NETLISTS) $(SCAN_CHAINS_MAP) $(CELL_MODEL_DIR)/cells.f
 	python3 scripts/scan_lengths.py $(SCAN_CHAINS_MAP) $(SCAN_DIR)/lengths.hex
 	@runs=""; for netlist in $(SCAN_NETLISTS); do \
 	  name=$$(basename $$netlist .v); \
-	  { cat $(CELL_MODEL_DIR)/cells.f; printf '%s\n' $(MACRO_MODELS) $$netlist scripts/scan_shift_tb.sv; } > $(SCAN_DIR)/$$name.f; \
+	  watch=""; if [ "$(METAL_ECO)" = 1 ] && [ "$$netlist" = "$(FINAL_NETLIST)" ]; then watch=scripts/scan_watch_pause.sv; fi; \
+	  { cat $(CELL_MODEL_DIR)/cells.f; printf '%s\n' $(MACRO_MODELS) $$netlist $$watch scripts/scan_shift_tb.sv; } > $(SCAN_DIR)/$$name.f; \
 	  echo "scan shift: $$netlist"; \
 	  timeout $(CHECK_WALL) $(call gate_sim,$(SCAN_DIR)/$$name.f,scan_shift_tb,+lengths=$(SCAN_DIR)/lengths.hex,$(SCAN_DIR)/$$name.log); \
 	  grep -E "^(chain|RESULT)" $(SCAN_DIR)/$$name.log | head -20; \

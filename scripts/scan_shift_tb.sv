@@ -94,6 +94,16 @@ module scan_shift_tb;
       end
     end
 
+`ifdef WRC_SCAN_WATCH_PAUSE
+    // The launch pause flop of release 2.1 is a spare outside the chains. It
+    // must take 0 while scan_en is high, so that capture sees no pause.
+    if (dut.spare_regs_0_flop_0.QN !== 1'b1) begin
+      $display("RESULT FAIL the launch pause flop holds %b after the shift, 0 expected", ~dut.spare_regs_0_flop_0.QN);
+      $finish;
+    end
+    $display("pause: the launch pause flop holds 0 after the shift");
+`endif
+
     bad_chains = 0;
     for (int chain = 0; chain < Chains; chain++) begin
       failed = mismatches[chain] != 0 || first_known[chain] != length[chain];
