@@ -17,7 +17,7 @@ package wrc_defs_pkg;
   localparam int RESET_CAP_SLOTS = 32;
 
   // identification
-  localparam logic [31:0] ID_VALUE = {16'h5752, 8'h02, 8'(NUM_CU)};
+  localparam logic [31:0] ID_VALUE = {16'h5752, 8'h03, 8'(NUM_CU)};
   localparam logic [31:0] IDCODE_VALUE = 32'h0A77_0001;
 
   // register map
@@ -31,6 +31,7 @@ package wrc_defs_pkg;
   localparam logic [15:0] ADDR_LAUNCH_COUNT = 16'h001C;
   localparam logic [15:0] ADDR_EVENT_COUNT = 16'h0020;
   localparam logic [15:0] ADDR_EVENT_ERROR = 16'h0024;
+  localparam logic [15:0] ADDR_CTRL = 16'h0028;
 
   // STATUS bits
   localparam int STATUS_BIST_RUNNING = 0;
@@ -42,6 +43,7 @@ package wrc_defs_pkg;
   localparam int STATUS_SHORTFALL = 6;
   localparam int STATUS_EVENT_ERROR = 7;
   localparam int STATUS_QUIESCENT = 16;
+  localparam int STATUS_LAUNCHES_STOPPED = 17;
 
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'b0001;

@@ -1507,11 +1507,15 @@ module wrc_tb;
       reg_write(addr_cu_cap(7), RESET_CAP);
 
       // unmapped and read-only addresses
-      unmapped = '{16'h0028, 16'h0030, 16'h0080, 16'h00FC, 16'h0400, 16'h1000, 16'h4000, 16'h8000, 16'hFFFC};
+      unmapped = '{16'h002C, 16'h0030, 16'h0080, 16'h00FC, 16'h0400, 16'h1000, 16'h4000, 16'h8000, 16'hFFFC};
       foreach (unmapped[i]) begin
         reg_write(unmapped[i], 32'hFFFF_FFFF);
         check_read(unmapped[i], '0, '1, "unmapped address");
       end
+      reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+      check_read(ADDR_CTRL, 32'h1, '1, "CTRL after writing all ones");
+      reg_write(ADDR_CTRL, 32'h0);
+      check_read(ADDR_CTRL, 32'h0, '1, "CTRL after writing 0");
       reg_write(ADDR_ID, 32'h0);
       reg_write(ADDR_LAUNCH_COUNT, 32'h1234);
       reg_write(addr_cu_free(0), 32'h0);
@@ -2630,6 +2634,7 @@ module wrc_tb;
       expect_event_error(previous, "EVENT_ERROR after writing all ones but bit 0");
       foreach (others[i])
         reg_write(others[i], 32'h1);
+      reg_write(ADDR_CTRL, 32'h0);
       reg_write(addr_cu_cap(9), RESET_CAP | 32'h1);
       reg_write(addr_cu_cap(9), RESET_CAP);
       expect_event_error(previous, "EVENT_ERROR after writing 1 to other words");
