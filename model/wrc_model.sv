@@ -23,6 +23,18 @@ package wrc_model_pkg;
   // EVENT_ERROR takes an error one edge after the lane applies the event
   localparam longint ERROR_DELAY = 1;
 
+  // Launch pause, in edges. A CTRL write takes effect 2 edges after its
+  // address phase (P for a 1, Q for a 0). Launches of earlier picks are seen
+  // up to P + 6, and STATUS bit 17 is 1 from P + 5 at the latest. Picks
+  // resume at Q + 1, and a wave's CU is chosen at its pick or later and 2
+  // edges before its launch command, so the first launch can come at Q + 3.
+  localparam longint PAUSE_EFFECT = 2;
+  localparam longint PAUSE_LAST_LAUNCH = 6;
+  localparam longint PAUSE_STOPPED_BY = 5;
+  localparam longint RESUME_FIRST_LAUNCH = 3;
+  // an edge beyond any run, with room to add a few cycles without overflow
+  localparam longint NO_EDGE = 64'h1000_0000_0000_0000;
+
   typedef struct {
     bit           busy;
     bit           parked;
@@ -61,6 +73,16 @@ package wrc_model_pkg;
     int     ctx;
     bit     known;
   } event_error_t;
+
+  // one pause, from the edge at which a write of 1 took effect to the edge
+  // at which a write of 0 did
+  typedef struct {
+    longint from;
+    longint to;
+    longint write_edge;
+    longint stopped_read;
+    longint last_launch;
+  } pause_t;
 
   localparam int EVENT_CLEAN = 0;
   localparam int EVENT_IN_ERROR = 1;
@@ -151,6 +173,12 @@ package wrc_model_pkg;
     event_error_t errors[$];
     longint clears[$];
 
+    // CTRL writes by address phase, and the pauses that they made
+    bit ctrl_value;
+    longint ctrl_edges[$];
+    bit ctrl_values[$];
+    pause_t pauses[$];
+
     function new();
       now = 0;
       allow_errors = 1'b0;
@@ -232,6 +260,10 @@ package wrc_model_pkg;
       end
       errors.delete();
       clears.delete();
+      ctrl_value = 1'b0;
+      ctrl_edges.delete();
+      ctrl_values.delete();
+      pauses.delete();
     endfunction
 
     function void clear_sums();
@@ -381,6 +413,7 @@ package wrc_model_pkg;
         else
           fail($sformatf("context %0d launched a descriptor that was never accepted: %h", k, desc));
       end
+      check_paused_launch(queue_time[k][0]);
       last_latency = int'(now - queue_time[k][0]);
       launched_total[k]++;
       void'(queue[k].pop_front());
@@ -429,6 +462,91 @@ package wrc_model_pkg;
       last_launch = now;
       last_cu = cu;
       last_record = rec;
+    endfunction
+
+    // the pause in force after an edge, or -1
+    function int pause_at(longint at);
+      foreach (pauses[i])
+        if (pauses[i].from <= at && at < pauses[i].to)
+          return i;
+      return -1;
+    endfunction
+
+    // a pause in force now or lifted in the last cycles
+    function bit paused_lately(longint cycles);
+      foreach (pauses[i])
+        if (pauses[i].from <= now && now < pauses[i].to + cycles)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // no pick after P while paused, and none of a descriptor taken at P or later
+    function void check_paused_launch(longint taken);
+      foreach (pauses[i]) begin
+        if (now > pauses[i].from + PAUSE_LAST_LAUNCH && now < pauses[i].to + RESUME_FIRST_LAUNCH)
+          fail($sformatf("launch command in cycle %0d, while launches are paused from cycle %0d (CTRL written in cycle %0d)",
+                         now, pauses[i].from, pauses[i].write_edge));
+        if (taken >= pauses[i].from && taken < pauses[i].to && now < pauses[i].to + RESUME_FIRST_LAUNCH)
+          fail($sformatf("descriptor taken in cycle %0d launched in cycle %0d, although launches are paused from cycle %0d",
+                         taken, now, pauses[i].from));
+        if (now >= pauses[i].stopped_read + 2 && now < pauses[i].to + RESUME_FIRST_LAUNCH)
+          fail($sformatf("launch command in cycle %0d, although STATUS read in cycle %0d showed launches stopped",
+                         now, pauses[i].stopped_read));
+        if (now >= pauses[i].from && now < pauses[i].to + RESUME_FIRST_LAUNCH)
+          pauses[i].last_launch = now;
+      end
+    endfunction
+
+    // LAUNCH_PAUSE after an edge; not exact at the edge of the write's data phase
+    function void ctrl_at(longint at, output bit value, output bit exact);
+      value = 1'b0;
+      exact = 1'b1;
+      foreach (ctrl_edges[i])
+        if (ctrl_edges[i] + PAUSE_EFFECT <= at)
+          value = ctrl_values[i];
+        else if (ctrl_edges[i] + 1 == at && ctrl_values[i] != value)
+          exact = 1'b0;
+    endfunction
+
+    // STATUS bit 17 read with its address phase at an edge
+    function void on_status_read(longint at, bit stopped);
+      int i;
+      i = pause_at(at);
+      if (i < 0) begin
+        if (stopped)
+          fail($sformatf("STATUS read in cycle %0d shows launches stopped while LAUNCH_PAUSE is 0", at));
+        return;
+      end
+      if (!stopped && at >= pauses[i].from + PAUSE_STOPPED_BY)
+        fail($sformatf("STATUS read in cycle %0d shows launches not stopped, %0d cycles after the pause took effect in cycle %0d",
+                       at, at - pauses[i].from, pauses[i].from));
+      if (stopped) begin
+        if (pauses[i].last_launch >= at + 2)
+          fail($sformatf("STATUS read in cycle %0d shows launches stopped, but a launch command came in cycle %0d",
+                         at, pauses[i].last_launch));
+        if (at < pauses[i].stopped_read)
+          pauses[i].stopped_read = at;
+      end else if (pauses[i].stopped_read < at)
+        fail($sformatf("STATUS read in cycle %0d shows launches not stopped after the read in cycle %0d showed them stopped",
+                       at, pauses[i].stopped_read));
+    endfunction
+
+    // a register read completed on the bus
+    function void on_register_read(logic [15:0] addr, logic [31:0] data, longint address_edge);
+      logic [15:0] word;
+      bit value;
+      bit exact;
+      word = {addr[15:2], 2'b00};
+      if (word == ADDR_ID && data !== ID_VALUE)
+        fail($sformatf("ID read in cycle %0d reads %h, not %h", address_edge, data, ID_VALUE));
+      if (word == ADDR_STATUS)
+        on_status_read(address_edge, data[STATUS_LAUNCHES_STOPPED]);
+      if (word == ADDR_CTRL) begin
+        ctrl_at(address_edge, value, exact);
+        if (data[31:1] !== '0 || (exact && data[0] !== value) || $isunknown(data[0]))
+          fail($sformatf("CTRL read in cycle %0d reads %h, expected %h%s", address_edge, data, 32'(value),
+                         exact ? "" : " or the value written in the cycle before"));
+      end
     endfunction
 
     // event taken on the rt_ port
@@ -863,6 +981,21 @@ package wrc_model_pkg;
         clear_time = now;
       end else if (word == ADDR_EVENT_ERROR && data[0])
         clears.push_back(address_edge + 2);
+      else if (word == ADDR_CTRL) begin
+        pause_t pause;
+        ctrl_edges.push_back(address_edge);
+        ctrl_values.push_back(data[0]);
+        if (data[0] && !ctrl_value) begin
+          pause.from = address_edge + PAUSE_EFFECT;
+          pause.to = NO_EDGE;
+          pause.write_edge = address_edge;
+          pause.stopped_read = NO_EDGE;
+          pause.last_launch = -1;
+          pauses.push_back(pause);
+        end else if (!data[0] && ctrl_value)
+          pauses[pauses.size() - 1].to = address_edge + PAUSE_EFFECT;
+        ctrl_value = data[0];
+      end
     endfunction
 
     function void on_credit(int lane);
@@ -937,7 +1070,7 @@ package wrc_model_pkg;
       end
 
       // launches keep coming while a head fits
-      if (now - last_launch > 500 && now - last_event > RECORD_SETTLE && !sv_valid) begin
+      if (now - last_launch > 500 && now - last_event > RECORD_SETTLE && !sv_valid && !paused_lately(500)) begin
         bit settled;
         settled = 1'b1;
         for (int c = 0; c < NUM_CU; c++) begin
@@ -1053,6 +1186,10 @@ package wrc_model_pkg;
                          item.kind == CHARGE ? "CHARGE" : "RELEASE", item.k, item.c, item.word, item.data,
                          item.from_time, item.to_time));
       end
+    endfunction
+
+    function logic [31:0] expected_ctrl();
+      return 32'(ctrl_value);
     endfunction
 
     function logic [31:0] expected_preempt_count();

@@ -299,6 +299,8 @@ module wrc_tb;
     if (bus_data && ahb_hready) begin
       if (bus_write)
         model.on_register_write(bus_addr, ahb_hwdata, bus_addr_edge);
+      else
+        model.on_register_read(bus_addr, ahb_hrdata, bus_addr_edge);
       bus_data = 1'b0;
     end
     if (ahb_hready && ahb_hsel && ahb_htrans[1]) begin
@@ -535,6 +537,10 @@ module wrc_tb;
       expected.push_back(32'(model.event_count));
       mask.push_back('1);
       name.push_back("EVENT_COUNT");
+      addr.push_back(ADDR_CTRL);
+      expected.push_back(model.expected_ctrl());
+      mask.push_back('1);
+      name.push_back("CTRL");
       quiescent = model.resident_total() == 0 && model.queued_total() == 0 && !model.request_active();
       status_index = addr.size();
       addr.push_back(ADDR_STATUS);
