@@ -62,13 +62,13 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=latency",
+      "+test=latency,pause_status",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_wave_table.g_bank[3] +sram_fault_everywhere_ns=4000",
       "+test=preempt",
       "+test=shortfall",
       "+test=registers,event_errors,event_errors_preempt,event_errors_reset",
-      "+test=limits",
+      "+test=limits,pause_load",
       "+test=reset_fclk,reset_tck",
       "+test=hazards",
       "+test=random +seed=1"

@@ -172,6 +172,15 @@ module wrc_tb;
   longint cu_event_edge[NUM_CU];
   longint save_taken_edge = 0;
 
+  // edges of the transfers while a pause run traces them
+  bit trace_on = 1'b0;
+  longint trace_accept_edges[$];
+  logic [127:0] trace_accept_descs[$];
+  longint trace_wait_edges[$];
+  longint trace_launch_edges[$];
+  logic [127:0] trace_launch_descs[$];
+  longint trace_pq_ready_edges[$];
+
   always @(posedge fclk) begin
     bit bus_active;
     bus_active = bus_data || (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1);
@@ -260,6 +269,20 @@ module wrc_tb;
       ready_edges.push_back(model.now);
 
     // transfers of this edge
+    if (trace_on) begin
+      if (lc_valid) begin
+        trace_launch_edges.push_back(model.now);
+        trace_launch_descs.push_back(lc_desc);
+      end
+      if (ld_valid && ld_ready) begin
+        trace_accept_edges.push_back(model.now);
+        trace_accept_descs.push_back(ld_desc);
+      end
+      if (ld_valid && !ld_ready)
+        trace_wait_edges.push_back(model.now);
+      if (pq_ready)
+        trace_pq_ready_edges.push_back(model.now);
+    end
     if (lc_valid) begin
       model.on_launch(int'(lc_cu), int'(lc_record), lc_desc);
       if (lc_cu < NUM_CU)
@@ -3708,6 +3731,255 @@ module wrc_tb;
       verify("traffic after rst_n");
     endtask
 
+
+    // launch pause
+
+    // a string by a condition; a ? : of two literals pads the shorter one
+    function string choose(bit condition, string chosen, string other);
+      if (condition)
+        return chosen;
+      return other;
+    endfunction
+
+    function void trace_start();
+      trace_accept_edges.delete();
+      trace_accept_descs.delete();
+      trace_wait_edges.delete();
+      trace_launch_edges.delete();
+      trace_launch_descs.delete();
+      trace_pq_ready_edges.delete();
+      trace_on = 1'b1;
+    endfunction
+
+    function longint accept_edge_of(logic [127:0] desc);
+      foreach (trace_accept_descs[i])
+        if (trace_accept_descs[i] === desc)
+          return trace_accept_edges[i];
+      return -1;
+    endfunction
+
+    function longint launch_edge_of(logic [127:0] desc);
+      foreach (trace_launch_descs[i])
+        if (trace_launch_descs[i] === desc)
+          return trace_launch_edges[i];
+      return -1;
+    endfunction
+
+    function int launches_between(longint first, longint last);
+      int n;
+      n = 0;
+      foreach (trace_launch_edges[i])
+        if (trace_launch_edges[i] >= first && trace_launch_edges[i] <= last)
+          n++;
+      return n;
+    endfunction
+
+    function string edge_list(longint edges[$], longint first, longint last);
+      string text;
+      text = "";
+      foreach (edges[i])
+        if (edges[i] >= first && edges[i] <= last)
+          text = {text, $sformatf(" %0d", edges[i])};
+      return text == "" ? " none" : text;
+    endfunction
+
+    // A CTRL write whose address phase is at the given edge, then idle
+    // phases and STATUS reads, one every other edge. The reads are in
+    // u_ahb.results[1:] and address_edges[1:].
+    task ctrl_script(bit value, longint target, int idles, int reads, string what);
+      u_ahb.add(NONSEQ, 1'b1, ADDR_CTRL, 32'(value));
+      for (int i = 0; i < idles; i++)
+        u_ahb.add(2'b00, 1'b0, ADDR_STATUS, '0);
+      for (int i = 0; i < reads; i++)
+        u_ahb.add(NONSEQ, 1'b0, ADDR_STATUS, '0);
+      script_at(target, what);
+    endtask
+
+    task write_ctrl(input bit value, output longint address_edge);
+      reg_write(ADDR_CTRL, 32'(value));
+      address_edge = u_ahb.address_edges[0];
+    endtask
+
+    // STATUS bit 17 of the reads of the last script, logged. Before the write
+    // takes effect the bit holds old_bit, and after it new_bit, which a pause
+    // reaches at once on a block with nothing picked (idle) and otherwise 5
+    // cycles after it takes effect at the latest.
+    task check_stopped_reads(bit old_bit, bit new_bit, bit idle, string what);
+      longint write_edge;
+      write_edge = u_ahb.address_edges[0];
+      for (int i = 1; i < u_ahb.results.size(); i++) begin
+        longint at;
+        bit stopped;
+        at = u_ahb.address_edges[i];
+        stopped = u_ahb.results[i][STATUS_LAUNCHES_STOPPED];
+        $display("bench: %s: CTRL written in cycle %0d, STATUS read in cycle %0d (write + %0d) has bit 17 = %0d",
+                 what, write_edge, at, at - write_edge, stopped);
+        if (at < write_edge + PAUSE_EFFECT)
+          check(stopped == old_bit, $sformatf("%s: bit 17 read in cycle %0d is %0d before the write took effect",
+                                             what, at, stopped));
+        else if (!new_bit)
+          check(!stopped, $sformatf("%s: bit 17 read in cycle %0d is 1 after launches resumed", what, at));
+        else if (idle || at >= write_edge + PAUSE_EFFECT + PAUSE_STOPPED_BY)
+          check(stopped, $sformatf("%s: bit 17 read in cycle %0d is 0%s", what, at,
+                                   choose(idle, " with nothing picked", ", 7 or more cycles after the write")));
+      end
+    endtask
+
+    function int first_launch_index(longint first);
+      foreach (trace_launch_edges[i])
+        if (trace_launch_edges[i] >= first)
+          return i;
+      return -1;
+    endfunction
+
+    // stream of small descriptors from six contexts, priorities 1 to 3
+    task stream(int count);
+      u_cu.hold = 1'b0;
+      u_cu.life_min = 20;
+      u_cu.life_max = 120;
+      u_source.gap_percent = 0;
+      for (int i = 0; i < count; i++)
+        push(small_descriptor(i % 6, 1 + (i % 6) % 3));
+    endtask
+
+    // pause under full load, with picks in flight and queues that fill
+    task test_pause_load();
+      longint write_edge;
+      longint resume_edge;
+      longint last_taken;
+      longint stall_from;
+      int first_launch;
+      int full_context;
+      int taken_before;
+      string what;
+      what = "pause under load";
+
+      stream(900);
+      wait_launches(200, 2000, what);
+      trace_start();
+      check(u_source.backlog() > 400 && ld_ready === 1'b1, "pause under load: the stream is not running");
+
+      // CTRL = 1 with STATUS reads at write + 1, 3, 5, 7 and 9
+      ctrl_script(1'b1, model.now + 4, 0, 5, what);
+      write_edge = u_ahb.address_edges[0];
+      check_stopped_reads(1'b0, 1'b1, 1'b0, what);
+      cycles(20);
+      $display("bench: %s: CTRL = 1 written in cycle %0d, takes effect in cycle %0d; launches in cycles %0d to %0d:%s",
+               what, write_edge, write_edge + 2, write_edge + 1, write_edge + 8,
+               edge_list(trace_launch_edges, write_edge + 1, write_edge + 8));
+      check(launches_between(write_edge + 3, write_edge + 8) > 0,
+            $sformatf("%s: no pick was in flight when the pause took effect in cycle %0d", what, write_edge + 2));
+
+      // descriptors are taken until one finds its queue full
+      while (trace_wait_edges.size() == 0 || trace_wait_edges[$] < write_edge) begin
+        @(negedge fclk);
+        check(model.now < write_edge + 400, $sformatf("%s: ld_ready never fell", what));
+      end
+      stall_from = trace_wait_edges[$];
+      foreach (trace_wait_edges[i])
+        if (trace_wait_edges[i] >= write_edge && trace_wait_edges[i] < stall_from)
+          stall_from = trace_wait_edges[i];
+      last_taken = trace_accept_edges[$];
+      full_context = desc_context(trace_accept_descs[$]);
+      taken_before = trace_accept_edges.size();
+      $display("bench: %s: descriptors taken in every cycle up to cycle %0d, ld_ready low from cycle %0d",
+               what, last_taken, stall_from);
+      check(stall_from == last_taken + 1,
+            $sformatf("%s: ld_ready fell in cycle %0d, the last descriptor was taken in cycle %0d", what, stall_from,
+                      last_taken));
+      for (int k = 0; k < 6; k++) begin
+        $display("bench: %s: context %0d holds %0d descriptors", what, k, model.queue[k].size());
+        check(k == full_context ? model.queue[k].size() == QUEUE_DEPTH + 1 : model.queue[k].size() <= QUEUE_DEPTH,
+              $sformatf("%s: context %0d holds %0d descriptors when ld_ready falls", what, k, model.queue[k].size()));
+      end
+
+      // nothing taken and nothing launched while paused
+      cycles(150);
+      check(trace_accept_edges.size() == taken_before, $sformatf("%s: a descriptor was taken behind the full queue", what));
+      check(ld_ready === 1'b0 && u_source.backlog() > 0, $sformatf("%s: ld_ready rose while paused", what));
+      check(launches_between(write_edge + 9, model.now) == 0, $sformatf("%s: launch while paused", what));
+      verify(what);
+
+      // resume: the head of a priority-3 context within 7 cycles of Q
+      write_ctrl(1'b0, resume_edge);
+      cycles(12);
+      first_launch = first_launch_index(resume_edge);
+      check(first_launch >= 0, $sformatf("%s: no launch within 12 cycles of the resume", what));
+      $display("bench: %s: CTRL = 0 written in cycle %0d (Q = %0d), first launch in cycle %0d, context %0d", what,
+               resume_edge, resume_edge + 2, trace_launch_edges[first_launch],
+               desc_context(trace_launch_descs[first_launch]));
+      check(trace_launch_edges[first_launch] <= resume_edge + 9,
+            $sformatf("%s: first launch after the resume in cycle %0d, not by cycle %0d", what,
+                      trace_launch_edges[first_launch], resume_edge + 9));
+      check(desc_priority(trace_launch_descs[first_launch]) == 3,
+            $sformatf("%s: the first launch after the resume is not of a priority-3 context", what));
+      trace_on = 1'b0;
+      wait_launched(4000, what);
+      drain(what);
+      verify(what);
+    endtask
+
+    // STATUS bit 17 around the edges of a pause
+    task test_pause_status();
+      longint write_edge;
+      longint launches;
+      string side;
+      string what;
+
+      // idle block: odd then even offsets, pausing and resuming
+      for (int parity = 1; parity >= 0; parity--) begin
+        side = choose(parity, "odd", "even");
+        what = $sformatf("bit 17 on an idle block, %s offsets", side);
+        u_ahb.add(NONSEQ, 1'b0, ADDR_STATUS, '0);
+        script_at(model.now + 4, what);
+        check(!u_ahb.results[0][STATUS_LAUNCHES_STOPPED], {what, ": bit 17 is 1 before the pause"});
+        ctrl_script(1'b1, model.now + 3, 1 - parity, 5, what);
+        check_stopped_reads(1'b0, 1'b1, 1'b1, what);
+        cycles(20);
+        ctrl_script(1'b0, model.now + 3, 1 - parity, 4, what);
+        check_stopped_reads(1'b1, 1'b0, 1'b1, what);
+        cycles(20);
+      end
+
+      // under load: every offset from the write to 11 cycles after it
+      for (int parity = 1; parity >= 0; parity--) begin
+        side = choose(parity, "odd", "even");
+        what = $sformatf("bit 17 under load, %s offsets", side);
+        stream(300);
+        wait_launches(model.launch_count + 100, 1000, what);
+        trace_start();
+        ctrl_script(1'b1, model.now + 3, 1 - parity, 6, what);
+        write_edge = u_ahb.address_edges[0];
+        check_stopped_reads(1'b0, 1'b1, 1'b0, what);
+        cycles(10);
+        $display("bench: %s: launches from cycle %0d on:%s", what, write_edge + 1,
+                 edge_list(trace_launch_edges, write_edge + 1, model.now));
+        ctrl_script(1'b0, model.now + 3, 1 - parity, 4, what);
+        check_stopped_reads(1'b1, 1'b0, 1'b0, what);
+        trace_on = 1'b0;
+        wait_launched(2000, what);
+        drain(what);
+      end
+
+      // a write of the value the bit holds changes nothing
+      what = "CTRL written with its own value";
+      write_ctrl(1'b1, write_edge);
+      launches = model.launch_count;
+      push(small_descriptor(4, 5));
+      cycles(30);
+      ctrl_script(1'b1, model.now + 3, 0, 4, what);
+      check_stopped_reads(1'b1, 1'b1, 1'b1, what);
+      cycles(40);
+      check(model.queue[4].size() == 1 && model.launch_count == launches, {what, ": the held descriptor launched"});
+      ctrl_script(1'b0, model.now + 3, 0, 2, what);
+      check_stopped_reads(1'b1, 1'b0, 1'b1, what);
+      ctrl_script(1'b0, model.now + 3, 0, 2, what);
+      check_stopped_reads(1'b0, 1'b0, 1'b1, what);
+      wait_launched(100, what);
+      drain(what);
+      verify("bit 17");
+    endtask
+
   endclass
 
   wrc_runs runs = new();
@@ -3756,6 +4028,8 @@ module wrc_tb;
           "event_errors": runs.test_event_errors();
           "event_errors_preempt": runs.test_event_errors_preempt();
           "event_errors_reset": runs.test_event_errors_reset();
+          "pause_load": runs.test_pause_load();
+          "pause_status": runs.test_pause_status();
           default: fail($sformatf("unknown test '%s'", names[n]));
         endcase
         runs.final_event_error(names[n]);
