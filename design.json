@@ -62,10 +62,10 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=latency,pause_status",
-      "+test=bist",
+      "+test=latency,pause_resume,pause_status",
+      "+test=bist,pause_bist",
       "+test=bist_fault +sram_fault=u_wave_table.g_bank[3] +sram_fault_everywhere_ns=4000",
-      "+test=preempt",
+      "+test=preempt,pause_preempt",
       "+test=shortfall",
       "+test=registers,event_errors,event_errors_preempt,event_errors_reset",
       "+test=limits,pause_load",

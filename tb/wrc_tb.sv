@@ -3734,6 +3734,8 @@ module wrc_tb;
 
     // launch pause
 
+    localparam logic [31:0] ALL_PASS = 32'((64'd1 << NUM_MACROS) - 1);
+
     // a string by a condition; a ? : of two literals pads the shorter one
     function string choose(bit condition, string chosen, string other);
       if (condition)
@@ -3980,6 +3982,308 @@ module wrc_tb;
       verify("bit 17");
     endtask
 
+    // resume: the head of the most urgent context first, the latency
+    // bound for descriptors taken from the write's next cycle on
+    task test_pause_resume();
+      logic [127:0] queued[$];
+      logic [127:0] urgent;
+      longint write_edge;
+      longint resume_edge;
+      longint taken;
+      longint rises;
+      int contexts[3];
+      int priorities[3];
+      int first;
+      int previous;
+      string what;
+      contexts = '{2, 5, 9};
+      priorities = '{1, 4, 6};
+      u_cu.hold = 1'b1;
+
+      // descriptors of three contexts queued through a pause, the block idle meanwhile
+      what = "resume after a quiet pause";
+      write_ctrl(1'b1, write_edge);
+      for (int i = 0; i < 12; i++) begin
+        queued.push_back(small_descriptor(contexts[i % 3], priorities[i % 3]));
+        push(queued[i]);
+      end
+      cycles(30);
+      check(model.queued_total() == 12 && model.launch_count == 0, {what, ": a queued descriptor launched"});
+      count_idle_rises(last_activity, 300, rises);
+      $display("bench: %s: %0d macro clock rises in 300 cycles from %0d cycles after the last activity, 12 descriptors held",
+               what, rises, IDLE_AFTER);
+      check(rises == 0, $sformatf("%s: %0d macro clock rises with descriptors held by the pause", what, rises));
+      check_read(ADDR_STATUS, 32'h1 << STATUS_LAUNCHES_STOPPED, 32'h0003_0000, {what, ": STATUS"});
+
+      trace_start();
+      u_ahb.add(NONSEQ, 1'b1, ADDR_CTRL, 32'h0);
+      script_at(model.now + 4, what);
+      resume_edge = u_ahb.address_edges[0];
+      wait_launches(12, 200, what);
+      first = first_launch_index(resume_edge);
+      check(first >= 0, {what, ": no launch after the resume"});
+      $display("bench: %s: CTRL = 0 written in cycle %0d (Q = %0d), launches in cycles%s", what, resume_edge,
+               resume_edge + 2, edge_list(trace_launch_edges, resume_edge, model.now));
+      check(trace_launch_edges[first] <= resume_edge + 9 && trace_launch_descs[first] === queued[2],
+            $sformatf("%s: the head of context 9 did not launch first by cycle %0d", what, resume_edge + 9));
+      previous = 7;
+      foreach (trace_launch_descs[i]) begin
+        check(desc_priority(trace_launch_descs[i]) <= previous,
+              $sformatf("%s: a priority-%0d descriptor launched in cycle %0d after one of priority %0d", what,
+                        desc_priority(trace_launch_descs[i]), trace_launch_edges[i], previous));
+        previous = desc_priority(trace_launch_descs[i]);
+      end
+      trace_on = 1'b0;
+      drain(what);
+
+      // A descriptor of the most urgent context, taken d cycles after the
+      // write's address phase, with lower contexts queued through the pause
+      // or none. The latency bound holds from d = 1 on.
+      for (int d = 0; d <= 4; d++)
+        for (int background = 0; background < 2; background++) begin
+          longint launched;
+          what = $sformatf("descriptor taken %0d cycles after the resume write%s", d,
+                           choose(background, ", lower contexts queued", ""));
+          u_cu.hold = 1'b1;
+          write_ctrl(1'b1, write_edge);
+          if (background)
+            for (int i = 0; i < 10; i++)
+              push(small_descriptor(3 + i % 2, 2));
+          cycles(30);
+          trace_start();
+          urgent = small_descriptor(12, 7);
+          u_ahb.add(NONSEQ, 1'b1, ADDR_CTRL, 32'h0);
+          resume_edge = model.now + 6;
+          fork
+            script_at(resume_edge, what);
+            begin
+              before_edge(resume_edge + d, what);
+              push(urgent);
+            end
+          join
+          wait_launched(300, what);
+          taken = accept_edge_of(urgent);
+          launched = launch_edge_of(urgent);
+          $display("bench: %s: CTRL = 0 written in cycle %0d, descriptor taken in cycle %0d, launched in cycle %0d (%0d cycles)",
+                   what, resume_edge, taken, launched, launched - taken);
+          check(taken == resume_edge + d, $sformatf("%s: taken in cycle %0d, not %0d", what, taken, resume_edge + d));
+          if (d >= 1)
+            check(launched - taken <= 8, $sformatf("%s: launched %0d cycles after it was taken", what,
+                                                   launched - taken));
+          trace_on = 1'b0;
+          drain(what);
+        end
+      verify("resume");
+    endtask
+
+    // preemption while launches are paused
+    task test_pause_preempt();
+      longint write_edge;
+      longint handshake;
+      longint clear_edge;
+      longint lift_edge;
+      longint last_own;
+      logic [127:0] own[$];
+      string what;
+
+      // saves are sent, and the block waits for the requesting context
+      what = "request while paused";
+      u_cu.hold = 1'b1;
+      for (int i = 0; i < 24; i++)
+        push(small_descriptor(i % 4, 1 + i % 3));
+      wait_launched(200, what);
+      cycles(80);
+      write_ctrl(1'b1, write_edge);
+      trace_start();
+      request(8, 6, 5, 20'hFFFF, handshake);
+      for (int i = 0; i < 3; i++)
+        push(small_descriptor(8, 6));
+      for (int i = 0; i < 4; i++)
+        push(small_descriptor(1, 2));
+      while (model.answered < 5) begin
+        @(negedge fclk);
+        check(model.now < handshake + 600, $sformatf("%s: %0d saves answered of 5", what, model.answered));
+      end
+      cycles(300);
+      $display("bench: %s: CTRL = 1 written in cycle %0d, request taken in cycle %0d, first save in cycle %0d, %0d saves answered by cycle %0d",
+               what, write_edge, handshake, model.first_save_time, model.answered, model.now);
+      check(model.formed == 5 && model.queue[8].size() == 3 && model.queue[1].size() == 4,
+            $sformatf("%s: %0d saves, %0d and %0d descriptors of contexts 8 and 1 queued", what, model.formed,
+                      model.queue[8].size(), model.queue[1].size()));
+      check(trace_pq_ready_edges.size() == 0 || trace_pq_ready_edges[$] <= handshake,
+            $sformatf("%s: pq_ready high in cycle %0d with the requesting context queued", what, trace_pq_ready_edges[$]));
+      check_read(ADDR_STATUS, (32'h1 << STATUS_LAUNCHES_STOPPED) | (32'd8 << 12) | (32'd6 << 8) | (32'h1 << STATUS_BLOCK_ACTIVE),
+                 32'h0003_F720, {what, ": STATUS"});
+      check_read(ADDR_PREEMPT_COUNT, 32'h0000_0505, 32'h0000_FFFF, {what, ": PREEMPT_COUNT"});
+
+      // PREEMPT_CLEAR lifts the block; launches stay paused
+      what = "PREEMPT_CLEAR while paused";
+      reg_write(ADDR_PREEMPT_CLEAR, 32'h1);
+      clear_edge = u_ahb.address_edges[0];
+      wait_lifted(100, what);
+      lift_edge = model.lifted_time;
+      $display("bench: %s: PREEMPT_CLEAR written in cycle %0d, pq_ready high in cycle %0d", what, clear_edge, lift_edge);
+      check_read(ADDR_STATUS, 32'h1 << STATUS_LAUNCHES_STOPPED, 32'h0003_0030, {what, ": STATUS"});
+
+      // a second request is taken and completes while paused
+      what = "second request while paused";
+      request(10, 7, 2, 20'hFFFF, handshake);
+      wait_lifted(600, what);
+      $display("bench: %s: taken in cycle %0d, %0d saves, pq_ready high again in cycle %0d", what, handshake,
+               model.formed, model.lifted_time);
+      check(model.formed == 2, $sformatf("%s: %0d saves of 2", what, model.formed));
+      check(model.queued_total() == 7, $sformatf("%s: %0d descriptors queued, not 7", what, model.queued_total()));
+      write_ctrl(1'b0, write_edge);
+      wait_launched(200, what);
+      trace_on = 1'b0;
+      drain(what);
+      verify(what);
+
+      // without PREEMPT_CLEAR the block lifts once the requesting context has launched
+      what = "request lifted by the resume";
+      u_cu.hold = 1'b1;
+      for (int i = 0; i < 16; i++)
+        push(small_descriptor(i % 4, 1));
+      wait_launched(200, what);
+      cycles(80);
+      write_ctrl(1'b1, write_edge);
+      trace_start();
+      request(8, 6, 2, 20'hFFFF, handshake);
+      for (int i = 0; i < 2; i++) begin
+        own.push_back(small_descriptor(8, 6));
+        push(own[i]);
+      end
+      push(small_descriptor(2, 1));
+      while (model.answered < 2) begin
+        @(negedge fclk);
+        check(model.now < handshake + 600, $sformatf("%s: %0d saves answered of 2", what, model.answered));
+      end
+      cycles(200);
+      check(trace_pq_ready_edges.size() == 0 || trace_pq_ready_edges[$] <= handshake,
+            $sformatf("%s: pq_ready high in cycle %0d with the requesting context queued", what, trace_pq_ready_edges[$]));
+      write_ctrl(1'b0, write_edge);
+      wait_lifted(200, what);
+      last_own = launch_edge_of(own[1]);
+      lift_edge = model.lifted_time;
+      $display("bench: %s: request taken in cycle %0d, CTRL = 0 written in cycle %0d, context 8 launched in cycles %0d and %0d, pq_ready high in cycle %0d",
+               what, handshake, write_edge, launch_edge_of(own[0]), last_own, lift_edge);
+      check(last_own > 0 && lift_edge >= last_own - 1,
+            $sformatf("%s: pq_ready rose in cycle %0d, before context 8 launched in cycle %0d", what, lift_edge, last_own));
+      trace_on = 1'b0;
+      wait_launched(200, what);
+      drain(what);
+      verify(what);
+    endtask
+
+    // BIST started over AHB-Lite and polled with CTRL, which the model checks
+    task bist_with_ctrl(output int taken);
+      longint start;
+      longint first_running;
+      longint last_running;
+      first_running = 0;
+      last_running = 0;
+      bist_active = 1'b1;
+      bist_watch = 1'b1;
+      ready_edges.delete();
+      reg_write(ADDR_BIST_START, 32'h1);
+      start = u_ahb.address_edges[0];
+      forever begin
+        u_ahb.add(NONSEQ, 1'b0, ADDR_STATUS, '0);
+        u_ahb.add(NONSEQ, 1'b0, ADDR_CTRL, '0);
+        u_ahb.run();
+        if (u_ahb.results[0][STATUS_BIST_RUNNING]) begin
+          if (first_running == 0)
+            first_running = u_ahb.address_edges[0];
+          last_running = u_ahb.address_edges[0];
+        end
+        check(!u_ahb.results[0][STATUS_BIST_REFUSED], "BIST start refused on a quiescent paused block");
+        if (u_ahb.results[0][STATUS_BIST_DONE] && !u_ahb.results[0][STATUS_BIST_RUNNING])
+          break;
+        check(model.now - start < 6000, "BIST not done 6000 cycles after its start");
+      end
+      bist_watch = 1'b0;
+      check(first_running != 0, "STATUS never showed BIST running");
+      foreach (ready_edges[i])
+        if (ready_edges[i] > first_running + 2 && ready_edges[i] < last_running - 2)
+          fail("ld_ready, pq_ready or a credit was high during BIST");
+      taken = int'(u_ahb.address_edges[0] - start);
+      bist_active = 1'b0;
+      model.bist_done();
+    endtask
+
+    // BIST while launches are paused
+    task test_pause_bist();
+      longint write_edge;
+      logic [23:0] status;
+      int taken;
+      string what;
+
+      // a paused, quiescent block runs BIST and keeps LAUNCH_PAUSE
+      what = "BIST while paused";
+      write_ctrl(1'b1, write_edge);
+      check_read(ADDR_STATUS, (32'h1 << STATUS_LAUNCHES_STOPPED) | (32'h1 << STATUS_QUIESCENT), 32'h0003_008F,
+                 {what, ": STATUS before"});
+      bist_with_ctrl(taken);
+      $display("bench: %s: CTRL = 1 written in cycle %0d, BIST done after %0d cycles with CTRL read 1 throughout",
+               what, write_edge, taken);
+      check(taken <= 1500, $sformatf("%s: BIST took %0d cycles", what, taken));
+      check_bist_result('1, what);
+      check_read(ADDR_CTRL, 32'h1, '1, {what, ": CTRL after the run"});
+
+      // launches stay paused after it
+      for (int i = 0; i < 6; i++)
+        push(small_descriptor(i, 1 + i % 3));
+      cycles(100);
+      check(model.queued_total() == 6 && model.launch_count == 0, {what, ": a descriptor launched after the run"});
+      check_read(ADDR_STATUS, (32'h1 << STATUS_LAUNCHES_STOPPED) | (32'h1 << STATUS_BIST_DONE), 32'h0003_008F,
+                 {what, ": STATUS with descriptors held"});
+
+      // a start over either port is refused while descriptors are queued
+      what = "BIST start while paused with queued descriptors";
+      reg_write(ADDR_BIST_START, 32'h1);
+      cycles(4);
+      for (int i = 0; i < 200; i += 20) begin
+        check_read(ADDR_STATUS, (32'h1 << STATUS_BIST_REFUSED) | (32'h1 << STATUS_BIST_DONE) |
+                   (32'h1 << STATUS_LAUNCHES_STOPPED), 32'h0003_0087, {what, ": STATUS"});
+        cycles(20);
+      end
+      check_read(ADDR_BIST_PASS, ALL_PASS, '1, {what, ": BIST_PASS"});
+      tap_start(1'b0);
+      tap_start(1'b1);
+      cycles(100);
+      tap_status(status);
+      $display("bench: %s: TAP BIST_STATUS %h", what, status);
+      check(status[22] && !status[21] && status[19:0] == '1, $sformatf("%s: TAP BIST_STATUS reads %h", what, status));
+      check_read(ADDR_CTRL, 32'h1, '1, {what, ": CTRL"});
+      check(model.queued_total() == 6 && model.launch_count == 0, {what, ": the queued descriptors moved"});
+      write_ctrl(1'b0, write_edge);
+      wait_launched(200, what);
+      drain(what);
+      verify(what);
+
+      // a TAP start on a paused, quiescent block
+      what = "TAP BIST while paused";
+      tap_start(1'b0);
+      write_ctrl(1'b1, write_edge);
+      bist_active = 1'b1;
+      tap_start(1'b1);
+      do begin
+        tap_status(status);
+        check(model.now - write_edge < 20000, {what, ": never done"});
+      end while (!status[20] || status[21]);
+      bist_active = 1'b0;
+      model.bist_done();
+      check_bist_result('1, what);
+      check_read(ADDR_CTRL, 32'h1, '1, {what, ": CTRL after the run"});
+      push(small_descriptor(7, 2));
+      cycles(60);
+      check(model.queued_total() == 1 && model.launch_count == 6, {what, ": a descriptor launched after the run"});
+      write_ctrl(1'b0, write_edge);
+      wait_launched(100, what);
+      drain(what);
+      verify(what);
+    endtask
+
   endclass
 
   wrc_runs runs = new();
@@ -4030,6 +4334,9 @@ module wrc_tb;
           "event_errors_reset": runs.test_event_errors_reset();
           "pause_load": runs.test_pause_load();
           "pause_status": runs.test_pause_status();
+          "pause_resume": runs.test_pause_resume();
+          "pause_preempt": runs.test_pause_preempt();
+          "pause_bist": runs.test_pause_bist();
           default: fail($sformatf("unknown test '%s'", names[n]));
         endcase
         runs.final_event_error(names[n]);
