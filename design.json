@@ -67,7 +67,7 @@
       "+test=bist_fault +sram_fault=u_wave_table.g_bank[3] +sram_fault_everywhere_ns=4000",
       "+test=preempt,pause_preempt",
       "+test=shortfall",
-      "+test=registers,event_errors,event_errors_preempt,event_errors_reset",
+      "+test=registers,event_errors,event_errors_preempt,event_errors_reset,ctrl,id",
       "+test=limits,pause_load",
       "+test=reset_fclk,reset_tck",
       "+test=hazards",

@@ -4284,6 +4284,117 @@ module wrc_tb;
       verify(what);
     endtask
 
+    // CTRL: reset value, bit 0 alone, resets
+    task test_ctrl();
+      logic [31:0] data;
+      longint write_edge;
+      longint count;
+      string what;
+
+      check_read(ADDR_CTRL, '0, '1, "CTRL after reset");
+      reg_write(ADDR_CTRL, 32'h1);
+      check_read(ADDR_CTRL, 32'h1, '1, "CTRL after writing 1");
+      reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+      check_read(ADDR_CTRL, 32'h0, '1, "CTRL after writing all ones but bit 0");
+      reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+      check_read(ADDR_CTRL, 32'h1, '1, "CTRL after writing all ones");
+      reg_write(ADDR_CTRL, 32'h0000_0002);
+      check_read(ADDR_CTRL, 32'h0, '1, "CTRL after writing bit 1");
+      reg_write(ADDR_CTRL, 32'h8000_0001);
+      check_read(ADDR_CTRL, 32'h1, '1, "CTRL after writing bits 31 and 0");
+
+      // sizes are ignored; BUSY and IDLE do nothing
+      u_ahb.add(NONSEQ, 1'b1, ADDR_CTRL + 16'd3, 32'h0, 3'd0);
+      u_ahb.run();
+      check_read(ADDR_CTRL, 32'h0, '1, "CTRL after a byte write of 0");
+      u_ahb.add(NONSEQ, 1'b1, ADDR_CTRL + 16'd2, 32'h1, 3'd1);
+      u_ahb.run();
+      check_read(ADDR_CTRL, 32'h1, '1, "CTRL after a halfword write of 1");
+      u_ahb.add(BUSY, 1'b1, ADDR_CTRL, 32'h0);
+      u_ahb.add(2'b00, 1'b1, ADDR_CTRL, 32'h0);
+      u_ahb.run();
+      check_read(ADDR_CTRL, 32'h1, '1, "CTRL after BUSY and IDLE transfers");
+
+      // reads right behind a write: at the data phase either value, then the new one
+      for (int value = 0; value < 2; value++) begin
+        u_ahb.add(NONSEQ, 1'b1, ADDR_CTRL, 32'(value));
+        u_ahb.add(NONSEQ, 1'b0, ADDR_CTRL, '0);
+        u_ahb.add(NONSEQ, 1'b0, ADDR_CTRL, '0);
+        u_ahb.run();
+        $display("bench: CTRL = %0d written in cycle %0d, read %h in cycle %0d and %h in cycle %0d", value,
+                 u_ahb.address_edges[0], u_ahb.results[1], u_ahb.address_edges[1], u_ahb.results[2],
+                 u_ahb.address_edges[2]);
+        check(u_ahb.results[2] === 32'(value), $sformatf("CTRL read %h in cycle %0d after writing %0d in cycle %0d",
+                                                        u_ahb.results[2], u_ahb.address_edges[2], value,
+                                                        u_ahb.address_edges[0]));
+      end
+
+      // tap_trst_n leaves CTRL and the pause; a read in its first cycle
+      what = "CTRL across tap_trst_n";
+      count = model.launch_count;
+      push(small_descriptor(3, 2));
+      cycles(20);
+      u_tap.pulse_reset();
+      fork
+        tap_idcode_after_reset();
+        reg_read(ADDR_CTRL, data);
+      join
+      check(data === 32'h1, $sformatf("%s: CTRL reads %h in the first cycle after tap_trst_n", what, data));
+      cycles(60);
+      check(model.launch_count == count && model.queued_total() == 1, {what, ": a descriptor launched while paused"});
+      check_read(ADDR_STATUS, 32'h1 << STATUS_LAUNCHES_STOPPED, 32'h0002_0000, {what, ": STATUS"});
+
+      // rst_n in traffic clears it, and descriptors then launch
+      what = "CTRL across rst_n";
+      start_traffic(300, 20);
+      cycles(100);
+      check(model.launch_count == count, {what, ": launch while paused"});
+      drive_reset(1'b0);
+      cycles(6);
+      drive_reset(1'b1);
+      fork
+        reg_read(ADDR_CTRL, data);
+        wait_accepting();
+      join
+      $display("bench: %s: CTRL reads %h in the first cycle after rst_n", what, data);
+      check(data === '0, $sformatf("%s: CTRL reads %h in the first cycle after rst_n", what, data));
+      calibrate_time();
+      check_read(ADDR_STATUS, '0, 32'h0002_0000, {what, ": STATUS"});
+      wait_launched(4000, what);
+      drain(what);
+      count = model.launch_count;
+      push(small_descriptor(6, 4));
+      wait_launches(count + 1, 100, what);
+      check(model.last_latency <= 8, $sformatf("%s: launch %0d cycles after the handshake", what, model.last_latency));
+      drain(what);
+      verify(what);
+    endtask
+
+    // identification of release 2.1
+    task test_id();
+      logic [31:0] data;
+      check(ID_VALUE == 32'h5752_0310, $sformatf("the model's ID is %h", ID_VALUE));
+      check_read(ADDR_ID, 32'h5752_0310, '1, "ID");
+      u_ahb.add(NONSEQ, 1'b0, ADDR_ID + 16'd1, '0, 3'd0);
+      u_ahb.add(NONSEQ, 1'b0, ADDR_ID + 16'd2, '0, 3'd1);
+      u_ahb.run();
+      check(u_ahb.results[0] === 32'h5752_0310 && u_ahb.results[1] === 32'h5752_0310,
+            $sformatf("ID reads %h and %h by byte and halfword", u_ahb.results[0], u_ahb.results[1]));
+      reg_write(ADDR_ID, 32'hFFFF_FFFF);
+      check_read(ADDR_ID, 32'h5752_0310, '1, "ID after a write");
+      tap_idcode();
+      drive_reset(1'b0);
+      cycles(6);
+      drive_reset(1'b1);
+      fork
+        reg_read(ADDR_ID, data);
+        wait_accepting();
+      join
+      check(data === 32'h5752_0310, $sformatf("ID reads %h in the first cycle after rst_n", data));
+      $display("bench: ID reads %h", data);
+      calibrate_time();
+    endtask
+
   endclass
 
   wrc_runs runs = new();
@@ -4337,6 +4448,8 @@ module wrc_tb;
           "pause_resume": runs.test_pause_resume();
           "pause_preempt": runs.test_pause_preempt();
           "pause_bist": runs.test_pause_bist();
+          "ctrl": runs.test_ctrl();
+          "id": runs.test_id();
           default: fail($sformatf("unknown test '%s'", names[n]));
         endcase
         runs.final_event_error(names[n]);
