@@ -70,7 +70,7 @@
       "+test=registers,event_errors,event_errors_preempt,event_errors_reset,ctrl,id",
       "+test=limits,pause_load",
       "+test=reset_fclk,reset_tck",
-      "+test=hazards",
+      "+test=hazards,bist_ld_edge",
       "+test=random +seed=1"
     ]
   },

@@ -51,6 +51,9 @@ module wrc_tap_driver (
   // rises, because its reset is released through a synchronizer.
   int edges_after_reset = 0;
 
+  // entries into Update-DR
+  int dr_updates = 0;
+
   // tdo is 0 outside Shift-IR and Shift-DR
   always @(posedge tck or negedge tap_trst_n)
     if (!tap_trst_n) begin
@@ -63,8 +66,11 @@ module wrc_tap_driver (
         fail($sformatf("tap_tdo is 1 in state %s", state.name()));
       if (edges_after_reset < 2)
         edges_after_reset <= edges_after_reset + 1;
-      else
+      else begin
         state <= next(state, tap_tms);
+        if (next(state, tap_tms) == UPDATE_DR)
+          dr_updates <= dr_updates + 1;
+      end
     end
 
   // One process runs every access, so its code exists once.

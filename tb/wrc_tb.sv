@@ -4395,6 +4395,162 @@ module wrc_tb;
       calibrate_time();
     endtask
 
+    // One BIST start whose effect may land at the edge of an ld_ handshake.
+    // The descriptor is offered from an offset after the start's AHB-Lite
+    // address phase, or after the TAP's entry into Update-DR. ran tells
+    // whether the run went ahead.
+    task bist_meets_descriptor(int offset, bit over_tap, bit paused, string what, output bit ran,
+                               output longint handshake);
+      logic [127:0] desc;
+      logic [31:0] status;
+      logic [23:0] tap_bits;
+      longint start_edge;
+      longint first_running;
+      longint last_running;
+      longint launched;
+      longint count;
+      int updates;
+
+      // quiescent, with the status of a finished run
+      check_read(ADDR_STATUS, 32'(paused) << STATUS_LAUNCHES_STOPPED | 32'h1 << STATUS_QUIESCENT, 32'h0003_0011,
+                 {what, ": STATUS before the start"});
+      desc = small_descriptor(6, 2);
+      count = model.launch_count;
+      trace_start();
+      bist_active = 1'b1;
+      bist_watch = 1'b1;
+      ready_edges.delete();
+      if (over_tap) begin
+        tap_start(1'b0);
+        updates = u_tap.dr_updates;
+        fork
+          tap_start(1'b1);
+          begin
+            while (u_tap.dr_updates == updates)
+              @(negedge fclk);
+            start_edge = model.now;
+            before_edge(start_edge + offset, what);
+            push(desc);
+          end
+        join
+      end else begin
+        start_edge = model.now + 6;
+        u_ahb.add(NONSEQ, 1'b1, ADDR_BIST_START, 32'h1);
+        fork
+          script_at(start_edge, what);
+          begin
+            before_edge(start_edge + offset, what);
+            push(desc);
+          end
+        join
+      end
+
+      // the outcome: a run, or a refusal that changes nothing else
+      first_running = 0;
+      last_running = 0;
+      ran = 1'b0;
+      cycles(20);
+      forever begin
+        reg_read(ADDR_STATUS, status);
+        if (status[STATUS_BIST_RUNNING]) begin
+          ran = 1'b1;
+          if (first_running == 0)
+            first_running = u_ahb.address_edges[0];
+          last_running = u_ahb.address_edges[0];
+        end else if (ran || model.now > start_edge + 300)
+          break;
+        check(model.now < start_edge + 6000, {what, ": BIST not done"});
+      end
+      bist_watch = 1'b0;
+      foreach (ready_edges[i])
+        if (ready_edges[i] > first_running + 2 && ready_edges[i] < last_running - 2)
+          fail({what, ": ld_ready, pq_ready or a credit was high during BIST"});
+      bist_active = 1'b0;
+      if (ran)
+        model.bist_done();
+
+      // the descriptor launches once, after the run when there was one, and
+      // within the latency bound unless paused
+      if (paused) begin
+        check(model.launch_count == count, {what, ": launch while paused"});
+        reg_write(ADDR_CTRL, 32'h0);
+      end
+      wait_launched(200, what);
+      handshake = accept_edge_of(desc);
+      launched = launch_edge_of(desc);
+      trace_on = 1'b0;
+      $display("bench: %s: start %s in cycle %0d, descriptor offered from cycle %0d, taken in cycle %0d, launched in cycle %0d; BIST %s%s",
+               what, choose(over_tap, "entered Update-DR", "written"), start_edge, start_edge + offset, handshake,
+               launched, choose(ran, "ran", "refused"),
+               choose(ran, $sformatf(", seen running in cycles %0d to %0d", first_running, last_running), ""));
+      check(handshake > 0 && launched > handshake && model.launch_count == count + 1,
+            $sformatf("%s: the descriptor was taken in cycle %0d and launched in cycle %0d, %0d launches",
+                      what, handshake, launched, model.launch_count - count));
+      if (!paused)
+        check(launched - handshake <= 8, $sformatf("%s: the descriptor taken in cycle %0d launched %0d cycles later",
+                                                   what, handshake, launched - handshake));
+      if (ran)
+        check(handshake > last_running, $sformatf("%s: BIST ran with a descriptor taken in cycle %0d", what, handshake));
+      if (!over_tap && handshake <= start_edge)
+        check(!ran, $sformatf("%s: BIST ran with a descriptor taken in cycle %0d, before the start was written", what,
+                              handshake));
+
+      // a run sets done and the pass bits; a refusal sets refused and keeps them
+      if (ran)
+        check(!status[STATUS_BIST_REFUSED] && status[STATUS_BIST_DONE],
+              $sformatf("%s: STATUS %h after the run", what, status));
+      else
+        check(status[STATUS_BIST_REFUSED] && status[STATUS_BIST_DONE],
+              $sformatf("%s: STATUS %h after the refusal, done not kept", what, status));
+      check_read(ADDR_BIST_PASS, ALL_PASS, '1, {what, ": BIST_PASS"});
+      if (over_tap) begin
+        tap_status(tap_bits);
+        check(tap_bits[22] == !ran && tap_bits[20] && !tap_bits[21] && tap_bits[19:0] == '1,
+              $sformatf("%s: TAP BIST_STATUS %h", what, tap_bits));
+      end
+      if (paused)
+        reg_write(ADDR_CTRL, 32'h1);
+      drain(what);
+    endtask
+
+    // Offsets from the start across the edge at which it takes effect. The
+    // outcome turns once from refused to run, and the sweep must see both.
+    task bist_sweep(bit over_tap, bit paused, int first, int last);
+      bit ran;
+      bit any_ran;
+      bit any_refused;
+      longint handshake;
+      string what;
+      any_ran = 1'b0;
+      any_refused = 1'b0;
+      if (paused)
+        reg_write(ADDR_CTRL, 32'h1);
+      for (int offset = first; offset <= last; offset++) begin
+        string port;
+        port = choose(over_tap, "TAP", "AHB-Lite");
+        what = $sformatf("%s start, descriptor offered %0d cycles after it%s", port, offset, choose(paused, ", paused", ""));
+        bist_meets_descriptor(offset, over_tap, paused, what, ran, handshake);
+        check(ran || !any_ran, $sformatf("%s: refused after a later offer let BIST run", what));
+        any_ran |= ran;
+        any_refused |= !ran;
+      end
+      check(any_ran && any_refused, $sformatf("%s starts: offsets %0d to %0d gave only %s", choose(over_tap, "TAP", "AHB-Lite"),
+                                              first, last, choose(any_ran, "runs", "refusals")));
+      if (paused)
+        reg_write(ADDR_CTRL, 32'h0);
+    endtask
+
+    // a BIST start and an ld_ handshake at one edge
+    task test_bist_ld_edge();
+      int taken;
+      u_cu.hold = 1'b1;
+      bist_over_ahb(taken);
+      bist_sweep(1'b0, 1'b0, -2, 6);
+      bist_sweep(1'b0, 1'b1, -1, 5);
+      bist_sweep(1'b1, 1'b0, 16, 28);
+      verify("BIST start at a handshake");
+    endtask
+
   endclass
 
   wrc_runs runs = new();
@@ -4450,6 +4606,7 @@ module wrc_tb;
           "pause_bist": runs.test_pause_bist();
           "ctrl": runs.test_ctrl();
           "id": runs.test_id();
+          "bist_ld_edge": runs.test_bist_ld_edge();
           default: fail($sformatf("unknown test '%s'", names[n]));
         endcase
         runs.final_event_error(names[n]);
