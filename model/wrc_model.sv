@@ -543,9 +543,13 @@ package wrc_model_pkg;
         on_status_read(address_edge, data[STATUS_LAUNCHES_STOPPED]);
       if (word == ADDR_CTRL) begin
         ctrl_at(address_edge, value, exact);
-        if (data[31:1] !== '0 || (exact && data[0] !== value) || $isunknown(data[0]))
-          fail($sformatf("CTRL read in cycle %0d reads %h, expected %h%s", address_edge, data, 32'(value),
-                         exact ? "" : " or the value written in the cycle before"));
+        if (data[31:1] !== '0 || (exact && data[0] !== value) || $isunknown(data[0])) begin
+          string note;
+          note = "";
+          if (!exact)
+            note = " or the bit written in the cycle before";
+          fail($sformatf("CTRL read in cycle %0d reads %h, expected %h%s", address_edge, data, 32'(value), note));
+        end
       end
     endfunction
 
