@@ -407,7 +407,8 @@ run records (``runs/``) and the README.
        a descriptor makes the start refused. The bench's refusal case has
        traffic present; the exact same-edge case is not in the locked
        bench.
-     - ``test=bist`` (refused start with traffic)
+     - ``test=bist`` (refused start with traffic); ``test=bist_ld_edge``
+       (release 2.1 bench: the offer edge swept across the start's edge)
    * - G8
      - One dont_touch tie per cluster would drive 86 pins that repair may
        not buffer.
