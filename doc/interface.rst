@@ -352,7 +352,8 @@ Rules that hold at every moment:
 The launch latency, from the handshake on the ``ld_`` port to ``lc_valid``,
 is at most 8 cycles (7 in this design) when the context's queue was empty,
 no higher-priority context was picked in between, the context was not
-blocked and some CU fitted.
+blocked, some CU fitted, and no BIST start held the ports in between (see
+Memory BIST).
 
 A descriptor whose context's queue already holds 16 descriptors stays in
 the port register, and ``ld_ready`` is low until that queue has room. A
@@ -730,10 +731,13 @@ Where requests meet
    * - an event applied at the edge at which a launch makes its record
        resident (release 1.1)
      - the event is an error; the record stays allocated to the launched wave
-   * - a BIST start and an ``ld_`` handshake at the same edge
-     - the descriptor is taken and queued, and the start is refused, since
-       the block is not quiescent when the start checks it; the descriptor
-       launches as usual
+   * - a BIST start and an ``ld_`` handshake at the edge at which the start
+       is judged, or one cycle after it
+     - the descriptor is taken and queued; the start clears the done,
+       refused and pass bits, holds the ports and is refused at its second
+       check; the descriptor launches at most 11 cycles after its handshake
+       (see Memory BIST). A descriptor taken one cycle before that edge
+       makes the start refused at once, with nothing else changed
    * - a ``CTRL`` write and a read of ``CTRL`` or ``STATUS`` in the bus's
        next transfer (release 2.1)
      - the read returns the state from before the write; a read one cycle
@@ -792,7 +796,21 @@ Memory BIST
 A BIST run is requested by writing ``BIST_START`` or through the TAP. It
 starts only when the block is quiescent; otherwise the refused bit is set.
 During a run, ``ld_ready`` and ``pq_ready`` are low and no credit is
-returned. All 20 macros run March C- at once: {up or down (w0); up (r0, w1);
+returned.
+
+The block judges a start at the edge at which it takes effect: cycle 2
+after the ``BIST_START`` write's address phase, or the ``fclk`` edge at
+which the TAP's synchronized request is first seen. If the block is not
+quiescent then, the start is refused and nothing else changes. If it is
+quiescent, the done, refused and pass bits clear, and the block holds its
+ports: ``ld_ready`` and ``pq_ready`` are low from cycle 1 after that edge.
+At cycle 4 after it (later while a ``CHARGE`` or ``RELEASE`` read is under
+way) the block checks quiescence again, starts the run, or refuses the
+start and releases the ports. A descriptor taken at the edge at which the
+start is judged, or at cycle 1 after it, is queued, makes the start refused
+at that second check, and launches after the hold: its launch command comes
+at most 11 cycles after its handshake. A preemption request taken at those
+edges likewise makes the start refused at the second check. All 20 macros run March C- at once: {up or down (w0); up (r0, w1);
 up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)}, with all-zero
 and all-one words. A run takes at most 1,500 cycles from the ``BIST_START``
 write to the done bit. After it, every macro holds zeros, which leaves the
