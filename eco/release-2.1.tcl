@@ -1,10 +1,11 @@
 # Release 2.1 on the release 2.0 layout: the launch pause and ID version 0x03,
 # made from spare cells (doc/eco-2.rst). Nets named eco_* are new; the others
 # are release 2.0's, by their names in its final netlist: net4418, net9238
-# and net2799 are buffered reset_n, net13165 a buffered scan_en, net104 is
+# and net5061 are buffered reset_n, net13165 a buffered scan_en, net104 is
 # write_data_q[0] and _017386_ write_strobe_q, and the _0xxxxx_ nets are read
 # and write decodes, valid flops' QN and OR-tree inputs as doc/eco-2.rst
-# lists. A pin listed twice takes the same net on both inputs.
+# lists. Where a cone needs fewer inputs than its cell has, an input repeats
+# the net of another, so that it changes nothing.
 
 # Spare cells taken, with the nets of the pins that change. Pins left out stay
 # on their cluster's tie net.
@@ -63,7 +64,7 @@ set eco_cells {
         Y eco_read_word_0
     }
     spare_tracker_2_AO221x1_0 {
-        A1 eco_read_word_0      A2 net2799      C _047647_
+        A1 eco_read_word_0      A2 net5061      C _047647_
         Y eco_id_version
     }
     spare_tracker_2_OR2x2_0 {
@@ -71,7 +72,7 @@ set eco_cells {
         Y eco_read_bit_0
     }
     spare_tracker_2_AO32x1_0 {
-        A1 eco_stopped  A2 net14231     A3 net2799
+        A1 eco_stopped  A2 net14231     A3 net5061
         B1 _049422_     B2 _049422_
         Y eco_status_bit_17
     }
