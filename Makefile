@@ -196,7 +196,7 @@ else
 $(PLACED_DB) $(PLACED_DEF) $(SCAN_CHAINS_DEF) $(SCAN_CHAINS_NETLIST) $(SCAN_CHAINS_MAP): release-2.0-layout
 
 # The metal-only change on spare cells
-$(FLOW_DIR)/eco.stamp: $(RELEASE_2.0_DB) eco/layout.tcl $(ECO_PATCH) $(LAYOUT_COMMON) check-release-2.0-base FORCE
+$(FLOW_DIR)/eco.stamp: $(RELEASE_2.0_DB) eco/layout.tcl $(ECO_PATCH) $(LAYOUT_COMMON) FORCE | check-release-2.0-base
 	$(call stamp,,$(call settings,Run); $(call settings,Routing);)
 
 $(ECO_DB): $(FLOW_DIR)/eco.stamp

@@ -38,10 +38,15 @@ Patch
 
 Each cone is mapped onto spare cells of a cluster near the release 2.0
 logic it joins (``eco/release-2.1.tcl``). The release 2.0 nets that the
-patch reads were found in its final netlist by function: each was simulated
-against the RTL signal that it stands for, over every value of that signal's
-register inputs, and the proof of the whole change is the equivalence run of
-sign-off.
+patch reads were found in its final netlist by function: each decode was
+simulated against the RTL signal that it stands for, over every value of
+its register inputs with the other registers random, and each reset,
+``scan_en`` and register tap was traced through buffers and inverters to
+its source. The proof of the whole change is the equivalence run of
+sign-off. Random simulation alone is not enough for a tap: a first form of
+the patch took as reset a net that is reset_n and not a ``CU_CAP`` write,
+which no random pattern hit, and sign-off's equivalence refused
+``hrdata_q[8]`` and ``hrdata_q[17]`` (``runs/eco-2.rst``).
 
 .. list-table:: Cones and the spares that carry them
    :header-rows: 1
@@ -187,67 +192,67 @@ safe side.
      - worst endpoint
    * - ``eco_pick_enable``
      - 41.9
-     - 36.2
+     - 36.1
      - ``u_intake.read_pointer[36]/D``
    * - ``eco_status_bit_17``
      - 1.8
-     - 76.8
+     - 78.2
      - ``u_regs.hrdata_q[17]/D``
    * - ``eco_read_bit_0``
-     - 11.4
-     - 99.7
+     - 11.2
+     - 99.3
      - ``u_regs.hrdata_q[0]/D``
    * - ``eco_scan_en_n``
      - 0.8
-     - 111.1
+     - 111.2
      - ``spare_regs_0_flop_0/D``
    * - ``eco_pause_keep``
      - 2.6
-     - 111.1
+     - 111.2
      - ``spare_regs_0_flop_0/D``
    * - ``eco_pause_next``
      - 2.5
-     - 111.1
+     - 111.2
      - ``spare_regs_0_flop_0/D``
    * - ``eco_pause_n``
      - 2.1
-     - 116.7
+     - 116.6
      - ``u_intake.read_pointer[36]/D``
    * - ``eco_id_version``
-     - 8.1
-     - 174.4
+     - 8.0
+     - 177.5
      - ``u_regs.hrdata_q[8]/D``
    * - ``eco_ctrl_read``
-     - 44.8
-     - 207.6
+     - 43.4
+     - 208.2
      - ``u_regs.hrdata_q[0]/D``
+   * - ``eco_read_word_0``
+     - 45.0
+     - 337.7
+     - ``u_regs.hrdata_q[8]/D``
    * - ``eco_intake_idle``
-     - 85.0
-     - 315.2
+     - 67.9
+     - 343.0
      - ``u_regs.hrdata_q[17]/D``
    * - ``eco_stopped``
-     - 46.3
-     - 315.2
+     - 47.4
+     - 343.0
      - ``u_regs.hrdata_q[17]/D``
-   * - ``eco_read_word_0``
-     - 47.6
-     - 335.8
-     - ``u_regs.hrdata_q[8]/D``
    * - ``eco_write_word_low``
-     - 74.4
-     - 401.2
+     - 74.3
+     - 397.9
      - ``spare_regs_0_flop_0/D``
    * - ``eco_ctrl_write``
      - 5.8
-     - 401.2
+     - 397.9
      - ``spare_regs_0_flop_0/D``
    * - ``eco_ctrl_write_n``
      - 3.8
-     - 401.2
+     - 397.9
      - ``spare_regs_0_flop_0/D``
    * - ``eco_pause``
-     - 28.5
-     - 558.9
+     - 28.6
+     - 559.0
      - ``u_regs.hrdata_q[0]/D``
 
 The worst new path is the pick enable. In release 2.0 the worst path into
@@ -296,13 +301,18 @@ wiring differ.
      - 244
    * - bound (a fifth more, rounded up)
      - 293
+   * - final patch, after sign-off's equivalence changed one reset tap:
+       36 changed, 16 new, 155 neighbours
+     - 207
 
 The routing took 6 s and left no marker. Trials of earlier forms of the
 patch (12 to 16 new nets, 30 to 36 changed ones) moved 156 to 213
 neighbours, a spread of about 30% between similar patches, which the bound
 still covers up to 241 neighbours. ``signoff/wrc-eco2.toml`` sets
 ``nets_rerouted`` to at most 293 before the first sign-off run of the
-change, and the bound is not moved after it.
+change, and the bound is not moved after it. The first sign-off run found
+the wrong reset tap; the final patch differs from the counted one in that
+tap alone, and its trial gives 207.
 
 If the spares cannot carry it
 -----------------------------

@@ -49,3 +49,11 @@ check-scan-pause-bad: $(FINAL_NETLIST) $(SCAN_CHAINS_MAP) $(CELL_MODEL_DIR)/cell
 	@grep -q "^RESULT FAIL the launch pause flop holds" $(BAD_PAUSE_DIR)/wrc_final.log \
 	  || { echo "check-scan-pause-bad: not refused for the pause flop"; exit 1; }
 	@echo "check-scan-pause-bad: refused as expected"
+
+# Picture of the change: the spares it uses and its new nets
+ECO_PICTURE := $(FLOW_DIR)/wrc_eco.png
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(FINAL_DEF) flow/eco_picture.tcl $(ECO_PATCH)
+	$(call picture_with,flow/eco_picture.tcl,$(FINAL_DEF),$@)
