@@ -180,6 +180,7 @@ module wrc_tb;
   longint trace_launch_edges[$];
   logic [127:0] trace_launch_descs[$];
   longint trace_pq_ready_edges[$];
+  longint trace_ld_low_edges[$];
 
   always @(posedge fclk) begin
     bit bus_active;
@@ -282,6 +283,8 @@ module wrc_tb;
         trace_wait_edges.push_back(model.now);
       if (pq_ready)
         trace_pq_ready_edges.push_back(model.now);
+      if (!ld_ready)
+        trace_ld_low_edges.push_back(model.now);
     end
     if (lc_valid) begin
       model.on_launch(int'(lc_cu), int'(lc_record), lc_desc);
@@ -3750,6 +3753,7 @@ module wrc_tb;
       trace_launch_edges.delete();
       trace_launch_descs.delete();
       trace_pq_ready_edges.delete();
+      trace_ld_low_edges.delete();
       trace_on = 1'b1;
     endfunction
 
@@ -4395,25 +4399,63 @@ module wrc_tb;
       calibrate_time();
     endtask
 
+    // outcomes of a BIST start, in the order in which a later descriptor meets them
+    localparam int REFUSED_AT_ONCE = 0;
+    localparam int REFUSED_AFTER_HOLD = 1;
+    localparam int STARTED = 2;
+
+    // A start judged on a quiescent block holds the ports and checks
+    // quiescence again HOLD_CHECK edges later. The edge after the judged one
+    // can still take a descriptor, so ld_ready and pq_ready are seen low from
+    // the second edge on. A descriptor taken at either of the first two
+    // launches within HOLD_LATENCY cycles.
+    localparam int START_EFFECT = 2;
+    localparam int HOLD_FROM = 2;
+    localparam int HOLD_CHECK = 4;
+    localparam int HOLD_LATENCY = 11;
+
+    function string outcome_name(int outcome);
+      if (outcome == REFUSED_AT_ONCE)
+        return "refused at once";
+      if (outcome == REFUSED_AFTER_HOLD)
+        return "refused after holding the ports";
+      return "ran";
+    endfunction
+
+    function longint first_edge_from(longint edges[$], longint from);
+      foreach (edges[i])
+        if (edges[i] >= from)
+          return edges[i];
+      return -1;
+    endfunction
+
     // One BIST start whose effect may land at the edge of an ld_ handshake.
     // The descriptor is offered from an offset after the start's AHB-Lite
-    // address phase, or after the TAP's entry into Update-DR. ran tells
-    // whether the run went ahead.
-    task bist_meets_descriptor(int offset, bit over_tap, bit paused, string what, output bit ran,
+    // address phase, or after the TAP's entry into Update-DR.
+    task bist_meets_descriptor(int offset, bit over_tap, bit paused, string what, output int outcome,
                                output longint handshake);
       logic [127:0] desc;
+      logic [31:0] status_before;
+      logic [31:0] pass_before;
       logic [31:0] status;
+      logic [31:0] pass;
       logic [23:0] tap_bits;
       longint start_edge;
+      longint judged;
+      longint held_from;
       longint first_running;
       longint last_running;
       longint launched;
       longint count;
+      int expected;
       int updates;
+      bit ran;
 
-      // quiescent, with the status of a finished run
-      check_read(ADDR_STATUS, 32'(paused) << STATUS_LAUNCHES_STOPPED | 32'h1 << STATUS_QUIESCENT, 32'h0003_0011,
-                 {what, ": STATUS before the start"});
+      // quiescent, with the status and pass bits of the last start
+      reg_read(ADDR_STATUS, status_before);
+      check((status_before & 32'h0003_0011) === (32'(paused) << STATUS_LAUNCHES_STOPPED | 32'h1 << STATUS_QUIESCENT),
+            $sformatf("%s: STATUS before the start reads %h", what, status_before));
+      reg_read(ADDR_BIST_PASS, pass_before);
       desc = small_descriptor(6, 2);
       count = model.launch_count;
       trace_start();
@@ -4445,7 +4487,7 @@ module wrc_tb;
         join
       end
 
-      // the outcome: a run, or a refusal that changes nothing else
+      // a run, or a refusal
       first_running = 0;
       last_running = 0;
       ran = 1'b0;
@@ -4468,9 +4510,9 @@ module wrc_tb;
       bist_active = 1'b0;
       if (ran)
         model.bist_done();
+      reg_read(ADDR_BIST_PASS, pass);
 
-      // the descriptor launches once, after the run when there was one, and
-      // within the latency bound unless paused
+      // the descriptor launches once, after the run when there was one
       if (paused) begin
         check(model.launch_count == count, {what, ": launch while paused"});
         reg_write(ADDR_CTRL, 32'h0);
@@ -4479,63 +4521,119 @@ module wrc_tb;
       handshake = accept_edge_of(desc);
       launched = launch_edge_of(desc);
       trace_on = 1'b0;
-      $display("bench: %s: start %s in cycle %0d, descriptor offered from cycle %0d, taken in cycle %0d, launched in cycle %0d; BIST %s%s",
-               what, choose(over_tap, "entered Update-DR", "written"), start_edge, start_edge + offset, handshake,
-               launched, choose(ran, "ran", "refused"),
-               choose(ran, $sformatf(", seen running in cycles %0d to %0d", first_running, last_running), ""));
       check(handshake > 0 && launched > handshake && model.launch_count == count + 1,
             $sformatf("%s: the descriptor was taken in cycle %0d and launched in cycle %0d, %0d launches",
                       what, handshake, launched, model.launch_count - count));
-      if (!paused)
-        check(launched - handshake <= 8, $sformatf("%s: the descriptor taken in cycle %0d launched %0d cycles later",
-                                                   what, handshake, launched - handshake));
+
+      // The AHB-Lite start is judged 2 edges after its address phase. The
+      // TAP's is judged at an edge that the bench cannot see, so it is taken
+      // from the first edge with ld_ready low, and a start that never holds
+      // the ports must have been refused at once.
+      held_from = first_edge_from(trace_ld_low_edges, start_edge);
+      if (!over_tap)
+        judged = start_edge + START_EFFECT;
+      else if (held_from >= 0)
+        judged = held_from - HOLD_FROM;
+      else
+        judged = -1;
+      if (judged < 0 || handshake < judged)
+        expected = REFUSED_AT_ONCE;
+      else if (handshake <= judged + 1)
+        expected = REFUSED_AFTER_HOLD;
+      else
+        expected = STARTED;
+
+      // a refusal at once leaves done and the pass bits; a hold clears them
       if (ran)
-        check(handshake > last_running, $sformatf("%s: BIST ran with a descriptor taken in cycle %0d", what, handshake));
+        outcome = STARTED;
+      else if (status[STATUS_BIST_DONE] === status_before[STATUS_BIST_DONE] && pass === pass_before &&
+               (held_from < 0 || held_from > launched))
+        outcome = REFUSED_AT_ONCE;
+      else
+        outcome = REFUSED_AFTER_HOLD;
+      $display("bench: %s: start %s in cycle %0d, %s, descriptor offered from cycle %0d, taken in cycle %0d%s, launched in cycle %0d; BIST %s%s",
+               what, choose(over_tap, "entered Update-DR", "written"), start_edge,
+               {choose(judged < 0, "judged at an edge not seen", $sformatf("judged in cycle %0d", judged)),
+                choose(held_from < 0, ", ports never held", $sformatf(", ld_ready low from cycle %0d", held_from))},
+               start_edge + offset, handshake,
+               choose(judged < 0, "", $sformatf(" (judged %s%0d)", choose(handshake >= judged, "+", ""), handshake - judged)),
+               launched, outcome_name(outcome),
+               choose(ran, $sformatf(", seen running in cycles %0d to %0d", first_running, last_running), ""));
+      check(outcome == expected, $sformatf("%s: BIST %s with the descriptor taken in cycle %0d and the start judged in cycle %0d, expected %s",
+                                           what, outcome_name(outcome), handshake, judged, outcome_name(expected)));
       if (!over_tap && handshake <= start_edge)
         check(!ran, $sformatf("%s: BIST ran with a descriptor taken in cycle %0d, before the start was written", what,
                               handshake));
-
-      // a run sets done and the pass bits; a refusal sets refused and keeps them
       if (ran)
-        check(!status[STATUS_BIST_REFUSED] && status[STATUS_BIST_DONE],
-              $sformatf("%s: STATUS %h after the run", what, status));
+        check(handshake > last_running, $sformatf("%s: BIST ran with a descriptor taken in cycle %0d", what, handshake));
+
+      // the ports: untouched by a refusal at once, held up to the second
+      // check otherwise
+      if (expected == REFUSED_AT_ONCE)
+        check(held_from < 0 || held_from > launched,
+              $sformatf("%s: ld_ready low in cycle %0d after a start refused at once", what, held_from));
       else
-        check(status[STATUS_BIST_REFUSED] && status[STATUS_BIST_DONE],
-              $sformatf("%s: STATUS %h after the refusal, done not kept", what, status));
-      check_read(ADDR_BIST_PASS, ALL_PASS, '1, {what, ": BIST_PASS"});
+        for (longint at = judged + HOLD_FROM; at <= judged + HOLD_CHECK; at++)
+          check(first_edge_from(trace_ld_low_edges, at) == at && first_edge_from(trace_pq_ready_edges, at) != at,
+                $sformatf("%s: ld_ready or pq_ready high in cycle %0d, while the start judged in cycle %0d holds the ports",
+                          what, at, judged));
+
+      // launch latency: the hold adds to the bound, and a pause has none
+      if (!paused)
+        check(launched - handshake <= (expected == REFUSED_AFTER_HOLD ? HOLD_LATENCY : 8),
+              $sformatf("%s: the descriptor taken in cycle %0d launched %0d cycles later", what, handshake,
+                        launched - handshake));
+
+      // STATUS and the pass bits over both ports
+      if (expected == STARTED)
+        check(!status[STATUS_BIST_REFUSED] && status[STATUS_BIST_DONE] && pass === ALL_PASS,
+              $sformatf("%s: STATUS %h and BIST_PASS %h after the run", what, status, pass));
+      else if (expected == REFUSED_AFTER_HOLD)
+        check(status[STATUS_BIST_REFUSED] && !status[STATUS_BIST_DONE] && pass === '0,
+              $sformatf("%s: STATUS %h and BIST_PASS %h after a refusal at the second check, done and pass not cleared",
+                        what, status, pass));
+      else
+        check(status[STATUS_BIST_REFUSED] && status[STATUS_BIST_DONE] === status_before[STATUS_BIST_DONE] &&
+              pass === pass_before,
+              $sformatf("%s: STATUS %h and BIST_PASS %h after a refusal at once, %h and %h before", what, status,
+                        pass, status_before, pass_before));
       if (over_tap) begin
         tap_status(tap_bits);
-        check(tap_bits[22] == !ran && tap_bits[20] && !tap_bits[21] && tap_bits[19:0] == '1,
-              $sformatf("%s: TAP BIST_STATUS %h", what, tap_bits));
+        check(tap_bits[22] == !ran && tap_bits[20] == status[STATUS_BIST_DONE] && !tap_bits[21] &&
+              tap_bits[19:0] == pass[19:0],
+              $sformatf("%s: TAP BIST_STATUS %h, STATUS %h, BIST_PASS %h", what, tap_bits, status, pass));
       end
       if (paused)
         reg_write(ADDR_CTRL, 32'h1);
       drain(what);
     endtask
 
-    // Offsets from the start across the edge at which it takes effect. The
-    // outcome turns once from refused to run, and the sweep must see both.
+    // Offsets from the start across the edge at which it is judged. The
+    // outcome moves once through each of its three kinds, never back, and
+    // the sweep must see all three.
     task bist_sweep(bit over_tap, bit paused, int first, int last);
-      bit ran;
-      bit any_ran;
-      bit any_refused;
+      int outcome;
+      int previous;
+      bit seen[3];
       longint handshake;
+      string port;
       string what;
-      any_ran = 1'b0;
-      any_refused = 1'b0;
+      previous = REFUSED_AT_ONCE;
+      seen = '{default: 1'b0};
+      port = choose(over_tap, "TAP", "AHB-Lite");
       if (paused)
         reg_write(ADDR_CTRL, 32'h1);
       for (int offset = first; offset <= last; offset++) begin
-        string port;
-        port = choose(over_tap, "TAP", "AHB-Lite");
         what = $sformatf("%s start, descriptor offered %0d cycles after it%s", port, offset, choose(paused, ", paused", ""));
-        bist_meets_descriptor(offset, over_tap, paused, what, ran, handshake);
-        check(ran || !any_ran, $sformatf("%s: refused after a later offer let BIST run", what));
-        any_ran |= ran;
-        any_refused |= !ran;
+        bist_meets_descriptor(offset, over_tap, paused, what, outcome, handshake);
+        check(outcome >= previous, $sformatf("%s: BIST %s after an earlier offer saw it %s", what, outcome_name(outcome),
+                                             outcome_name(previous)));
+        previous = outcome;
+        seen[outcome] = 1'b1;
       end
-      check(any_ran && any_refused, $sformatf("%s starts: offsets %0d to %0d gave only %s", choose(over_tap, "TAP", "AHB-Lite"),
-                                              first, last, choose(any_ran, "runs", "refusals")));
+      for (int kind = REFUSED_AT_ONCE; kind <= STARTED; kind++)
+        check(seen[kind], $sformatf("%s starts%s: no offset from %0d to %0d saw BIST %s", port,
+                                    choose(paused, ", paused", ""), first, last, outcome_name(kind)));
       if (paused)
         reg_write(ADDR_CTRL, 32'h0);
     endtask
