@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=latency,pause_resume,pause_status",
+      "+test=latency,pause_resume,pause_status,pause_edges",
       "+test=bist,pause_bist",
       "+test=bist_fault +sram_fault=u_wave_table.g_bank[3] +sram_fault_everywhere_ns=4000",
       "+test=preempt,pause_preempt",

@@ -4080,6 +4080,116 @@ module wrc_tb;
       verify("resume");
     endtask
 
+    // One pause write at edge A with descriptors for empty queues offered
+    // from A + first on, one per edge, and a STATUS read at A + read_offset.
+    // A launch at P + 6 comes from a pick at P, so a read at A + 6 must
+    // then show bit 17 at 0; pick_checked records that such a read was made.
+    task pause_edge_case(int first, int count, int read_offset, inout bit pick_checked);
+      logic [127:0] descs[$];
+      longint taken[$];
+      longint launched[$];
+      longint write_edge;
+      longint resume_edge;
+      longint last_early;
+      bit stopped;
+      bit picked_at_p;
+      int urgent;
+      int after_resume;
+      string what;
+      what = $sformatf("pause with descriptors taken at A+%0d%s, STATUS at A+%0d", first,
+                       choose(count > 1, $sformatf(" to A+%0d", first + count - 1), ""), read_offset);
+      last_early = PAUSE_EFFECT + PAUSE_LAST_LAUNCH;
+      u_cu.hold = 1'b1;
+      for (int i = 0; i < count; i++)
+        descs.push_back(small_descriptor(3 + i, 2 + first + i));
+      check(model.queued_total() == 0, {what, ": queues not empty"});
+
+      // CTRL = 1 at A, the descriptors around it, then the resume
+      trace_start();
+      write_edge = model.now + 6;
+      fork
+        ctrl_script(1'b1, write_edge, read_offset - 1, 1, what);
+        begin
+          before_edge(write_edge + first, what);
+          foreach (descs[i])
+            push(descs[i]);
+        end
+      join
+      cycles(30);
+      check(u_ahb.address_edges[1] == write_edge + read_offset,
+            $sformatf("%s: STATUS read in cycle %0d, not %0d", what, u_ahb.address_edges[1], write_edge + read_offset));
+      stopped = u_ahb.results[1][STATUS_LAUNCHES_STOPPED];
+      u_ahb.add(NONSEQ, 1'b1, ADDR_CTRL, 32'h0);
+      resume_edge = model.now + 4;
+      script_at(resume_edge, what);
+      wait_launched(200, what);
+      trace_on = 1'b0;
+      foreach (descs[i]) begin
+        taken.push_back(accept_edge_of(descs[i]));
+        launched.push_back(launch_edge_of(descs[i]));
+      end
+      picked_at_p = launches_between(write_edge + last_early, write_edge + last_early) > 0;
+      $display("bench: %s: CTRL = 1 written in cycle %0d (P = %0d), descriptors taken in cycles%s and launched in cycles%s, STATUS read in cycle %0d has bit 17 = %0d, CTRL = 0 written in cycle %0d (Q = %0d)",
+               what, write_edge, write_edge + PAUSE_EFFECT, edge_list(taken, 0, model.now),
+               edge_list(launched, 0, model.now), write_edge + read_offset, stopped, resume_edge,
+               resume_edge + PAUSE_EFFECT);
+
+      // taken at A or A + 1: launched by P + 6 or held to the resume;
+      // taken at P or later: held to the resume
+      foreach (descs[i]) begin
+        longint offer;
+        offer = write_edge + first + i;
+        check(taken[i] == offer, $sformatf("%s: descriptor taken in cycle %0d, not %0d", what, taken[i], offer));
+        if (first + i < PAUSE_EFFECT)
+          check(launched[i] <= write_edge + last_early || launched[i] > resume_edge + PAUSE_EFFECT,
+                $sformatf("%s: descriptor taken in cycle %0d launched in cycle %0d, after P + 6 and before the resume",
+                          what, taken[i], launched[i]));
+        else
+          check(launched[i] > resume_edge + PAUSE_EFFECT,
+                $sformatf("%s: descriptor taken in cycle %0d, at or after P, launched in cycle %0d, before Q = %0d",
+                          what, taken[i], launched[i], resume_edge + PAUSE_EFFECT));
+      end
+      check(launches_between(write_edge + last_early + 1, resume_edge + PAUSE_EFFECT) == 0,
+            $sformatf("%s: launch between P + 6 and the resume", what));
+
+      // the most urgent held descriptor first after the resume
+      urgent = -1;
+      foreach (descs[i])
+        if (launched[i] > resume_edge)
+          urgent = i;
+      if (urgent >= 0) begin
+        after_resume = first_launch_index(resume_edge);
+        check(after_resume >= 0 && trace_launch_edges[after_resume] <= resume_edge + 9 &&
+              trace_launch_descs[after_resume] === descs[urgent],
+              $sformatf("%s: the descriptor taken in cycle %0d did not launch first by cycle %0d", what, taken[urgent],
+                        resume_edge + 9));
+      end
+
+      // bit 17: 1 from P + 5, 0 at A + 6 with a pick at P, 1 with nothing picked
+      if (read_offset >= PAUSE_EFFECT + PAUSE_STOPPED_BY)
+        check(stopped, $sformatf("%s: bit 17 is 0 in cycle %0d, 5 cycles after P", what, write_edge + read_offset));
+      else if (picked_at_p) begin
+        check(!stopped, $sformatf("%s: bit 17 is 1 in cycle %0d, before the launch of the pick at P in cycle %0d", what,
+                                  write_edge + read_offset, write_edge + last_early));
+        pick_checked = 1'b1;
+      end else if (first >= PAUSE_EFFECT)
+        check(stopped, $sformatf("%s: bit 17 is 0 in cycle %0d with nothing picked", what, write_edge + read_offset));
+      drain(what);
+    endtask
+
+    // ld_ handshakes at each edge from a pause write to 3 cycles after it
+    task test_pause_edges();
+      bit pick_checked;
+      pick_checked = 1'b0;
+      for (int read_offset = 6; read_offset <= 7; read_offset++) begin
+        for (int first = 0; first < 4; first++)
+          pause_edge_case(first, 1, read_offset, pick_checked);
+        pause_edge_case(0, 4, read_offset, pick_checked);
+      end
+      check(pick_checked, "pause edges: no launch at P + 6, so bit 17 at A + 6 was never checked against a pick at P");
+      verify("pause edges");
+    endtask
+
     // preemption while launches are paused
     task test_pause_preempt();
       longint write_edge;
@@ -4702,6 +4812,7 @@ module wrc_tb;
           "pause_resume": runs.test_pause_resume();
           "pause_preempt": runs.test_pause_preempt();
           "pause_bist": runs.test_pause_bist();
+          "pause_edges": runs.test_pause_edges();
           "ctrl": runs.test_ctrl();
           "id": runs.test_id();
           "bist_ld_edge": runs.test_bist_ld_edge();
