@@ -68,7 +68,7 @@
       "+test=preempt,pause_preempt",
       "+test=shortfall",
       "+test=registers,event_errors,event_errors_preempt,event_errors_reset,ctrl,id",
-      "+test=limits,pause_load",
+      "+test=limits,pause_load,pause_idle",
       "+test=reset_fclk,reset_tck",
       "+test=hazards,bist_ld_edge",
       "+test=random +seed=1"

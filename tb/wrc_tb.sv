@@ -4190,6 +4190,83 @@ module wrc_tb;
       verify("pause edges");
     endtask
 
+    // Descriptors held by a pause on a quiet block: no macro clock rises from
+    // IDLE_AFTER cycles after the last activity to the resume write, and the
+    // resume launches the most urgent head first
+    task test_pause_idle();
+      logic [127:0] queued[$];
+      longint write_edge;
+      longint quiet_from;
+      longint resume_edge;
+      longint first_rises;
+      longint rises;
+      longint count;
+      int contexts[3];
+      int priorities[3];
+      int first;
+      int previous;
+      string what;
+      contexts = '{4, 10, 13};
+      priorities = '{3, 6, 2};
+      what = "pause on a quiet block";
+      u_cu.hold = 1'b1;
+
+      // waves resident, then descriptors queued through a pause
+      for (int i = 0; i < 40; i++)
+        push(small_descriptor(i % 6, 1 + i % 3));
+      wait_launched(500, what);
+      count = model.launch_count;
+      write_ctrl(1'b1, write_edge);
+      for (int i = 0; i < 12; i++) begin
+        queued.push_back(small_descriptor(contexts[i % 3], priorities[i % 3]));
+        push(queued[i]);
+      end
+      cycles(30);
+      check(model.queued_total() == 12 && model.launch_count == count, {what, ": a queued descriptor launched"});
+      check_read(ADDR_STATUS, 32'h1 << STATUS_LAUNCHES_STOPPED, 32'h0003_0000, {what, ": STATUS"});
+
+      // every port quiet up to the resume write
+      quiet_from = last_activity;
+      while (model.now < quiet_from + IDLE_AFTER - 1)
+        @(negedge fclk);
+      first_rises = wrc_macro_clocks::rises;
+      resume_edge = quiet_from + IDLE_AFTER + 400;
+      trace_start();
+      u_ahb.add(NONSEQ, 1'b1, ADDR_CTRL, 32'h0);
+      fork
+        script_at(resume_edge, what);
+        begin
+          while (model.now < resume_edge - 1)
+            @(negedge fclk);
+          rises = wrc_macro_clocks::rises - first_rises;
+          check(last_activity == quiet_from, $sformatf("%s: activity in cycle %0d, during the quiet window", what,
+                                                       last_activity));
+        end
+      join
+      $display("bench: %s: last activity in cycle %0d, %0d macro clock rises in cycles %0d to %0d with 12 descriptors held, CTRL = 0 written in cycle %0d",
+               what, quiet_from, rises, quiet_from + IDLE_AFTER, resume_edge - 1, resume_edge);
+      check(rises == 0, $sformatf("%s: %0d macro clock rises with descriptors held by the pause", what, rises));
+
+      // the head of context 10 first, then the rest by priority
+      wait_launches(count + 12, 300, what);
+      first = first_launch_index(resume_edge);
+      $display("bench: %s: launches in cycles%s", what, edge_list(trace_launch_edges, resume_edge, model.now));
+      check(first >= 0 && trace_launch_edges[first] <= resume_edge + 9 && trace_launch_descs[first] === queued[1],
+            $sformatf("%s: the head of context 10 did not launch first by cycle %0d", what, resume_edge + 9));
+      previous = 7;
+      foreach (trace_launch_descs[i]) begin
+        check(desc_priority(trace_launch_descs[i]) <= previous,
+              $sformatf("%s: a priority-%0d descriptor launched in cycle %0d after one of priority %0d", what,
+                        desc_priority(trace_launch_descs[i]), trace_launch_edges[i], previous));
+        previous = desc_priority(trace_launch_descs[i]);
+      end
+      check(trace_launch_edges.size() == 12, $sformatf("%s: %0d launches after the resume, not 12", what,
+                                                     trace_launch_edges.size()));
+      trace_on = 1'b0;
+      drain(what);
+      verify(what);
+    endtask
+
     // preemption while launches are paused
     task test_pause_preempt();
       longint write_edge;
@@ -4813,6 +4890,7 @@ module wrc_tb;
           "pause_preempt": runs.test_pause_preempt();
           "pause_bist": runs.test_pause_bist();
           "pause_edges": runs.test_pause_edges();
+          "pause_idle": runs.test_pause_idle();
           "ctrl": runs.test_ctrl();
           "id": runs.test_id();
           "bist_ld_edge": runs.test_bist_ld_edge();
