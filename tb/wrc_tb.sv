@@ -4506,19 +4506,33 @@ module wrc_tb;
       u_ahb.run();
       check_read(ADDR_CTRL, 32'h1, '1, "CTRL after BUSY and IDLE transfers");
 
-      // reads right behind a write: at the data phase either value, then the new one
-      for (int value = 0; value < 2; value++) begin
-        u_ahb.add(NONSEQ, 1'b1, ADDR_CTRL, 32'(value));
-        u_ahb.add(NONSEQ, 1'b0, ADDR_CTRL, '0);
-        u_ahb.add(NONSEQ, 1'b0, ADDR_CTRL, '0);
-        u_ahb.run();
-        $display("bench: CTRL = %0d written in cycle %0d, read %h in cycle %0d and %h in cycle %0d", value,
-                 u_ahb.address_edges[0], u_ahb.results[1], u_ahb.address_edges[1], u_ahb.results[2],
-                 u_ahb.address_edges[2]);
-        check(u_ahb.results[2] === 32'(value), $sformatf("CTRL read %h in cycle %0d after writing %0d in cycle %0d",
-                                                        u_ahb.results[2], u_ahb.address_edges[2], value,
-                                                        u_ahb.address_edges[0]));
-      end
+      // A read in the bus's next transfer returns the value from before the
+      // write, and one a cycle later the written value. The second read of
+      // each script comes after the first one's wait state.
+      for (int value = 0; value < 2; value++)
+        for (int gap = 0; gap < 2; gap++) begin
+          longint write_at;
+          logic [31:0] expected;
+          reg_write(ADDR_CTRL, 32'(!value));
+          u_ahb.add(NONSEQ, 1'b1, ADDR_CTRL, 32'(value));
+          if (gap)
+            u_ahb.add(2'b00, 1'b0, ADDR_CTRL, '0);
+          u_ahb.add(NONSEQ, 1'b0, ADDR_CTRL, '0);
+          u_ahb.add(NONSEQ, 1'b0, ADDR_CTRL, '0);
+          u_ahb.run();
+          write_at = u_ahb.address_edges[0];
+          expected = gap ? 32'(value) : 32'(!value);
+          $display("bench: CTRL = %0d written in cycle %0d over %0d, read %h in cycle %0d and %h in cycle %0d", value,
+                   write_at, !value, u_ahb.results[1], u_ahb.address_edges[1], u_ahb.results[2],
+                   u_ahb.address_edges[2]);
+          check(u_ahb.address_edges[1] == write_at + 1 + gap,
+                $sformatf("CTRL read in cycle %0d, not %0d", u_ahb.address_edges[1], write_at + 1 + gap));
+          check(u_ahb.results[1] === expected,
+                $sformatf("CTRL read %h in cycle %0d after writing %0d over %0d in cycle %0d, expected %h",
+                          u_ahb.results[1], u_ahb.address_edges[1], value, !value, write_at, expected));
+          check(u_ahb.results[2] === 32'(value), $sformatf("CTRL read %h in cycle %0d after writing %0d in cycle %0d",
+                                                          u_ahb.results[2], u_ahb.address_edges[2], value, write_at));
+        end
 
       // tap_trst_n leaves CTRL and the pause; a read in its first cycle
       what = "CTRL across tap_trst_n";
