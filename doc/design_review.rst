@@ -543,8 +543,11 @@ run records (``runs/``) and the README.
      - A BIST start and an ``ld_`` handshake at the same edge had no
        specified outcome (row G7).
      - moderate
-     - The specification says that the descriptor is taken and the start
-       refused.
+     - The run of this case failed first: a start judged on a quiescent
+       block clears the done and pass bits and holds the ports for four
+       cycles, so a descriptor taken at that edge or the next is refused
+       at the second check and launches up to 11 cycles after its
+       handshake, in every release. The specification now states that.
      - ``test=bist_ld_edge``
    * - M11
      - The pause flop is not tested by scan, and a pause stuck at 1 would

@@ -352,8 +352,8 @@ Rules that hold at every moment:
 The launch latency, from the handshake on the ``ld_`` port to ``lc_valid``,
 is at most 8 cycles (7 in this design) when the context's queue was empty,
 no higher-priority context was picked in between, the context was not
-blocked, some CU fitted, and no BIST start held the ports in between (see
-Memory BIST).
+blocked, some CU fitted, launches were not paused (release 2.1) and no BIST
+start held the ports in between (see Memory BIST).
 
 A descriptor whose context's queue already holds 16 descriptors stays in
 the port register, and ``ld_ready`` is low until that queue has room. A
@@ -803,7 +803,8 @@ after the ``BIST_START`` write's address phase, or the ``fclk`` edge at
 which the TAP's synchronized request is first seen. If the block is not
 quiescent then, the start is refused and nothing else changes. If it is
 quiescent, the done, refused and pass bits clear, and the block holds its
-ports: ``ld_ready`` and ``pq_ready`` are low from cycle 1 after that edge.
+ports: ``ld_ready`` and ``pq_ready`` are still high in the cycle after that
+edge and low from cycle 2 after it.
 At cycle 4 after it (later while a ``CHARGE`` or ``RELEASE`` read is under
 way) the block checks quiescence again, starts the run, or refuses the
 start and releases the ports. A descriptor taken at the edge at which the
