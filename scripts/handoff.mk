@@ -64,7 +64,7 @@ views-release: $(RELEASE_VIEWS)
 
 # Committed copies of the release views and of the test maps, one folder and
 # one map document a release
-RELEASE_NAME ?= 2.0
+RELEASE_NAME ?= 2.1
 views-commit: $(RELEASE_VIEWS) $(MAPS_DIR)/test_maps.rst
 	@mkdir -p views/$(RELEASE_NAME)
 	cp $(RELEASE_VIEWS) views/$(RELEASE_NAME)/
