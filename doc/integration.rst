@@ -125,116 +125,117 @@ with the script of commit a12884e.
      - 5.3 to 53.8
      - ``ld_desc[4]``, ``u_intake.port_desc[4]``
      - 3.1 to 54.6
-     - not yet measured
+     - 5.3 to 53.8
    * - ``ld_``
      - out
      - 1 of 1
      - 16.1
      - ``ld_ready``
      - 18.1
-     - not yet measured
+     - 16.1
    * - ``pq_``
      - in
      - 25 of 33
      - 5.2 to 77.7
      - ``pq_req[18]``, ``u_preempt.taken_mask[6]``
      - 3.7 to 59.0
-     - not yet measured
+     - 5.2 to 77.7
    * - ``pq_``
      - out
      - 1 of 1
      - 14.6
      - ``pq_ready``
      - 54.4
-     - not yet measured
+     - 14.6
    * - ``lc_``
      - out
      - 139 of 139
      - 2.7 to 120.9
      - ``lc_desc[45]``, ``u_launch.lc_desc[45]``
      - 1.6 to 96.6
-     - not yet measured
+     - 2.7 to 120.9
    * - ``sv_``
      - in
      - 1 of 1
      - 2.7 to 35.9
      - ``sv_ready``, ``u_preempt.save_taken``
      - none within four gates
-     - not yet measured
+     - 2.7 to 35.9
    * - ``sv_``
      - out
      - 64 of 65
      - 1.8 to 56.1
      - ``sv_cmd[5]``, ``u_preempt.sv_cmd[5]``
      - 2.2 to 94.5
-     - not yet measured
+     - 1.8 to 56.1
    * - ``rt_``
      - in
      - 96 of 100
      - 29.2 to 85.2
      - ``rt_valid[2]``, ``g_lane[2].u_lane.arrived``
      - 37.0 to 100.9
-     - not yet measured
+     - 29.2 to 85.2
    * - ``rt_``
      - out
      - 4 of 4
      - 53.5 to 66.4
      - ``rt_credit[3]``
      - 59.0 to 68.8
-     - not yet measured
+     - 53.5 to 66.4
    * - ``ahb_``
      - in
      - 39 of 63
      - 84.6 to 136.3
      - ``ahb_haddr[2]``, ``u_regs.address_q[0]``
      - 83.1 to 160.4
-     - not yet measured
+     - 84.6 to 136.3
    * - ``ahb_``
      - out
      - 33 of 34
      - 91.0 to 174.3
      - ``ahb_hrdata[26]``, ``u_regs.hrdata_q[26]``
      - 30.2 to 183.7
-     - not yet measured
+     - 91.0 to 174.3
    * - ``tap_``
      - in
      - 2 of 2
      - 130.1 to 134.0
      - ``tap_tms``, ``u_tap.state_q[1]``
      - 41.1 to 53.4
-     - not yet measured
+     - 130.1 to 134.0
    * - ``tap_``
      - out
      - 1 of 1
      - 4.3 to 84.5
      - ``tap_tdo``, ``u_tap.tdo_q``
      - 32.5
-     - not yet measured
+     - 4.3 to 84.5
    * - ``scan_``
      - in
      - 36 of 49
      - 30.5 to 154.7
      - ``scan_en``, ``u_tap.u_status_sync.sync_out[17]`` (scan enable)
      - 14.8 to 100.0
-     - not yet measured
+     - 30.5 to 154.7
    * - ``scan_``
      - out
      - 47 of 48
      - 4.3 to 138.1
      - ``scan_out[47]``, ``u_tap.u_status_sync.sync_out[1]``
      - 5.2 to 84.4
-     - not yet measured
+     - 4.3 to 138.1
    * - ``rst_n``, ``tap_trst_n``
      - in
      - 2 of 2
      - 2.8 to 73.6
      - ``rst_n``, ``u_reset_sync.reset_n``
      - 2.8 to 103.1
-     - not yet measured
-
-Release 2.1 changes metal only and moves no cell, so its column must equal
-release 2.0's. It is to be filled from the 2.1 final DEF with
-``make port-distance PORT_DEF=<2.1 final DEF> PORT_NAME=release-2.1``.
+     - 2.8 to 73.6
+Release 2.1 changes metal only and moves no cell, so its column equals
+release 2.0's: ``make port-distance PORT_DEF=build/eco/flow/wrc_final.def
+PORT_NAME=release-2.1`` on the working build of the change (patch of commit 452a3a3, the
+release's) printed the same table line for
+line as on release 2.0's final DEF.
 The clock ports are left out, since their first gates are the clock tree.
 
 Thirty-three inputs and ``ahb_hresp`` reach no register in either release.
