@@ -231,11 +231,12 @@ with the script of commit a12884e.
      - ``rst_n``, ``u_reset_sync.reset_n``
      - 2.8 to 103.1
      - 2.8 to 73.6
+
 Release 2.1 changes metal only and moves no cell, so its column equals
 release 2.0's: ``make port-distance PORT_DEF=build/eco/flow/wrc_final.def
-PORT_NAME=release-2.1`` on the working build of the change (patch of commit 452a3a3, the
-release's) printed the same table line for
-line as on release 2.0's final DEF.
+PORT_NAME=release-2.1`` on the working build of the change (the patch of
+commit 452a3a3, which is the release's) printed the same table, line for
+line, as on release 2.0's final DEF.
 The clock ports are left out, since their first gates are the clock tree.
 
 Thirty-three inputs and ``ahb_hresp`` reach no register in either release.
