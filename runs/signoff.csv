@@ -45,3 +45,26 @@ wrc-eco1,setup_slack_ns,0.037144
 wrc-eco1,synth_cells,54395
 wrc-eco1,timed_endpoints,70351
 wrc-eco1,wire_length_um,562334
+wrc-eco2,bench_bist_cycles,1293
+wrc-eco2,bench_full_load_end_ns,17466
+wrc-eco2,bench_full_load_start_ns,16327
+wrc-eco2,bench_idle_end_ns,3834
+wrc-eco2,bench_idle_start_ns,834
+wrc-eco2,bench_launch_latency_cycles,7
+wrc-eco2,bench_launches_per_cycle,1
+wrc-eco2,bench_retires_per_cycle,4
+wrc-eco2,bench_save_latency_cycles,6
+wrc-eco2,cell_area_um2,9165.03
+wrc-eco2,core_area_um2,23094.7
+wrc-eco2,die_area_um2,23796.9
+wrc-eco2,die_aspect_ratio,2
+wrc-eco2,excepted_endpoints,362
+wrc-eco2,exceptions,10
+wrc-eco2,hold_slack_ns,0.014787
+wrc-eco2,max_delays_ns,1
+wrc-eco2,period_ns,1
+wrc-eco2,power_mw,72.4183
+wrc-eco2,setup_slack_ns,0.047581
+wrc-eco2,synth_cells,55221
+wrc-eco2,timed_endpoints,70354
+wrc-eco2,wire_length_um,558588
