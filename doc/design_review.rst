@@ -691,6 +691,47 @@ The rows of the release 2.0 plan were checked in its release run
    * - G9, G11, G13, G14
      - Documents only (``doc/plan-2.0.rst``, ``doc/interface.rst``).
 
+The rows of the ECO 2 plan were checked in the release run of release 2.1
+(``runs/release-2.1.rst``) and the trials before it (``runs/eco-2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - #
+     - result
+   * - M1
+     - ``equiv`` and ``rtl`` pass against the resynthesized netlist and the
+       RTL, and ``gatesim`` runs every bench line on the changed netlist,
+       ``test=pause_status`` and ``test=id`` included.
+   * - M2
+     - ``check-scan-shift`` on the changed netlist logs that the pause flop
+       holds 0 after the shift, and ``check-scan-pause-bad`` fails a copy
+       without the ``scan_en`` term (the flop holds x).
+   * - M3
+     - Hold +14.8 ps at FF in every mode, the same as release 2.0; the flop's
+       D pin had +57.4 ps at FF in the routing trial.
+   * - M4
+     - Setup +47.6 ps at SS in sign-off, the worst path now being the pick
+       enable's into ``u_intake.read_pointer[36]`` (+36.1 ps in the flow's own
+       reports, which time tied gate inputs jointly).
+   * - M5, M6, M7, M10
+     - ``test=ctrl``, ``test=pause_idle``, ``test=pause_edges`` and
+       ``test=bist_ld_edge`` pass on the RTL and both netlists.
+       ``test=bist_ld_edge`` failed first against the general statements of
+       the specification, which did not give this case's outcome; the
+       specification now gives it and the run checks it exactly.
+   * - M8
+     - Sign-off counts 206 rerouted nets against the bound of 293, set before
+       the first sign-off run of the change.
+   * - M9
+     - Every run of the change printed "release 2.0 base: final DEF sha256
+       93587c12... as released"; the check stops on a wrong hash.
+   * - M11
+     - Open: no production pattern or scan pattern set is made.
+   * - M12, M13
+     - Documents only (``doc/eco-2.rst``, ``doc/interface.rst``).
+
 Surviving mutants
 -----------------
 

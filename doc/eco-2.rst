@@ -174,7 +174,14 @@ Nets and masks
 ~~~~~~~~~~~~~~
 
 The patch adds 16 nets and changes the pins of 36: 23 release 2.0 signal
-nets and 13 tie nets of the spare clusters. The table gives each new net in
+nets and 13 tie nets of the spare clusters. The signal nets are the taps
+(``_017386_``, ``_017397_``, ``_026452_``, ``_043874_``, ``net104``,
+``net4418``, ``net13165``, ``_008991_``, ``_008990_``, ``_008931_``,
+``_008932_``, ``_008927_``, ``_027908_``, ``_026581_``, ``_036086_``,
+``net14231``, ``net9238``, ``net5061``), the three OR-tree inputs that the
+read terms take over (``_047647_``, ``_047692_``, ``_049422_``) and the two
+nets of the pick enable (``_026594_``, ``net2474``). Every one of them is
+routed again, with the new nets and the neighbours that the router moves. The table gives each new net in
 the routing trial below, with the worst setup slack through it at SS on
 extracted wires at 1.000 ns. The figures come from the flow's own timing
 session (``eco/report.tcl`` on the trial's final database, flow

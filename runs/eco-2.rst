@@ -82,7 +82,7 @@ Equivalence found a wrong tap
 The first sign-off run of the change (``--only equiv,rtl`` on T6's layout)
 failed ``equiv``:
 
-.. code-block:: none
+.. code-block:: text
 
    FAIL  equiv        5 of 6 items passed, 367 s
            fail registers: 2 of 9291 registers' next states differ from the
@@ -101,4 +101,58 @@ T7, ``equiv``, ``rtl`` and ``frozen`` passed (``--only equiv,rtl,frozen``,
 Sign-off
 --------
 
-To be completed with the sign-off run of the release.
+The release run (``runs/release-2.1.rst``) built T7's layout again from a
+clean checkout of cc95842: release 2.0 rebuilt from 62963a8 (final DEF
+``93587c12...`` as released) and the change on it gave the final DEF of the
+working build byte for byte (sha256 ``aa95ddb8...``). Sign-off of
+``signoff/wrc-eco2.toml`` passed every check; the figures of the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - setup at SS, func and bist (ps)
+     - +49.5
+     - +47.6
+   * - worst setup path
+     - ``u_preempt.lane_entry[14]``
+     - ``u_intake.read_pointer[36]`` through the pick enable's AND2 and
+       ``rebuffer2474``
+   * - hold at FF, every mode (ps)
+     - +14.8
+     - +14.8
+   * - clock skew, port registers' spread (ps)
+     - 22.6, 13.7
+     - 22.6, 13.7
+   * - cells added, removed, moved, resized
+     - (new layout)
+     - 0, 0, 0, 0
+   * - nets rerouted (bound 293)
+     - (new layout)
+     - 206
+   * - router markers, DRC markers beyond a stock block's
+     - 0, 0
+     - 0, 0
+   * - IR drop
+     - 1.58%
+     - 1.58%
+   * - idle power at SS (own check)
+     - 9.9%
+     - 9.9%
+
+Sign-off's setup on the pick path (+47.6 ps) is 11.5 ps above the flow's
+own +36.1 ps, most of it from the gates with tied inputs that the flow's
+final reports still time jointly (``runs/timing-01-own-and-signoff.rst``).
+The next paths are ``ld_ready`` (+51.4 ps), ``u_intake.blocked[7]``
+(+53.7 ps) and release 2.0's worst path, ``u_preempt.lane_entry[14]``.
+
+``scripts/def_changes.py`` on the same DEFs gives 36 nets with changed pins,
+155 rerouted with their pins unchanged and 16 new, on M1 to M7 and V1 to V6
+(``make check-metal-only``), 207 in all; sign-off's own count of rerouted
+nets is 206. The flow's own equivalence run proved the change's netlist
+equal to the RTL (478 s in the release run). ``make
+check-metal-only-bad`` and ``make check-scan-pause-bad`` refused their bad
+copies of the working build's final DEF and netlist, which is the
+release's layout.

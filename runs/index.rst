@@ -306,6 +306,28 @@ F1 to F4 are those of release 2.0 at 1.000 ns (``runs/speed-2.0.rst``).
      - 69,606 (sign-off's count)
      - 14,034
      - :doc:`release-2.0`
+   * - E2-T1 to T7
+     - ECO 2 trials on a copy of R16's database (T7: patch of 452a3a3)
+     - metal-only change, final reports
+     - +36.1 (flow's own, T7)
+     - 0
+     - +15.1 (flow's own)
+     - 0
+     - 0
+     - 69,606, no cell added or moved
+     - 14,034
+     - :doc:`eco-2`
+   * - R17
+     - cc95842 (release 2.1, ECO 2 on R16 rebuilt from 62963a8)
+     - metal-only change, sign-off of release 2.1 from a clean checkout
+     - +47.6
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 69,606 (sign-off's count)
+     - 14,034
+     - :doc:`release-2.1`
 
 Report sessions
 ---------------
