@@ -87,7 +87,7 @@ which no random pattern hit, and sign-off's equivalence refused
    * - ID version
      - read decode of word 0 and reset_n into input A of the OR5 in front
        of ``hrdata_q[8]``, which turns version 0x02 into 0x03. The decode
-       net also feeds seven other read bits, so a buffer next to it takes
+       net also feeds other read data bits, so a buffer next to it takes
        the long wire.
      - BUFx2 (``tracker_1``), AO221x1 (``tracker_2``)
 
