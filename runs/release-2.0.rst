@@ -276,12 +276,53 @@ again; the views and checks did), gave:
 
 Every check of the ECO configuration passed but ``record``: at 272d2b9,
 ``runs/signoff.csv`` has no rows for ``wrc-eco1``, because the release 1.1
-run recorded them and they were committed after it (97da852). So the
+run recorded them and they were committed after it (36cba7b). So the
 single release commit gives both final DEFs and passes every check whose
 inputs it holds; its ``record`` check needs the later file.
 
 ``make release-1.0-layout`` builds release 1.0's final DEF from 8549fa0 for
 the frozen check of this release; it gave ``daece4a8...`` again.
+
+The release targets now write the ``runs/signoff.csv`` of each release's
+record commit into the worktree before its ``make signoff`` (36cba7b for
+1.1, 96f9762 for 2.0) and pass ``THREADS`` on. Both runs below used
+``THREADS=4`` under ``taskset -c 4-7``, since the layout stages of the release
+commits take 8 threads from their own ``flow/settings.tcl``.
+``make release-1.1`` ran at 353211e in an empty build folder:
+
+.. code-block:: text
+
+   make release-1.1 THREADS=4 (worktree at 272d2b9, runs/signoff.csv of 36cba7b)
+   make signoff: exit 0 after 13051 s
+   SIGNOFF PASS wrc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS wrc-eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   PASS check-views (both layouts), check-scan-shift, check-x-reset, check-slvt, check-idle-power
+   PASS check-floorplan: 21 items on build/eco/flow/wrc_final.def
+   equiv: the netlist equals the RTL (31 s)
+   SAME flow/wrc_final.def sha256 daece4a8593332d68d9ac84b8391c85120f3585179ece77a61f601237330c9c1
+   SAME eco/flow/wrc_final.def sha256 a44ae4a17e08e4cfe0f8cae557ae1a89fe149e3d85e212ceacd002ce8266b3c4
+
+``make release-2.0`` ran at e94cfa3 on a copy of the build folder of this
+release run (``build/flow`` and release 1.0's tree) put into the new worktree's
+``build``. Synthesis ran again for the new thread count and gave the same
+netlist, so no layout stage ran. The first attempt gave SIGNOFF PASS and the
+same DEFs, but the scan-shift, reset and idle-power checks found no result,
+because the copied ``checks/cells/cells.f`` named the cell models by the
+absolute path of the earlier build folder. With that file deleted, so that
+make writes it again, the second attempt gave:
+
+.. code-block:: text
+
+   make release-2.0 THREADS=4 (worktree at 62963a8, runs/signoff.csv of 96f9762)
+   make signoff: exit 0 after 4762 s
+   SIGNOFF PASS wrc: 30 passed; not applicable: lock, antenna, levels, faults
+   PASS check-scan-shift, check-x-reset, check-slvt (6.0%), check-idle-power (9.9%), check-views
+   SAME flow/wrc_final.def sha256 93587c12e8641c8f2b8dec8639139708b475423eff41dec0001e16a5e2257368
+   SAME release-1.0/src/build/flow/wrc_final.def sha256 daece4a8593332d68d9ac84b8391c85120f3585179ece77a61f601237330c9c1
+
+``make release-2.0-layout`` on that tree found
+``build/release-2.0/src/build/flow/6_2_final.odb`` and ``wrc_final.def`` up
+to date. ``make release-1.0`` was not run again.
 
 What is open
 ------------

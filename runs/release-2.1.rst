@@ -142,7 +142,7 @@ Release 1.1 was rebuilt from its commit in another clone with
 ``make release-1.1``, which now takes ``runs/signoff.csv`` from its record
 commit 36cba7b: SIGNOFF PASS for ``wrc`` (29 passed) and ``wrc-eco1`` (30
 passed, ``record`` included), its own checks and equivalence passed, and
-both final DEFs were the released ones byte for byte (13,051 s). Not run in
-this release: the whole sign-off rebuilds of releases 1.0 and 2.0
-(``make release-1.0``, ``make release-2.0``); release 2.0's layout was
-rebuilt and compared by its final DEF's hash, not signed off again.
+both final DEFs were the released ones byte for byte (13,051 s). ``make release-2.0`` in that clone
+gave SIGNOFF PASS (30 passed, ``record`` included) and the released final
+DEFs (4,762 s, ``runs/release-2.0.rst``). Not run in this release: the
+whole sign-off rebuild of release 1.0 (``make release-1.0``).
