@@ -1,4 +1,4 @@
-# gatesyn script for wrc: gatesyn tools/synth.tcl, with its inputs from make's environment
+# gatesyn script for wrc and wrc20: gatesyn tools/synth.tcl, with its inputs from make's environment
 set lib_dir $::env(WRC_LIB_DIR)
 set out_dir $::env(WRC_SYNTH_DIR)
 set_thread_count $::env(WRC_THREADS)
@@ -23,7 +23,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DFF*_R DHL*
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
 # Design
-read_rtl -top wrc -parameter NumCu=$::env(WRC_NUM_CU) {*}$::env(WRC_RTL)
+set top $::env(WRC_TOP)
+set parameters {}
+foreach parameter $::env(WRC_PARAMETERS) {
+    lappend parameters -parameter $parameter
+}
+read_rtl -top $top {*}$parameters {*}$::env(WRC_RTL)
 
 # Registers
 # Registers keep their names and polarity so that sign-off's register
@@ -49,4 +54,4 @@ write_register_record $out_dir/registers.txt
 if {$::env(WRC_KEEP_UNITS)} {
     stat > $out_dir/units.rpt
 }
-write_netlist $out_dir/wrc.v
+write_netlist $out_dir/$top.v

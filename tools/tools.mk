@@ -9,7 +9,7 @@ PICTURE_TOOL ?= openroad
 define synthesize
 	@mkdir -p $(3)
 	WRC_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM WRC_SYNTH_DIR=$(3) WRC_THREADS=$(THREADS) \
-	WRC_SDC=$(2) WRC_RTL="$(1)" WRC_KEEP_UNITS=$(KEEP_UNITS) WRC_NUM_CU=$(NUM_CU) \
+	WRC_SDC=$(2) WRC_RTL="$(1)" WRC_KEEP_UNITS=$(KEEP_UNITS) WRC_TOP=$(TOP) WRC_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	$(SYNTH_TOOL) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(3)/synth.log || true
 endef
@@ -18,6 +18,7 @@ endef
 define layout_stage
 	@mkdir -p $(dir $(3)) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_NETLIST=$(2) FLOW_SDC=$(FLOW_SDC) FLOW_REPORTS=$(FLOW_DIR)/reports \
+	FLOW_TOP=$(TOP) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_TIMER_SETTINGS=$(TIMER_SETTINGS) \
 	$(LAYOUT_TOOL) -exit $(1) > $(FLOW_DIR)/logs/$(basename $(notdir $(3))).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/$(basename $(notdir $(3))).log; exit 1; }
 	@$(call unmatched_constraints,$(FLOW_DIR)/logs/$(basename $(notdir $(3))).log)
@@ -48,6 +49,7 @@ endef
 EQUIV_TOOL ?= eqcheck
 EQUIV_DIR ?= $(FLOW_DIR)/equiv
 EQUIV_NETLIST ?= $(SCAN_CHAINS_NETLIST)
+SCAN_CHAINS_LAST = $(shell echo $$(($(SCAN_CHAINS) - 1)))
 EQUIV_WALL := 900
 EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
                 $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
@@ -60,9 +62,9 @@ comma := ,
 define equiv_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/wrc.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'wrc'"; \
-	  echo "verilog_design2_top: 'wrc'"; \
+	  echo "  - ['in/$(TOP).v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
@@ -84,15 +86,15 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	mkdir -p $(EQUIV_DIR)/in
 
 # Reference without scan_out
-	$(SYNTH_TOOL) ref --top wrc $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 
 # Netlist copy with scan_out as a wire
 	sed -E -e '1,/\);/{/^ *scan_out,$$/d; s/, *scan_out\);/);/}' \
-	  -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/wrc.v
-	@if grep -qE "^ *(input|output) .*scan_out;|^ *scan_out[,)]" $(EQUIV_DIR)/in/wrc.v \
-	  || ! grep -qE "^ *wire (\[47:0\] )?scan_out;" $(EQUIV_DIR)/in/wrc.v; then \
+	  -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/$(TOP).v
+	@if grep -qE "^ *(input|output) .*scan_out;|^ *scan_out[,)]" $(EQUIV_DIR)/in/$(TOP).v \
+	  || ! grep -qE "^ *wire (\[$(SCAN_CHAINS_LAST):0\] )?scan_out;" $(EQUIV_DIR)/in/$(TOP).v; then \
 	  echo "equiv: scan_out is still a port of the netlist copy"; exit 1; fi
 	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
 	@$(call equiv_job,$(EQUIV_DIR)/job.yaml)
@@ -127,7 +129,7 @@ define merge_gds
 	  --output $(abspath $(FLOW_DIR))/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(abspath $(FLOW_DIR)) \
 	  > $(FLOW_DIR)/logs/klayout_tech.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/klayout_tech.log; exit 1; }
 	GDS_ALLOW_EMPTY='fakeregfile_.*' QT_QPA_PLATFORM=offscreen $(GDS_TOOL) -zz \
-	  -rd design_name=wrc -rd in_def=$(abspath $(1)) -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	  -rd design_name=$(TOP) -rd in_def=$(abspath $(1)) -rd in_files="$(GDS_CELLS)" -rd seal_file= \
 	  -rd out_file=$(abspath $(2)) -rd tech_file=$(abspath $(FLOW_DIR))/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds_merge.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/gds_merge.log; exit 1; }
@@ -146,7 +148,8 @@ endef
 
 # Hand-off reports: one laypnr session a mode and corner
 # $(call report_session,script,database,mode,corner,output,parasitics)
-REPORT_TIMER_SETTINGS := tools/report_timer.tcl
+TIMER_SETTINGS := tools/report_timer.tcl
+REPORT_TIMER_SETTINGS := $(TIMER_SETTINGS)
 
 define report_session
 	@mkdir -p $(dir $(5)) $(FLOW_DIR)/logs
@@ -161,7 +164,7 @@ endef
 # $(call mode_views,mode,corner,database,spef,sdc,liberty)
 define mode_views
 	@mkdir -p $(dir $(6)) $(FLOW_DIR)/logs
-	FLOW_INPUT=$(3) FLOW_SPEF=$(4) FLOW_SDC=$(5) FLOW_CORNER=$(2) FLOW_LIBRARY=wrc_$(1)_$(2) FLOW_OUTPUT=$(6) \
+	FLOW_INPUT=$(3) FLOW_SPEF=$(4) FLOW_SDC=$(5) FLOW_CORNER=$(2) FLOW_LIBRARY=$(TOP)_$(1)_$(2) FLOW_OUTPUT=$(6) \
 	$(LAYOUT_TOOL) -exit flow/mode_views.tcl > $(FLOW_DIR)/logs/views_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/views_$(1)_$(2).log; exit 1; }
 	@$(let FLOW_SDC,$(5),$(call unmatched_constraints,$(FLOW_DIR)/logs/views_$(1)_$(2).log))
