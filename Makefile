@@ -1,18 +1,49 @@
-# wrc: synthesis to a routed GDS, the checks of CI and the sign-off run
+# wrc and wrc20: synthesis to a routed GDS, the checks of CI and the sign-off run
 ROOT := $(CURDIR)
 BUILD := build
-FLOW_DIR := $(BUILD)/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
+# Blocks
+# BLOCK=wrc (the default) is the 16-CU block, BLOCK=wrc20 the 20-CU one. Both
+# share the RTL of the core, the constraints' base file and the flow's stage
+# scripts; each has its own settings, floorplan, pins, build folder and
+# sign-off configuration.
+BLOCK ?= wrc
+TOP := $(BLOCK)
+ifeq ($(BLOCK),wrc20)
+FLOW_DIR := $(BUILD)/wrc20/flow
+FLOW_SETTINGS := flow/wrc20/settings.tcl
+FLOORPLAN_SCRIPT := flow/wrc20/floorplan.tcl
+PINS_SCRIPTS := flow/wrc20/pins.tcl
+PORT_REGIONS_SCRIPT := flow/wrc20/port_regions.tcl
 RTL_FILES ?= rtl/wrc_pkg.sv $(filter-out rtl/wrc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_SDC := constraints/wrc_flow.sdc
-SDC_FILES := constraints/wrc_flow.sdc constraints/wrc_base.sdc
+SYNTH_PARAMETERS :=
+SCAN_CHAINS := 52
+SIGNOFF_CONFIG ?= signoff/wrc20.toml
+else ifeq ($(BLOCK),wrc)
+FLOW_DIR := $(BUILD)/flow
+FLOW_SETTINGS := flow/settings.tcl
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+PINS_SCRIPTS := flow/pins.tcl flow/pins_release_1.0.tcl
+PORT_REGIONS_SCRIPT :=
+RTL_FILES ?= rtl/wrc_pkg.sv $(filter-out rtl/wrc_pkg.sv rtl/wrc20.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_PARAMETERS = NumCu=$(NUM_CU)
+SCAN_CHAINS := 48
+SIGNOFF_CONFIG ?= signoff/wrc.toml
+else
+$(error BLOCK is wrc or wrc20, not $(BLOCK))
+endif
+FLOW_SDC := constraints/$(TOP)_flow.sdc
+export FLOW_TOP := $(TOP)
+export FLOW_SETTINGS
+export FLOW_TIMER_SETTINGS = $(TIMER_SETTINGS)
+SDC_FILES := $(FLOW_SDC) constraints/$(TOP)_base.sdc
 THREADS := 8
 KEEP_UNITS := 0
 NUM_CU ?= 16
 
-SYNTH_NETLIST := $(FLOW_DIR)/synth/wrc.v
+SYNTH_NETLIST := $(FLOW_DIR)/synth/$(TOP).v
 FLOORPLAN_DB := $(FLOW_DIR)/2_1_floorplan.odb
 PINS_DB := $(FLOW_DIR)/2_2_pins.odb
 POWER_GRID_DB := $(FLOW_DIR)/2_3_power_grid.odb
@@ -25,17 +56,17 @@ GLOBAL_PLACE_NETLIST := $(FLOW_DIR)/3_1_global_place.v
 SCAN_CHAINS_DEF := $(FLOW_DIR)/3_2_scan_chains.def
 SCAN_CHAINS_NETLIST := $(FLOW_DIR)/3_2_scan_chains.v
 SCAN_CHAINS_MAP := $(FLOW_DIR)/scan_chains.tsv
-PLACED_DEF := $(FLOW_DIR)/wrc_placed.def
-PICTURE := $(FLOW_DIR)/wrc_placed.png
+PLACED_DEF := $(FLOW_DIR)/$(TOP)_placed.def
+PICTURE := $(FLOW_DIR)/$(TOP)_placed.png
 CLOCK_TREE_DB := $(FLOW_DIR)/4_1_clock_tree.odb
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/5_1_global_route.odb
 ROUTED_DB := $(FLOW_DIR)/5_2_detail_route.odb
 ECO_DB := $(FLOW_DIR)/6_1_eco.odb
 FINAL_DB := $(FLOW_DIR)/6_2_final.odb
-FINAL_DEF := $(FLOW_DIR)/wrc_final.def
-FINAL_NETLIST := $(FLOW_DIR)/wrc_final.v
-FINAL_GDS := $(FLOW_DIR)/wrc_final.gds
-ROUTED_PICTURE := $(FLOW_DIR)/wrc_routed.png
+FINAL_DEF := $(FLOW_DIR)/$(TOP)_final.def
+FINAL_NETLIST := $(FLOW_DIR)/$(TOP)_final.v
+FINAL_GDS := $(FLOW_DIR)/$(TOP)_final.gds
+ROUTED_PICTURE := $(FLOW_DIR)/$(TOP)_routed.png
 
 .PHONY: all synth synth-counts synth-sizes floorplan pins power-grid scan global-place scan-chains place \
         ci-flow check-floorplan check-floorplan-bad check-scan-bad equiv early ci picture clock-tree \
@@ -66,17 +97,17 @@ endif
 # Content stamps
 # A stage reruns when the hash of its inputs changes, not their dates: the
 # stamp is rewritten only when the hash differs.
-settings = sed -n '/^\# $(1)$$/,/^$$/p' flow/settings.tcl
+settings = sed -n '/^\# $(1)$$/,/^$$/p' $(FLOW_SETTINGS)
 define stamp
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(filter-out FORCE,$^) $(1); $(2) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
-LAYOUT_COMMON := flow/setup.tcl $(SDC_FILES)
+LAYOUT_COMMON := flow/setup.tcl $(FLOW_SETTINGS) $(TIMER_SETTINGS) $(SDC_FILES)
 
 # Synthesis
 $(FLOW_DIR)/synth.stamp: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
-	$(call stamp,,echo threads $(THREADS) cus $(NUM_CU);)
+	$(call stamp,,echo threads $(THREADS) top $(TOP) parameters $(SYNTH_PARAMETERS);)
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth.stamp
 	$(call synthesize,$(RTL_FILES),$(FLOW_SDC),$(FLOW_DIR)/synth)
@@ -85,31 +116,31 @@ synth: $(SYNTH_NETLIST)
 
 # Cells per unit, from a run that keeps the units apart
 synth-counts:
-	$(MAKE) KEEP_UNITS=1 FLOW_DIR=$(BUILD)/counts $(BUILD)/counts/synth/wrc.v
+	$(MAKE) KEEP_UNITS=1 FLOW_DIR=$(BUILD)/counts $(BUILD)/counts/synth/$(TOP).v
 	@cat $(BUILD)/counts/synth/units.rpt
 
-# Cells at each accepted size (12, 16 and 20 CUs), for the choice of NUM_CU
+# Cells of the 16-CU core at each accepted size (12, 16 and 20 CUs)
 synth-sizes:
 	for size in 12 16 20; do \
-	  $(MAKE) NUM_CU=$$size FLOW_DIR=$(BUILD)/sizes/$$size $(BUILD)/sizes/$$size/synth/wrc.v || exit 1; \
+	  $(MAKE) BLOCK=wrc NUM_CU=$$size FLOW_DIR=$(BUILD)/sizes/$$size $(BUILD)/sizes/$$size/synth/wrc.v || exit 1; \
 	done
 
 ifneq ($(METAL_ECO),1)
 # Floorplan
-$(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW_DIR)/floorplan.stamp: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPT) $(LAYOUT_COMMON) FORCE
 	$(call stamp,,$(call settings,Run); $(call settings,Floorplan);)
 
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.stamp
-	$(call layout_stage,flow/floorplan.tcl,$(SYNTH_NETLIST),$@)
+	$(call layout_stage,$(FLOORPLAN_SCRIPT),$(SYNTH_NETLIST),$@)
 
 floorplan: $(SCAN_DB)
 
 # Pins
-$(FLOW_DIR)/pins.stamp: $(FLOORPLAN_DB) flow/pins.tcl flow/pins_release_1.0.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW_DIR)/pins.stamp: $(FLOORPLAN_DB) $(PINS_SCRIPTS) $(LAYOUT_COMMON) FORCE
 	$(call stamp,,$(call settings,Run);)
 
 $(PINS_DB): $(FLOW_DIR)/pins.stamp
-	$(call layout_stage,flow/pins.tcl,$(FLOORPLAN_DB),$@)
+	$(call layout_stage,$(firstword $(PINS_SCRIPTS)),$(FLOORPLAN_DB),$@)
 
 pins: $(PINS_DB)
 
@@ -131,12 +162,27 @@ $(SCAN_DB): $(FLOW_DIR)/scan.stamp
 
 scan: $(SCAN_DB)
 
+# Port registers at their edge, where the block has such a step
+ifneq ($(PORT_REGIONS_SCRIPT),)
+PORT_REGIONS_DB := $(FLOW_DIR)/2_5_port_regions.odb
+
+$(FLOW_DIR)/port_regions.stamp: $(SCAN_DB) $(PORT_REGIONS_SCRIPT) $(LAYOUT_COMMON) FORCE
+	$(call stamp,,$(call settings,Run); $(call settings,Floorplan);)
+
+$(PORT_REGIONS_DB): $(FLOW_DIR)/port_regions.stamp
+	$(call layout_stage,$(PORT_REGIONS_SCRIPT),$(SCAN_DB),$@)
+
+port-regions: $(PORT_REGIONS_DB)
+else
+PORT_REGIONS_DB := $(SCAN_DB)
+endif
+
 # Global placement
-$(FLOW_DIR)/global_place.stamp: $(SCAN_DB) flow/global_place.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW_DIR)/global_place.stamp: $(PORT_REGIONS_DB) flow/global_place.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,,$(call settings,Run); $(call settings,Routing); $(call settings,Placement);)
 
 $(GLOBAL_PLACE_DB) $(GLOBAL_PLACE_DEF) $(GLOBAL_PLACE_NETLIST) &: $(FLOW_DIR)/global_place.stamp
-	$(call layout_stage,flow/global_place.tcl,$(SCAN_DB),$(GLOBAL_PLACE_DB))
+	$(call layout_stage,flow/global_place.tcl,$(PORT_REGIONS_DB),$(GLOBAL_PLACE_DB))
 
 global-place: $(GLOBAL_PLACE_DB)
 
@@ -222,7 +268,7 @@ gds: $(FINAL_GDS)
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS)
 
 # The same check must refuse a copy of the layout with one intake macro turned
 # upside down, ld_valid moved to the south edge and the die 0.54 um wider,
@@ -233,7 +279,7 @@ check-floorplan-bad: $(BAD_SOURCE_DEF)
 	sed -e '/u_ram_low0/s/ FN ;/ S ;/' \
 	    -e '/- ld_valid /,/;/s/\(PLACED\|FIXED\) ( \([0-9]*\) [0-9]* ) N/\1 ( \2 42 ) N/' \
 	    -e 's/^DIEAREA ( 0 0 ) ( 218160 109080 ) ;/DIEAREA ( 0 0 ) ( 218700 109080 ) ;/' $< > $(BAD_DEF)
-	@if python3 scripts/check_floorplan.py --def $(BAD_DEF) --settings flow/settings.tcl --global > $(BAD_DEF).log; then \
+	@if python3 scripts/check_floorplan.py --def $(BAD_DEF) --settings $(FLOW_SETTINGS) --global > $(BAD_DEF).log; then \
 	  cat $(BAD_DEF).log; echo "check-floorplan-bad: the bad layout passed"; exit 1; fi
 	@grep "^FAIL" $(BAD_DEF).log
 	@grep -q "^FAIL macro orientation:.*u_ram_low0" $(BAD_DEF).log && grep -q "^FAIL pin sides:.*ld_valid on south" $(BAD_DEF).log \
@@ -246,7 +292,7 @@ check-floorplan-bad: $(BAD_SOURCE_DEF)
 BAD_SCAN_DEF := $(FLOW_DIR)/bad_scan_chains.def
 check-scan-bad: $(SCAN_CHAINS_DB)
 	$(call layout_stage,scripts/join_scan_chains.tcl,$(SCAN_CHAINS_DB),$(BAD_SCAN_DEF))
-	@if python3 scripts/check_floorplan.py --def $(BAD_SCAN_DEF) --settings flow/settings.tcl --global > $(BAD_SCAN_DEF).log; then \
+	@if python3 scripts/check_floorplan.py --def $(BAD_SCAN_DEF) --settings $(FLOW_SETTINGS) --global > $(BAD_SCAN_DEF).log; then \
 	  cat $(BAD_SCAN_DEF).log; echo "check-scan-bad: the bad chains passed"; exit 1; fi
 	@grep "^FAIL" $(BAD_SCAN_DEF).log
 	@grep -q "^FAIL scan chains:.*47 chains" $(BAD_SCAN_DEF).log && grep -q "^FAIL scan chain length:.*chain 0 " $(BAD_SCAN_DEF).log \
@@ -255,14 +301,13 @@ check-scan-bad: $(SCAN_CHAINS_DB)
 
 # CI: synthesis through scan stitching
 ci-flow: $(SCAN_CHAINS_DEF)
-	python3 scripts/check_floorplan.py --def $(SCAN_CHAINS_DEF) --settings flow/settings.tcl --global
+	python3 scripts/check_floorplan.py --def $(SCAN_CHAINS_DEF) --settings $(FLOW_SETTINGS) --global
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-scan-bad
 
 # Constraints and taps of the global placement, in every mode
-SIGNOFF_CONFIG ?= signoff/wrc.toml
 early: $(SCAN_CHAINS_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(SCAN_CHAINS_DEF) --out $(BUILD)/signoff/wrc.early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(SCAN_CHAINS_DEF) --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 
 # Every check of a landing; SIGNOFF_ONLY names the sign-off groups it runs
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
@@ -317,7 +362,7 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	$(call picture,$(FINAL_DEF),$@,M5 M6 M7 V5 V6)
 
 # The final layout with its spare cells highlighted
-SPARE_PICTURE := $(FLOW_DIR)/wrc_spares.png
+SPARE_PICTURE := $(FLOW_DIR)/$(TOP)_spares.png
 spare-picture: $(SPARE_PICTURE)
 
 $(SPARE_PICTURE): $(FINAL_DEF) flow/spare_picture.tcl
@@ -338,23 +383,23 @@ include scripts/ports.mk
 # corners loaded, every model takes the slow corner's clock-to-output times.
 # The models are written in functional mode without driving cells on the ports.
 VIEWS_DIR := $(FLOW_DIR)/views
-VIEWS_SDC := constraints/wrc_views.sdc
+VIEWS_SDC := constraints/$(TOP)_views.sdc
 VIEW_CORNERS := SS TT FF
-VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wrc_$(corner).lib $(VIEWS_DIR)/wrc_$(corner).spef)
-VIEW_CONSTRAINTS := $(foreach mode,func shift bist base,$(VIEWS_DIR)/wrc_$(mode).sdc)
-VIEW_FILES := $(VIEWS_DIR)/wrc.gds $(VIEWS_DIR)/wrc.lef $(VIEW_TIMING) $(VIEWS_DIR)/wrc.v $(VIEW_CONSTRAINTS)
+VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_CONSTRAINTS := $(foreach mode,func shift bist base,$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEW_TIMING) $(VIEWS_DIR)/$(TOP).v $(VIEW_CONSTRAINTS)
 
-$(VIEWS_DIR)/wrc.lef $(VIEWS_DIR)/wrc_SS.lib $(VIEWS_DIR)/wrc_SS.spef &: $(FINAL_DB) flow/views.tcl $(VIEWS_SDC) $(LAYOUT_COMMON)
-	$(call corner_views,SS,$(FINAL_DB),$(VIEWS_DIR)/wrc_SS.lib,$(VIEWS_SDC),$(VIEWS_DIR)/wrc.lef)
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_SS.spef &: $(FINAL_DB) flow/views.tcl $(VIEWS_SDC) $(LAYOUT_COMMON)
+	$(call corner_views,SS,$(FINAL_DB),$(VIEWS_DIR)/$(TOP)_SS.lib,$(VIEWS_SDC),$(VIEWS_DIR)/$(TOP).lef)
 
-$(VIEWS_DIR)/wrc_%.lib $(VIEWS_DIR)/wrc_%.spef: $(FINAL_DB) flow/views.tcl $(VIEWS_SDC) $(LAYOUT_COMMON)
-	$(call corner_views,$*,$(FINAL_DB),$(VIEWS_DIR)/wrc_$*.lib,$(VIEWS_SDC))
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DB) flow/views.tcl $(VIEWS_SDC) $(LAYOUT_COMMON)
+	$(call corner_views,$*,$(FINAL_DB),$(VIEWS_DIR)/$(TOP)_$*.lib,$(VIEWS_SDC))
 
-$(VIEWS_DIR)/wrc.gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS_DIR)/wrc.v: $(FINAL_NETLIST)
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -365,7 +410,7 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 .PHONY: views
 views: $(VIEW_FILES)
 	@for supply in VDD VSS; do \
-	  sed -n "/^  PIN $$supply$$/,/^  END $$supply$$/p" $(VIEWS_DIR)/wrc.lef | grep -q "LAYER M9" \
+	  sed -n "/^  PIN $$supply$$/,/^  END $$supply$$/p" $(VIEWS_DIR)/$(TOP).lef | grep -q "LAYER M9" \
 	    || { echo "views: $$supply has no M9 pin in the abstract"; exit 1; }; \
 	done
 	@ls -l $(VIEW_FILES)

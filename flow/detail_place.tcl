@@ -45,4 +45,4 @@ report_design_area > $reports/placed_area.rpt
 report_cell_usage > $reports/placed_cells.rpt
 
 write_db $::env(FLOW_OUTPUT)
-write_def [file join [file dirname $::env(FLOW_OUTPUT)] wrc_placed.def]
+write_def [file join [file dirname $::env(FLOW_OUTPUT)] ${top}_placed.def]

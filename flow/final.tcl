@@ -9,8 +9,8 @@ set out_dir [file dirname $::env(FLOW_OUTPUT)]
 # Hand-off files
 # They are written ahead of extraction, which drops the router's patches.
 write_db $::env(FLOW_OUTPUT)
-write_def $out_dir/wrc_final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL} $out_dir/wrc_final.v
+write_def $out_dir/${top}_final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL} $out_dir/${top}_final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 

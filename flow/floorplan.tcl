@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $::env(FLOW_NETLIST)
-link_design wrc
+link_design $top
 read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]

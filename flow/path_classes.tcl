@@ -124,7 +124,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_pat
     }
 }
 set file [open $::env(FLOW_OUTPUT) w]
-puts $file "# wrc: setup path classes, mode $mode at $corner, endpoints with slack below $limit ps"
+puts $file "# $top: setup path classes, mode $mode at $corner, endpoints with slack below $limit ps"
 puts $file "# database    $::env(FLOW_INPUT) ($stage)"
 puts $file "# parasitics  $parasitics"
 puts $file "# SDC         $::env(FLOW_SDC); 5% OCV, register files 10%"

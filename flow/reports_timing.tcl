@@ -8,10 +8,6 @@ if {[info exists ::env(FLOW_THREADS)]} {
     set_thread_count $::env(FLOW_THREADS)
 }
 
-# The layout tool's own timer settings, so that every gate is read as sign-off
-# reads it. The layout stages keep the tool's defaults.
-source $::env(FLOW_TIMER_SETTINGS)
-
 set database $::env(FLOW_INPUT)
 set report_dir [file dirname $::env(FLOW_OUTPUT)]
 set name ${mode}_$corner
@@ -58,8 +54,8 @@ if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $liberty_head -> voltage]
 
 proc header {file title} {
     global database parasitics corner voltage temperature mode
-    puts $file "# wrc: $title"
-    puts $file "# database    $database (netlist [file dirname $database]/wrc_final.v)"
+    puts $file "# $top: $title"
+    puts $file "# database    $database (netlist [file dirname $database]/${top}_final.v)"
     puts $file "# parasitics  $parasitics"
     puts $file "# corner      $corner, ASAP7 standard cells at $voltage V and $temperature C; register files from their typical view (0.7 V, 25 C)"
     puts $file "# mode        $mode, $::env(FLOW_SDC), propagated clocks"

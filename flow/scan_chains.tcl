@@ -374,7 +374,7 @@ puts "scan: scan_en tree of $tree_buffers buffers"
 # Chain map
 set map_file [file join [file dirname $::env(FLOW_OUTPUT)] scan_chains.tsv]
 set map [open $map_file w]
-puts $map "# Scan chains of wrc, ordered from scan_in to scan_out. Every flop drives the next one's SI from QN, so the data inverts at each stage."
+puts $map "# Scan chains of $top, ordered from scan_in to scan_out. Every flop drives the next one's SI from QN, so the data inverts at each stage."
 puts $map "chain\tposition\tflop\tclock"
 dict for {index flops} [lsort -stride 2 -integer -index 0 $chains] {
     set position 0

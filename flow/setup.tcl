@@ -1,5 +1,6 @@
 # Libraries and wire values, read by every stage
-source [file join [file dirname [info script]] settings.tcl]
+set top $::env(FLOW_TOP)
+source $::env(FLOW_SETTINGS)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $thread_count
 
@@ -44,3 +45,7 @@ proc load_stage {odb} {
 # Cells kept out of repair
 # DFFHQx4 has no scan twin. The platform's narrowest cells crowd the pins.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DFF*_R DFF*_SL}
+
+# Timer settings of the layout tool, so that the stages time every gate as
+# sign-off does
+source $::env(FLOW_TIMER_SETTINGS)

@@ -34,14 +34,15 @@ set spare_tie_pins 12
 
 # Clusters: regular expressions on a unit's register names, and how many
 # clusters share it (the lanes' names may carry escaped brackets)
-set spare_units {
-    tracker {{^u_tracker\.} {^u_event_check\.}} 4
-    lane0 {{^g_lane\\?\[0\\?\]\.}} 1
-    lane1 {{^g_lane\\?\[1\\?\]\.}} 1
-    lane2 {{^g_lane\\?\[2\\?\]\.}} 1
-    lane3 {{^g_lane\\?\[3\\?\]\.}} 1
-    regs {{^u_regs\.}} 2
-}
+set core [string map {. \\.} $instance_prefix]
+set spare_units [subst -nocommands -nobackslashes {
+    tracker {{^${core}u_tracker\.} {^${core}u_event_check\.}} 4
+    lane0 {{^${core}g_lane\\?\[0\\?\]\.}} 1
+    lane1 {{^${core}g_lane\\?\[1\\?\]\.}} 1
+    lane2 {{^${core}g_lane\\?\[2\\?\]\.}} 1
+    lane3 {{^${core}g_lane\\?\[3\\?\]\.}} 1
+    regs {{^${core}u_regs\.}} 2
+}]
 
 proc spare_master {name} {
     set master [[ord::get_db] findMaster $name]

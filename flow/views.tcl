@@ -16,8 +16,8 @@ if {[info exists ::env(FLOW_ABSTRACT)]} {
 # Parasitics
 # The extraction rules hold one model, so the files of the three corners agree.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/wrc_$corner.spef
-read_spef -corner $corner $views/wrc_$corner.spef
+write_spef $views/${top}_$corner.spef
+read_spef -corner $corner $views/${top}_$corner.spef
 
 # Timing model
 # The SDC is read after the parasitics, so that the port budgets start from the
@@ -25,4 +25,4 @@ read_spef -corner $corner $views/wrc_$corner.spef
 read_sdc $::env(FLOW_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -corner $corner -library_name wrc_$corner $::env(FLOW_OUTPUT)
+write_timing_model -corner $corner -library_name ${top}_$corner $::env(FLOW_OUTPUT)

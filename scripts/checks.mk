@@ -61,18 +61,18 @@ check-scan-shift: $(SCAN_NETLISTS) $(SCAN_CHAINS_MAP) $(CELL_MODEL_DIR)/cells.f
 
 # A copy of the stitched netlist with the SI pins of chain 5's flop 20 and
 # chain 6's flop 100 swapped must fail on both chains.
-BAD_SCAN_NETLIST := $(SCAN_DIR)/bad/wrc_swapped.v
+BAD_SCAN_NETLIST := $(SCAN_DIR)/bad/$(TOP)_swapped.v
 check-scan-shift-bad: $(SCAN_CHAINS_NETLIST) $(SCAN_CHAINS_MAP) $(CELL_MODEL_DIR)/cells.f
 	@mkdir -p $(SCAN_DIR)/bad
 	python3 scripts/scan_lengths.py $(SCAN_CHAINS_MAP) $(SCAN_DIR)/bad/lengths.hex
 	python3 tests/cases/swap_scan_inputs.py $(SCAN_CHAINS_NETLIST) $(SCAN_CHAINS_MAP) $(BAD_SCAN_NETLIST) --flops 5:20 6:100
-	$(call file_list,$(SCAN_DIR)/bad/wrc_swapped.f,$(MACRO_MODELS) $(BAD_SCAN_NETLIST) scripts/scan_shift_tb.sv)
-	-timeout $(CHECK_WALL) $(call gate_sim,$(SCAN_DIR)/bad/wrc_swapped.f,scan_shift_tb,+lengths=$(SCAN_DIR)/bad/lengths.hex,$(SCAN_DIR)/bad/wrc_swapped.log)
+	$(call file_list,$(SCAN_DIR)/bad/$(TOP)_swapped.f,$(MACRO_MODELS) $(BAD_SCAN_NETLIST) scripts/scan_shift_tb.sv)
+	-timeout $(CHECK_WALL) $(call gate_sim,$(SCAN_DIR)/bad/$(TOP)_swapped.f,scan_shift_tb,+lengths=$(SCAN_DIR)/bad/lengths.hex,$(SCAN_DIR)/bad/$(TOP)_swapped.log)
 	@if python3 scripts/sim_verdict.py --check check-scan-shift --what "swapped SI pins" \
-	    $(BAD_SCAN_NETLIST)=$(SCAN_DIR)/bad/wrc_swapped.log; then \
+	    $(BAD_SCAN_NETLIST)=$(SCAN_DIR)/bad/$(TOP)_swapped.log; then \
 	  echo "check-scan-shift-bad: the broken chains passed"; exit 1; fi
-	@grep -E "^chain (5|6):" $(SCAN_DIR)/bad/wrc_swapped.log
-	@test $$(grep -cE "^chain (5|6):" $(SCAN_DIR)/bad/wrc_swapped.log) -eq 2 \
+	@grep -E "^chain (5|6):" $(SCAN_DIR)/bad/$(TOP)_swapped.log
+	@test $$(grep -cE "^chain (5|6):" $(SCAN_DIR)/bad/$(TOP)_swapped.log) -eq 2 \
 	  || { echo "check-scan-shift-bad: refused, but not for chains 5 and 6"; exit 1; }
 	@echo "check-scan-shift-bad: refused as expected"
 
@@ -101,14 +101,14 @@ check-x-reset: $(RESET_NETLISTS) $(CELL_MODEL_DIR)/cells.f
 
 # A copy of the synthesized netlist whose preemption root gate stays closed
 # through reset must fail even in the order that the design passes.
-BAD_RESET_NETLIST := $(RESET_DIR)/bad/wrc_closed_gate.v
+BAD_RESET_NETLIST := $(RESET_DIR)/bad/$(TOP)_closed_gate.v
 check-x-reset-bad: $(SYNTH_NETLIST) $(CELL_MODEL_DIR)/cells.f
 	@mkdir -p $(RESET_DIR)/bad
 	python3 tests/cases/close_root_gate.py $(SYNTH_NETLIST) $(BAD_RESET_NETLIST) --gate u_gate_preempt.u_icg
-	$(call file_list,$(RESET_DIR)/bad/wrc_closed_gate.f,$(MACRO_MODELS) $(BAD_RESET_NETLIST) scripts/reset_x_tb.sv)
-	-timeout $(CHECK_WALL) $(call gate_sim,$(RESET_DIR)/bad/wrc_closed_gate.f,reset_x_tb,+order=tap_first,$(RESET_DIR)/bad/wrc_closed_gate.log)
+	$(call file_list,$(RESET_DIR)/bad/$(TOP)_closed_gate.f,$(MACRO_MODELS) $(BAD_RESET_NETLIST) scripts/reset_x_tb.sv)
+	-timeout $(CHECK_WALL) $(call gate_sim,$(RESET_DIR)/bad/$(TOP)_closed_gate.f,reset_x_tb,+order=tap_first,$(RESET_DIR)/bad/$(TOP)_closed_gate.log)
 	@if python3 scripts/sim_verdict.py --check check-x-reset --what "closed root gate" \
-	    "$(BAD_RESET_NETLIST)(tap_first)=$(RESET_DIR)/bad/wrc_closed_gate.log"; then \
+	    "$(BAD_RESET_NETLIST)(tap_first)=$(RESET_DIR)/bad/$(TOP)_closed_gate.log"; then \
 	  echo "check-x-reset-bad: the closed gate passed"; exit 1; fi
 	@echo "check-x-reset-bad: refused as expected"
 
@@ -139,7 +139,7 @@ check-slvt-bad: $(PLACED_DEF)
 POWER_STAGE := $(if $(wildcard $(FINAL_DB)),final,placed)
 POWER_DIR := $(CHECK_DIR)/power/$(POWER_STAGE)
 POWER_DB := $(if $(filter final,$(POWER_STAGE)),$(FINAL_DB),$(PLACED_DB))
-POWER_NETLIST := $(if $(filter final,$(POWER_STAGE)),$(FINAL_NETLIST),$(CHECK_DIR)/power/placed/wrc_placed.v)
+POWER_NETLIST := $(if $(filter final,$(POWER_STAGE)),$(FINAL_NETLIST),$(CHECK_DIR)/power/placed/$(TOP)_placed.v)
 POWER_ACTIVITY := $(POWER_DIR)/windows.txt
 POWER_DUMPS := $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd
 POWER_CORNERS := SS TT
@@ -149,7 +149,7 @@ POWER_THREADS := 2
 IDLE_LIMIT := 15
 FCLK_PERIOD_NS := 1.0
 
-$(CHECK_DIR)/power/placed/wrc_placed.v: $(PLACED_DB) scripts/write_netlist.tcl
+$(CHECK_DIR)/power/placed/$(TOP)_placed.v: $(PLACED_DB) scripts/write_netlist.tcl
 	$(call layout_stage,scripts/write_netlist.tcl,$(PLACED_DB),$@)
 
 # Activity runs
@@ -166,7 +166,7 @@ $(POWER_ACTIVITY) $(POWER_DUMPS) &: $(POWER_NETLIST) $(CELL_MODEL_DIR)/cells.f $
 	python3 scripts/power_windows.py $(POWER_DIR)/idle.log $(POWER_DIR)/workload.log $(POWER_ACTIVITY)
 
 # Power of both windows at one corner
-POWER_SDC := constraints/wrc_func.sdc
+POWER_SDC := constraints/$(TOP)_func.sdc
 POWER_SCOPE := power_dump_tb/bench/dut
 
 $(POWER_DIR)/power_%.txt: $(POWER_ACTIVITY) $(POWER_DB) scripts/idle_power.tcl $(POWER_SDC) $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)

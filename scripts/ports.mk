@@ -11,7 +11,7 @@ PORT_DISTANCE = python3 scripts/port_distance.py $(1) --lef $(PORT_LEFS)
 .PHONY: port-distance port-paths check-port-distance check-port-distance-bad
 
 # Table of any placed or routed DEF:
-#   make port-distance PORT_DEF=path/to/wrc_final.def PORT_NAME=release-2.1
+#   make port-distance PORT_DEF=path/to/$(TOP)_final.def PORT_NAME=release-2.1
 port-distance: $(PORT_DEF) scripts/port_distance.py
 	@mkdir -p $(PORT_DIR)
 	@$(call PORT_DISTANCE,$(PORT_DEF)) $(PORT_OPTIONS) > $(PORT_DIR)/$(PORT_NAME).txt; \
@@ -25,12 +25,12 @@ PORT_PATHS_DB ?= $(FINAL_DB)
 PORT_PATHS_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
 PORT_PATHS_MODE := func
 PORT_PATHS_CORNER := SS
-PORT_PATHS_SDC := constraints/wrc_$(PORT_PATHS_MODE).sdc
+PORT_PATHS_SDC := constraints/$(TOP)_$(PORT_PATHS_MODE).sdc
 PORT_PATHS_THREADS := 4
 PORT_PATHS := $(PORT_DIR)/$(PORT_NAME)_paths_$(PORT_PATHS_MODE)_$(PORT_PATHS_CORNER).tsv
 
 port-paths: $(PORT_DEF) $(PORT_PATHS_DB) $(PORT_PATHS_SPEF) scripts/port_distance.py flow/port_paths.tcl \
-            flow/setup.tcl constraints/wrc_base.sdc $(PORT_PATHS_SDC)
+            flow/setup.tcl constraints/$(TOP)_base.sdc $(PORT_PATHS_SDC)
 	@mkdir -p $(PORT_DIR)
 	$(call PORT_DISTANCE,$(PORT_DEF)) --paths $(PORT_DIR)/$(PORT_NAME)_rows.tsv > /dev/null
 	$(call port_paths,$(PORT_PATHS_DB),$(PORT_PATHS_SPEF),$(PORT_DIR)/$(PORT_NAME)_rows.tsv,$(PORT_PATHS))

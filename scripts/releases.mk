@@ -3,6 +3,7 @@
 # make release-1.0   release 1.0 (fclk 937.5 MHz, function 1.0)
 # make release-1.1   release 1.1 (release 1.0 layout plus ECO 1, function 1.1)
 # make release-2.0   release 2.0 (fclk 1,000 MHz, function 1.1, new layout)
+# make release-2.1   release 2.1 (release 2.0 layout plus ECO 2, function 2.1)
 #
 # Each target checks its release commit out as a git worktree in a folder of
 # its own, build/release-N/src (with its own build folder inside), writes the
@@ -36,11 +37,13 @@
 RELEASE_1.0_COMMIT := 8549fa04fdd9813c2736e8e623dda36a2f572006
 RELEASE_1.1_COMMIT := 272d2b984d648afc715e3b64ad991ac4c37d2ee6
 RELEASE_2.0_COMMIT := 62963a8196f4f092246d0c72d0e7a10bfd8d0480
+RELEASE_2.1_COMMIT := cc9584216950bf371c75e0ef8387dfda69f8ec29
 
 # Record commits, whose runs/signoff.csv holds the rows of each release run
 RELEASE_1.0_RECORD := 17e58dc96a641f3193020ee45c96d6b617b2790f
 RELEASE_1.1_RECORD := 36cba7b7ade5cb43b49d75e3edb00afcebebe5ce
 RELEASE_2.0_RECORD := 96f9762916cbc3be1802a89b95cfb35ffdfebb44
+RELEASE_2.1_RECORD := 42a38bc8c8e09c1d92b7748c8e8836b868e1490e
 
 # Final DEFs of the release runs (runs/release-1.0.rst, runs/release-1.1.rst,
 # doc/test_maps-2.0.rst). Release 2.0's sign-off also builds release 1.0's
@@ -50,12 +53,14 @@ RELEASE_1.1_DEFS := flow/wrc_final.def=daece4a8593332d68d9ac84b8391c85120f358517
                     eco/flow/wrc_final.def=a44ae4a17e08e4cfe0f8cae557ae1a89fe149e3d85e212ceacd002ce8266b3c4
 RELEASE_2.0_DEFS := flow/wrc_final.def=93587c12e8641c8f2b8dec8639139708b475423eff41dec0001e16a5e2257368 \
                     release-1.0/src/build/flow/wrc_final.def=daece4a8593332d68d9ac84b8391c85120f3585179ece77a61f601237330c9c1
+RELEASE_2.1_DEFS := eco/flow/wrc_final.def=aa95ddb8ccf947d9d326399ef29dc8cdb2e7ded46d10b4cf1fbd5f6179db285c \
+                    release-2.0/src/build/flow/wrc_final.def=93587c12e8641c8f2b8dec8639139708b475423eff41dec0001e16a5e2257368
 
 RELEASE_1.0_LAYOUT := $(BUILD)/release-1.0/src/build/flow/wrc_final.def
 RELEASE_2.0_DB := $(BUILD)/release-2.0/src/build/flow/6_2_final.odb
 RELEASE_2.0_LAYOUT := $(BUILD)/release-2.0/src/build/flow/wrc_final.def
 
-.PHONY: release-1.0 release-1.1 release-2.0 release-1.0-layout release-2.0-layout
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-1.0-layout release-2.0-layout equiv-release-2.1
 
 # The release's tree is a detached git worktree at its commit, so that the
 # scripts that name the commit (the test maps, the package manifest) find it.
@@ -107,7 +112,17 @@ release-$(1): $$(BUILD)/release-$(1)/src.stamp
 	    done; } | tee $$(BUILD)/release-$(1)/result.txt
 	@grep -q "^make signoff: exit 0 " $$(BUILD)/release-$(1)/result.txt && ! grep -q "^DIFFERS" $$(BUILD)/release-$(1)/result.txt
 endef
-$(foreach r,1.0 1.1 2.0,$(eval $(call release_signoff,$(r))))
+$(foreach r,1.0 1.1 2.0 2.1,$(eval $(call release_signoff,$(r))))
+
+# The 16-CU synthesis of this tree against release 2.1's RTL: the shared RTL
+# may change for wrc20 only in ways that leave the 16-CU block as released.
+RELEASE_2.1_RTL := $(BUILD)/release-2.1-rtl
+equiv-release-2.1:
+	rm -rf $(RELEASE_2.1_RTL)
+	mkdir -p $(RELEASE_2.1_RTL)
+	git archive $(RELEASE_2.1_COMMIT) rtl | tar -x -C $(RELEASE_2.1_RTL)
+	$(MAKE) --no-print-directory BLOCK=wrc equiv EQUIV_NETLIST=$(BUILD)/flow/synth/wrc.v EQUIV_DIR=$(BUILD)/equiv-release-2.1 \
+	  RTL_FILES="$(RELEASE_2.1_RTL)/rtl/wrc_pkg.sv $$(ls $(RELEASE_2.1_RTL)/rtl/*.sv | grep -v /wrc_pkg.sv | tr '\n' ' ')"
 
 # The pin list of the pin stage, generated from the release 1.0 layout. The
 # target writes it anew and compares it with the committed copy.

@@ -19,13 +19,13 @@ TIMING_REPORTS := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNE
 report_mode = $(word 1,$(subst _, ,$(1)))
 report_corner = $(word 2,$(subst _, ,$(1)))
 
-$(REPORT_PORT_GROUPS): signoff/wrc.limits.toml scripts/port_groups.py
+$(REPORT_PORT_GROUPS): signoff/$(TOP).limits.toml scripts/port_groups.py
 	@mkdir -p $(dir $@)
 	python3 scripts/port_groups.py $< --mode func > $@
 
-$(TIMING_REPORT_DIR)/timing_%.rpt: private FLOW_SDC = constraints/wrc_$(call report_mode,$*).sdc
-$(TIMING_REPORT_DIR)/timing_%.rpt: $(FINAL_DB) flow/reports_timing.tcl flow/setup.tcl $(foreach mode,$(REPORT_MODES),constraints/wrc_$(mode).sdc) \
-                                   constraints/wrc_base.sdc $(REPORT_PORT_GROUPS) $(REPORT_SPEFS) $(REPORT_TIMER_SETTINGS)
+$(TIMING_REPORT_DIR)/timing_%.rpt: private FLOW_SDC = constraints/$(TOP)_$(call report_mode,$*).sdc
+$(TIMING_REPORT_DIR)/timing_%.rpt: $(FINAL_DB) flow/reports_timing.tcl flow/setup.tcl $(foreach mode,$(REPORT_MODES),constraints/$(TOP)_$(mode).sdc) \
+                                   constraints/$(TOP)_base.sdc $(REPORT_PORT_GROUPS) $(REPORT_SPEFS) $(REPORT_TIMER_SETTINGS)
 	$(call report_session,flow/reports_timing.tcl,$(FINAL_DB),$(call report_mode,$*),$(call report_corner,$*),$@,$(SIGNOFF_DIR)/parasitics/$(call report_corner,$*).spef)
 
 timing-reports: $(TIMING_REPORTS)
@@ -40,7 +40,7 @@ timing-reports: $(TIMING_REPORTS)
 # The activity runs and the per-corner sessions are those of check-idle-power.
 power-reports: $(POWER_FIGURES) scripts/power_report.py
 	@test "$(POWER_STAGE)" = final || { echo "power-reports: no final database in $(FLOW_DIR)"; exit 1; }
-	python3 scripts/power_report.py $(POWER_FIGURES) --windows $(POWER_ACTIVITY) --limits signoff/wrc.limits.toml \
+	python3 scripts/power_report.py $(POWER_FIGURES) --windows $(POWER_ACTIVITY) --limits signoff/$(TOP).limits.toml \
 	  --limit $(IDLE_LIMIT) --netlist $(POWER_NETLIST) --period-ns $(FCLK_PERIOD_NS) --out $(POWER_REPORT_DIR)
 	@column -t $(POWER_REPORT_DIR)/summary.tsv
 
@@ -55,10 +55,10 @@ PATH_CLASSES := $(foreach stage,placed routed,$(foreach mode,func bist,$(PATH_CL
 $(PATH_CLASS_DIR)/placed_%.tsv: export FLOW_STAGE = placed
 $(PATH_CLASS_DIR)/routed_%.tsv: export FLOW_STAGE = routed
 $(PATH_CLASS_DIR)/%.tsv: export FLOW_LIMIT_PS = $(PATH_CLASS_LIMIT)
-$(PATH_CLASS_DIR)/%.tsv: private FLOW_SDC = constraints/wrc_$(lastword $(subst _, ,$*)).sdc
-$(PATH_CLASS_DIR)/placed_%.tsv: $(PLACED_DB) flow/path_classes.tcl flow/setup.tcl constraints/wrc_base.sdc constraints/wrc_%.sdc
+$(PATH_CLASS_DIR)/%.tsv: private FLOW_SDC = constraints/$(TOP)_$(lastword $(subst _, ,$*)).sdc
+$(PATH_CLASS_DIR)/placed_%.tsv: $(PLACED_DB) flow/path_classes.tcl flow/setup.tcl constraints/$(TOP)_base.sdc constraints/$(TOP)_%.sdc
 	$(call report_session,flow/path_classes.tcl,$(PLACED_DB),$*,SS,$@)
-$(PATH_CLASS_DIR)/routed_%.tsv: $(FINAL_DB) flow/path_classes.tcl flow/setup.tcl constraints/wrc_base.sdc constraints/wrc_%.sdc
+$(PATH_CLASS_DIR)/routed_%.tsv: $(FINAL_DB) flow/path_classes.tcl flow/setup.tcl constraints/$(TOP)_base.sdc constraints/$(TOP)_%.sdc
 	$(call report_session,flow/path_classes.tcl,$(FINAL_DB),$*,SS,$@)
 
 path-classes: $(PATH_CLASSES)
@@ -68,8 +68,8 @@ path-classes: $(PATH_CLASSES)
 CLOCK_SPREAD := $(REPORT_DIR)/clock_spread_SS.txt
 
 .PHONY: clock-spread
-$(CLOCK_SPREAD): private FLOW_SDC = constraints/wrc_func.sdc
-$(CLOCK_SPREAD): $(FINAL_DB) flow/clock_spread.tcl flow/setup.tcl constraints/wrc_base.sdc constraints/wrc_func.sdc
+$(CLOCK_SPREAD): private FLOW_SDC = constraints/$(TOP)_func.sdc
+$(CLOCK_SPREAD): $(FINAL_DB) flow/clock_spread.tcl flow/setup.tcl constraints/$(TOP)_base.sdc constraints/$(TOP)_func.sdc
 	$(call report_session,flow/clock_spread.tcl,$(FINAL_DB),func,SS,$@)
 
 clock-spread: $(CLOCK_SPREAD)

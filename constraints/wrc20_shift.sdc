@@ -1,0 +1,3 @@
+# Scan shift at 100 MHz
+set wrc_mode shift
+source [file join [file dirname [info script]] wrc20_base.sdc]
