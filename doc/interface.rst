@@ -10,8 +10,10 @@ priority. Everything a user of the block can observe is specified here: the
 ports, the packet layouts, the registers, the order of events where requests
 meet on one resource, and the behaviour across resets.
 
-The figures below are for ``NUM_CU`` = 16, the built configuration. Port
-widths do not depend on ``NUM_CU``.
+The figures below are for ``NUM_CU`` = 16, the ``wrc`` block. The block
+``wrc20`` is the same design at ``NUM_CU`` = 20, for shader engines of 20 CUs;
+the section The 20-CU block wrc20 lists what differs. Port widths do not
+depend on ``NUM_CU``, except the scan ports of ``wrc20``.
 
 This text covers releases 1.0, 1.1, 2.0 and 2.1. Release 1.1 adds the report of
 retire-event protocol errors (the ``EVENT_ERROR`` register, ``STATUS`` bit 7
@@ -924,3 +926,86 @@ write of one entry happen at the same edge. The plusarg
 instance path contains NAME, compared on letters and digits alone (for
 example ``+sram_fault=u_wave_table.g_bank[3]``). ``+sram_fault_everywhere_ns=T``
 plants the same fault in every macro from simulation time T (in ns) on.
+
+The 20-CU block wrc20
+---------------------
+
+``wrc20`` has release 2.1's function at ``NUM_CU`` = 20. Everything above
+holds for it with ``NUM_CU`` = 20, which gives the figures below. Its first
+release is wrc20 release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``wrc``
+     - ``wrc20``
+   * - CUs, records per CU
+     - 16, 32
+     - 20, 32
+   * - CUs per retire lane (lane *q* carries CUs)
+     - 4 (``4q`` to ``4q+3``)
+     - 5 (``5q`` to ``5q+4``)
+   * - preemption mask, ``pq_req`` bits
+     - 27:12 (28 to 31 unread)
+     - 31:12
+   * - ``ID``
+     - 0x5752_0310
+     - 0x5752_0314
+   * - ``scan_in``, ``scan_out``
+     - 48 bits
+     - 52 bits
+   * - macros
+     - 20
+     - 22
+   * - ``BIST_PASS``
+     - bits 19:0
+     - bits 21:0
+   * - TAP ``BIST_STATUS``
+     - 24 bits: 19:0 pass, 20 done, 21 running, 22 refused, 23 0
+     - 26 bits: 21:0 pass, 22 done, 23 running, 24 refused, 25 0
+
+The TAP's IDCODE is 0x0A770001 in both blocks. In the register windows, CUs
+16 to 19 are mapped in ``wrc20``, and addresses for CUs 20 to 31 behave as
+unmapped CUs do in ``wrc``. A retire event's CU field names one of the five
+CUs of its lane (0 to 4); a field of 5 to 7 is a protocol error, and
+``EVENT_ERROR`` then reports CU 5 x lane + field, a CU of the next lane or
+20 to 22.
+
+Each charge and release bank of ``wrc20`` holds one entry per context and CU
+of its lane: 16 x 5 = 80 entries in a 128-entry macro. The entry of context
+*c* and lane CU *k* (0 to 4) is at row ``8c + k``, so rows ``8c + 5`` to
+``8c + 7`` (48 in all) are never read or written in functional use. Memory
+BIST and the bank clear after reset cover all 128 rows, so every row of every
+macro holds zeros after either.
+
+.. list-table:: Macros of wrc20
+   :header-rows: 1
+
+   * - macro
+     - contents
+     - instance
+     - controller
+   * - 0 to 3
+     - descriptor words, as in ``wrc``
+     - ``u_core.u_intake.u_ram_low0``, ``low1``, ``high0``, ``high1``
+     - north
+   * - 4 to 7
+     - charge bank of lane 0 to 3 (128 entries)
+     - ``u_core.u_tracker.g_charge[q].u_ram``
+     - north
+   * - 8 to 11
+     - release bank of lane 0 to 3 (128 entries)
+     - ``u_core.g_lane[q].u_lane.u_ram``
+     - south-west (lanes 0, 1), south-east (lanes 2, 3)
+   * - 12 to 21
+     - wave table bank 0 to 9 (CUs 2b and 2b+1)
+     - ``u_core.u_wave_table.g_bank[b].u_ram``
+     - south-west (banks 0-4), south-east (banks 5-9)
+
+All 22 macros run March C- at once, as in ``wrc``. Each south controller
+steps through 128 addresses, and a wave table bank, which has 64 entries,
+takes part only at the first 64. A run takes at most 1,500 cycles from the
+``BIST_START`` write to the done bit, and the bank clear after reset 128
+cycles, as in ``wrc``.
+
