@@ -150,8 +150,14 @@ The next paths are ``ld_ready`` (+51.4 ps), ``u_intake.blocked[7]``
 
 ``scripts/def_changes.py`` on the same DEFs gives 36 nets with changed pins,
 155 rerouted with their pins unchanged and 16 new, on M1 to M7 and V1 to V6
-(``make check-metal-only``), 207 in all; sign-off's own count of rerouted
-nets is 206. The flow's own equivalence run proved the change's netlist
+(``make check-metal-only``, which prints the first two as 191 rerouted
+nets and the new ones beside them), 207 in all. Sign-off's count of rerouted
+nets is 206. The one net between the two is ``net7294``: its wiring has the
+same wire and via pieces in both DEFs, written in another order, so its
+shapes are unchanged. Sign-off does not count it, while
+``scripts/def_changes.py`` compares each net's wiring text and counts it as
+rerouted. The other 190 rerouted nets and the 16 new ones have pieces that
+differ. The flow's own equivalence run proved the change's netlist
 equal to the RTL (478 s in the release run). ``make
 check-metal-only-bad`` and ``make check-scan-pause-bad`` refused their bad
 copies of the working build's final DEF and netlist, which is the
