@@ -323,11 +323,17 @@ SIGNOFF_JOBS := 4
 SIGNOFF_DIR := $(FLOW_DIR)/signoff
 SIGNOFF_LOG := $(FLOW_DIR)/logs/signoff.log
 SIGNOFF_RECORD ?=
+# The layout that a [frozen] check starts from: release 1.0's for wrc,
+# release 2.0's for its metal-only change, none for wrc20
+ifeq ($(BLOCK),wrc20)
+SIGNOFF_START :=
+else
 SIGNOFF_START := $(if $(filter 1,$(METAL_ECO)),$(RELEASE_2.0_LAYOUT),$(RELEASE_1.0_LAYOUT))
+endif
 signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views-release $(SIGNOFF_START)
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "signoff: running $(SIGNOFF_CONFIG), log in $(SIGNOFF_LOG)"
-	@signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D base=$(dir $(SIGNOFF_START)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
+	@signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) $(if $(SIGNOFF_START),-D base=$(dir $(SIGNOFF_START))) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
 	  status=$$?; grep -E "^(FAIL|OPEN|ERROR)|^SIGNOFF" $(SIGNOFF_LOG); \
 	  $(MAKE) --no-print-directory checks FLOW_DIR=$(FLOW_DIR) METAL_ECO=$(METAL_ECO) || status=1; \
 	  exit $$status
