@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed wrc layout and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed wrc or wrc20 layout and the flow's settings to the floorplan and scan targets."""
 import argparse
 import glob
 import os
@@ -8,15 +8,24 @@ import sys
 
 UTILIZATION_START = 0.52
 UTILIZATION_BAND = (0.48, 0.64)
-# The outline fixed at the RTL freeze (98c8925), in um; chip integration holds
-# a slot of this size, so any other die fails.
-FROZEN_DIE = (218.16, 109.08)
-FROZEN_CORE_MARGIN = 1.08
+ASPECT_RATIO = 2.0
+ASPECT_TOLERANCE = 0.01
 CHANNEL_RANGE = (8.0, 12.0)
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_SIGNAL_LAYER = "M7"
-CHAINS = 48
 CHAIN_LENGTH = 200
+
+# Targets of each block, chosen by the DEF's DESIGN name. The wrc outline was
+# fixed at its RTL freeze (98c8925), and chip integration holds a slot of that
+# size, so any other die fails. wrc20's outline is derived by the floorplan
+# from its netlist until its own freeze, so only its shape and the settings
+# that derive it are held.
+BLOCKS = {
+    "wrc": {"die": (218.16, 109.08), "core_margin": 1.08, "north_macros": 8, "south_macros": 12,
+            "chains": 48, "test_clock_prefix": "u_tap."},
+    "wrc20": {"die": None, "core_margin": 1.08, "north_macros": 8, "south_macros": 14,
+              "chains": 52, "test_clock_prefix": "u_core.u_tap."},
+}
 
 EDGES = [
     ("north", ("ld_", "pq_", "fclk", "rst_n"), "M5"),
@@ -56,6 +65,8 @@ def read_def(path):
     with open(path) as handle:
         text = handle.read()
     layout["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+    layout["design"] = design.group(1) if design else None
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     layout["die"] = tuple(int(value) for value in die.groups())
     for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
@@ -195,6 +206,11 @@ def main():
     sizes = read_sizes(arguments.platform)
     layout = read_def(arguments.def_path)
     report = Report()
+    if layout["design"] not in BLOCKS:
+        report.check("design", False, f"DEF design {layout['design']} has no targets (known: {', '.join(BLOCKS)})")
+        print(f"{report.failed} failed")
+        return 1
+    targets = BLOCKS[layout["design"]]
     dbu = layout["dbu"]
     die_x0, die_y0, die_x1, die_y1 = layout["die"]
     die_width = (die_x1 - die_x0) / dbu
@@ -203,17 +219,30 @@ def main():
     core = (die_x0 / dbu + margin, die_y0 / dbu + margin, die_x1 / dbu - margin, die_y1 / dbu - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    # Outline: the frozen die, in the layout and in the settings
+    # Outline: the frozen die, in the layout and in the settings, or before the
+    # freeze a 2:1 die from the settings' utilization
     aspect = die_width / die_height
-    same_die = (die_x0, die_y0) == (0, 0) and all(
-        round(measured * dbu) == round(frozen * dbu) for measured, frozen in zip((die_width, die_height), FROZEN_DIE))
-    report.check("outline", same_die,
-                 f"die {die_width:.2f} x {die_height:.2f} um at ({die_x0 / dbu:g}, {die_y0 / dbu:g}), aspect {aspect:.3f} "
-                 f"(frozen {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um at the origin)")
-    set_die = tuple(float(settings.get(key, "nan")) for key in ("die_width", "die_height"))
-    report.check("outline settings", set_die == FROZEN_DIE and margin == FROZEN_CORE_MARGIN,
-                 f"settings die {set_die[0]:g} x {set_die[1]:g} um, margin {margin:g} um "
-                 f"(frozen {FROZEN_DIE[0]:g} x {FROZEN_DIE[1]:g} um, margin {FROZEN_CORE_MARGIN:g} um)")
+    if targets["die"]:
+        frozen_die = targets["die"]
+        frozen_margin = targets["core_margin"]
+        same_die = (die_x0, die_y0) == (0, 0) and all(
+            round(measured * dbu) == round(frozen * dbu) for measured, frozen in zip((die_width, die_height), frozen_die))
+        report.check("outline", same_die,
+                     f"die {die_width:.2f} x {die_height:.2f} um at ({die_x0 / dbu:g}, {die_y0 / dbu:g}), aspect {aspect:.3f} "
+                     f"(frozen {frozen_die[0]:.2f} x {frozen_die[1]:.2f} um at the origin)")
+        set_die = tuple(float(settings.get(key, "nan")) for key in ("die_width", "die_height"))
+        report.check("outline settings", set_die == frozen_die and margin == frozen_margin,
+                     f"settings die {set_die[0]:g} x {set_die[1]:g} um, margin {margin:g} um "
+                     f"(frozen {frozen_die[0]:g} x {frozen_die[1]:g} um, margin {frozen_margin:g} um)")
+    else:
+        report.check("outline", (die_x0, die_y0) == (0, 0) and abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE,
+                     f"die {die_width:.2f} x {die_height:.2f} um at ({die_x0 / dbu:g}, {die_y0 / dbu:g}), aspect {aspect:.3f} "
+                     f"(before the freeze: {ASPECT_RATIO:g}:1 within {ASPECT_TOLERANCE:g}, at the origin)")
+        wanted = (UTILIZATION_START, ASPECT_RATIO, targets["core_margin"])
+        given = tuple(float(settings.get(key, "nan")) for key in ("utilization", "aspect_ratio", "core_margin"))
+        report.check("outline settings", given == wanted,
+                     f"settings utilization {given[0]:g}, aspect {given[1]:g}, margin {given[2]:g} um "
+                     f"(want {wanted[0]:g}, {wanted[1]:g}, {wanted[2]:g} um)")
 
     # Utilization
     macros = []
@@ -240,7 +269,8 @@ def main():
                  f"start {UTILIZATION_START:.0%}, placed band {UTILIZATION_BAND[0]:.0%} to {UTILIZATION_BAND[1]:.0%})")
 
     # Macros: count, inside the core, upright, mirrored pairs across a pin channel
-    report.check("macro count", len(macros) == 20, f"{len(macros)} register files")
+    macro_count = targets["north_macros"] + targets["south_macros"]
+    report.check("macro count", len(macros) == macro_count, f"{len(macros)} register files (want {macro_count})")
     outside = [name for name, _, _, box in macros
                if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6]
     report.check("macros inside core", not outside, ", ".join(outside) or "all inside")
@@ -266,7 +296,8 @@ def main():
                  ", ".join(unpaired) or f"every macro faces one partner across {CHANNEL_RANGE[0]:.0f} to {CHANNEL_RANGE[1]:.0f} um")
     middle = (core[1] + core[3]) / 2
     north = sum(1 for _, _, _, box in macros if box[1] > middle)
-    report.check("macro rows", north == 8 and len(macros) - north == 12, f"{north} north, {len(macros) - north} south")
+    report.check("macro rows", north == targets["north_macros"] and len(macros) - north == targets["south_macros"],
+                 f"{north} north, {len(macros) - north} south (want {targets['north_macros']} and {targets['south_macros']})")
 
     # Keep-outs
     halo = float(settings["macro_halo"])
@@ -340,12 +371,13 @@ def main():
     report.check("scan flops", scan > 0 and not plain and not scan_spares,
                  f"{scan} scan flops, {len(plain)} plain, {len(spares)} spare flops outside the chains"
                  + (f", such as {plain[0]}" if plain else "") + (f", spare scan flop {scan_spares[0]}" if scan_spares else ""))
-    chains = int(settings.get("scan_chains", CHAINS))
+    wanted_chains = targets["chains"]
+    chains = int(settings.get("scan_chains", wanted_chains))
     length = int(settings.get("scan_chain_length", CHAIN_LENGTH))
     test_chain = int(settings.get("test_clock_chain", chains - 1))
     traced, faults = trace_chains(layout, chains)
-    report.check("scan chains", len(traced) == CHAINS and chains == CHAINS and not faults,
-                 f"{len(traced)} chains from scan_in to scan_out (want {CHAINS})" + (f"; {'; '.join(faults[:4])}" if faults else ""))
+    report.check("scan chains", len(traced) == wanted_chains and chains == wanted_chains and not faults,
+                 f"{len(traced)} chains from scan_in to scan_out (want {wanted_chains})" + (f"; {'; '.join(faults[:4])}" if faults else ""))
     long_chains = [f"chain {index} has {len(flops)}" for index, flops in sorted(traced.items()) if len(flops) > CHAIN_LENGTH]
     longest = max((len(flops) for flops in traced.values()), default=0)
     report.check("scan chain length", traced and length <= CHAIN_LENGTH and not long_chains,
@@ -358,7 +390,7 @@ def main():
                  f"{len(set(chained))} of {len(scan_flops)} scan flops chained" + (f", {twice} twice" if twice else "") + (f", such as {missing[0]} left out" if missing else ""))
     mixed = []
     for index, flops in sorted(traced.items()):
-        test_flops = sum(1 for flop in flops if flop.startswith("u_tap."))
+        test_flops = sum(1 for flop in flops if flop.startswith(targets["test_clock_prefix"]))
         if (index == test_chain and test_flops != len(flops)) or (index != test_chain and test_flops):
             mixed.append(f"chain {index} ({test_flops} of {len(flops)} on tck)")
     report.check("scan chain clocks", not mixed, ", ".join(mixed) or f"tck flops in chain {test_chain} alone")

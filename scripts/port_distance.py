@@ -156,8 +156,9 @@ class Tracer:
     def pins(self, cell):
         return self.masters[self.design["cells"][cell][0]]["pins"]
 
-    def run(self, port):
+    def run(self, port, limit=None):
         """Registers within the limit of gates from the port, each with its gates, and whether the limit cut a path."""
+        limit = self.limit if limit is None else limit
         forward = self.design["pins"][port][0] == "INPUT"
         registers, cut = {}, False
         pending = deque([(self.port_net[port], [])]) if port in self.port_net else deque()
@@ -176,7 +177,7 @@ class Tracer:
                     continue
                 for other, way in self.pins(cell).items():
                     if (way == "OUTPUT") == forward and (cell, other) in self.net_of:
-                        if len(gates) == self.limit:
+                        if len(gates) == limit:
                             cut = True
                         else:
                             pending.append((self.net_of[(cell, other)], gates + [cell]))
@@ -234,7 +235,7 @@ def plain(name):
 def read_settings(path):
     with open(path, "rb") as handle:
         settings = tomllib.load(handle)
-    unknown = set(settings) - {"bar_um", "bars", "exception"}
+    unknown = set(settings) - {"bar_um", "bars", "exception", "trace"}
     if unknown:
         raise Unparsed(f"{path}: unknown keys {sorted(unknown)}")
     bars = dict(settings.get("bars", {}), default=settings.get("bar_um", 0))
@@ -245,7 +246,21 @@ def read_settings(path):
         if set(exception) != {"ports", "reason"} or not isinstance(exception["ports"], list) \
                 or not str(exception["reason"]).strip():
             raise Unparsed(f"{path}: an exception needs a list of ports and a reason: {exception}")
+    for trace in settings.get("trace", []):
+        if set(trace) != {"ports", "gates", "reason"} or not isinstance(trace["ports"], list) \
+                or not isinstance(trace["gates"], int) or trace["gates"] < 1 or not str(trace["reason"]).strip():
+            raise Unparsed(f"{path}: a longer trace needs a list of ports, a number of gates and a reason: {trace}")
     return settings
+
+
+def gate_limits(ports, settings, limit):
+    """The gates each port's trace may pass: the default, or a [[trace]] entry's."""
+    limits = {port: limit for port in ports}
+    for trace in settings.get("trace", []):
+        for port in ports:
+            if any(matches(port, pattern) for pattern in trace["ports"]):
+                limits[port] = trace["gates"]
+    return limits
 
 
 def print_table(design, ports, groups, found, limit):
@@ -314,9 +329,16 @@ def write_paths(path, design, ports, groups, found):
             handle.write("\t".join(str(value) for value in row + [marker]) + "\n")
 
 
-def check(ports, groups, found, settings, bar_of, limit):
+def check(ports, groups, found, settings, bar_of, limits):
     """FAIL lines for registers beyond their bar and ports without one; the count of failures."""
     failures = 0
+    for trace in settings.get("trace", []):
+        matched = [port for port in ports if any(matches(port, pattern) for pattern in trace["ports"])]
+        if not matched:
+            print(f"FAIL port-distance: the longer trace for {' '.join(trace['ports'])} matches no port")
+            failures += 1
+            continue
+        print(f"TRACE {buses(matched)} through {trace['gates']} gates: {' '.join(trace['reason'].split())}")
     excepted = {}
     for exception in settings.get("exception", []):
         reason = " ".join(exception["reason"].split())
@@ -335,7 +357,7 @@ def check(ports, groups, found, settings, bar_of, limit):
         checked += 1
         registers, _ = found[port]
         if not registers:
-            print(f"FAIL port-distance: {port} ({groups[port]}) has no register within {limit} gates")
+            print(f"FAIL port-distance: {port} ({groups[port]}) has no register within {limits[port]} gates")
             failures += 1
         for cell, (distance, _) in sorted(registers.items(), key=lambda item: -item[1][0]):
             if distance > bar:
@@ -370,9 +392,10 @@ def main():
         return 2
 
     tracer = Tracer(design, masters, args.gates)
+    limits = gate_limits(ports, settings, args.gates)
     found = {}
     for port in ports:
-        registers, cut = tracer.run(port)
+        registers, cut = tracer.run(port, limits[port])
         found[port] = ({cell: (tracer.distance(port, cell), gates) for cell, gates in registers.items()}, cut)
 
     print(f"port-distance: {args.def_file}, first registers within {args.gates} gates of each signal pin, "
@@ -388,7 +411,7 @@ def main():
         return 0
     def bar_of(interface):
         return args.bar if args.bar is not None else settings.get("bars", {}).get(interface, settings.get("bar_um"))
-    return 1 if check(ports, groups, found, settings, bar_of, args.gates) else 0
+    return 1 if check(ports, groups, found, settings, bar_of, limits) else 0
 
 
 if __name__ == "__main__":
