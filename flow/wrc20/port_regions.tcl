@@ -127,16 +127,18 @@ dict for {inst bterms} $homes {
 
 # Fences
 # Each interface's pins along an edge (each lane's on the south edge) are cut
-# into equal runs no longer than the bar less the fence depth, the core
-# margin and 1 um of room. A run's fence covers its stretch of the edge,
-# the outer ones reaching halfway to the next interface, and goes
-# port_fence_depth into the core, so a member stands within about the bar of
-# every pin of its run. A fence whose registers would fill more than
-# port_fence_fill of it is made deeper, up to the rows between the edge and
-# the macro halos, and the log says so.
+# into equal runs. A run's fence covers its stretch of the edge, the outer
+# ones reaching halfway to the next interface, and goes into the core deep
+# enough to hold its registers at port_fence_fill, at least
+# port_fence_depth. A member then stands at most the fence's width plus its
+# depth and the core margin from any pin of its run, so an interface gets
+# more and shorter runs until that reach is within the bar less 1 um of
+# room for every fence. Where even eight times the first count of runs
+# leaves a fence too full, it is filled past port_fence_fill and the log
+# says so.
 set depth [expr {round($port_fence_depth * $dbu / $row_height) * $row_height}]
 set margin [expr {[$core xMin] - [$die xMin]}]
-set run_length [expr {round(($port_bar - $port_fence_depth - 1.0) * $dbu) - $margin}]
+set reach_limit [expr {round(($port_bar - 1.0) * $dbu) - $margin}]
 set deepest [expr {round(($macro_inset - $macro_halo) * $dbu / $row_height) * $row_height}]
 
 proc snap_down {value step} { expr {int(floor(double($value) / $step)) * $step} }
@@ -151,6 +153,81 @@ proc interface_of {bterm} {
         return rt$lane
     }
     lindex [split $name _] 0
+}
+
+# Runs of each interface and their stretches of the edge, for the given
+# number of runs per interface
+proc cut_runs {groups counts low_limit high_limit step} {
+    set runs {}
+    set bounds {}
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        set first [along [lindex $group 0]]
+        set last [along [lindex $group end]]
+        set count [lindex $counts $index]
+        set piece [expr {double($last - $first) / $count}]
+        set spare [expr {max(0, ($::reach_limit - $::depth - $piece) / 2)}]
+        set outer_low [expr {$first - $spare}]
+        set outer_high [expr {$last + $spare}]
+        if {$index > 0} {
+            set outer_low [expr {max($outer_low, ([along [lindex $groups $index-1 end]] + $first) / 2)}]
+        }
+        if {$index < [llength $groups] - 1} {
+            set outer_high [expr {min($outer_high, ($last + [along [lindex $groups $index+1 0]]) / 2)}]
+        }
+        for {set part 0} {$part < $count} {incr part} {
+            set low [expr {$part == 0 ? $outer_low : $first + $part * $piece}]
+            set high [expr {$part == $count - 1 ? $outer_high : $first + ($part + 1) * $piece}]
+            set last_part [expr {$part == $count - 1}]
+            set run [lmap bterm $group {expr {[along $bterm] >= $low && ([along $bterm] < $high || $last_part) ? $bterm : [continue]}}]
+            lappend runs [list $index $run]
+            lappend bounds [list [expr {max($low_limit, [snap_up $low $step])}] [expr {min($high_limit, [snap_down $high $step])}]]
+        }
+    }
+    list $runs $bounds
+}
+
+# Each register goes to the fence that keeps it nearest the farthest of the
+# pins that reach it.
+proc assign {edge bounds} {
+    set registers_of [dict create]
+    dict for {inst place} $::reach {
+        lassign $place inst_edge places
+        if {$inst_edge ne $edge} {
+            continue
+        }
+        set best 0
+        set best_reach inf
+        for {set index 0} {$index < [llength $bounds]} {incr index} {
+            lassign [lindex $bounds $index] low high
+            set farthest 0
+            foreach place $places {
+                set farthest [expr {max($farthest, abs($place - $low), abs($place - $high))}]
+            }
+            if {$farthest < $best_reach} {
+                set best $index
+                set best_reach $farthest
+            }
+        }
+        dict lappend registers_of $best $inst
+    }
+    return $registers_of
+}
+
+proc register_area {registers} {
+    set area 0.0
+    foreach inst $registers {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    return $area
+}
+
+# Depth that holds the area at the fill, and the depth that the reach allows
+proc fence_depths {area width} {
+    set needed [expr {int(ceil($area / $::port_fence_fill / $width / $::row_height)) * $::row_height}]
+    set allowed [expr {int(floor(double($::reach_limit - $width) / $::row_height)) * $::row_height}]
+    list [expr {max($::depth, $needed)}] [expr {min($::deepest, $allowed)}]
 }
 
 set fences 0
@@ -183,73 +260,45 @@ foreach edge {north south west} {
     set step [expr {$edge eq "west" ? $row_height : $site_width}]
     set low_limit [expr {$edge eq "west" ? [$core yMin] : [$core xMin]}]
     set high_limit [expr {$edge eq "west" ? [$core yMax] : [$core xMax]}]
-    set runs {}
-    set bounds {}
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-        set group [lindex $groups $index]
-        set first [along [lindex $group 0]]
-        set last [along [lindex $group end]]
-        set count [expr {max(1, int(ceil(double($last - $first) / $run_length)))}]
-        set piece [expr {double($last - $first) / $count}]
-        set spare [expr {max(0, ($run_length - $piece) / 2)}]
-        set outer_low [expr {$first - $spare}]
-        set outer_high [expr {$last + $spare}]
-        if {$index > 0} {
-            set outer_low [expr {max($outer_low, ([along [lindex $groups $index-1 end]] + $first) / 2)}]
-        }
-        if {$index < [llength $groups] - 1} {
-            set outer_high [expr {min($outer_high, ($last + [along [lindex $groups $index+1 0]]) / 2)}]
-        }
-        for {set part 0} {$part < $count} {incr part} {
-            set low [expr {$part == 0 ? $outer_low : $first + $part * $piece}]
-            set high [expr {$part == $count - 1 ? $outer_high : $first + ($part + 1) * $piece}]
-            set last_part [expr {$part == $count - 1}]
-            set run [lmap bterm $group {expr {[along $bterm] >= $low && ([along $bterm] < $high || $last_part) ? $bterm : [continue]}}]
-            lappend runs $run
-            lappend bounds [list [expr {max($low_limit, [snap_up $low $step])}] [expr {min($high_limit, [snap_down $high $step])}]]
-        }
+    set counts {}
+    set most {}
+    foreach group $groups {
+        set length [expr {[along [lindex $group end]] - [along [lindex $group 0]]}]
+        set count [expr {max(1, int(ceil(double($length) / ($reach_limit - $depth))))}]
+        lappend counts $count
+        lappend most [expr {8 * $count}]
     }
-
-    set registers_of [dict create]
-    dict for {inst place} $reach {
-        lassign $place inst_edge places
-        if {$inst_edge ne $edge} {
-            continue
-        }
-        set best 0
-        set best_reach inf
-        for {set index 0} {$index < [llength $bounds]} {incr index} {
+    while 1 {
+        lassign [cut_runs $groups $counts $low_limit $high_limit $step] runs bounds
+        set registers_of [assign $edge $bounds]
+        set grow {}
+        for {set index 0} {$index < [llength $runs]} {incr index} {
+            set group_index [lindex $runs $index 0]
             lassign [lindex $bounds $index] low high
-            set farthest 0
-            foreach place $places {
-                set farthest [expr {max($farthest, abs($place - $low), abs($place - $high))}]
-            }
-            if {$farthest < $best_reach} {
-                set best $index
-                set best_reach $farthest
+            set registers [expr {[dict exists $registers_of $index] ? [dict get $registers_of $index] : {}}]
+            lassign [fence_depths [register_area $registers] [expr {$high - $low}]] needed allowed
+            if {$needed > $allowed && [lindex $counts $group_index] < [lindex $most $group_index]} {
+                lappend grow $group_index
             }
         }
-        dict lappend registers_of $best $inst
+        if {![llength $grow]} {
+            break
+        }
+        foreach group_index [lsort -unique -integer $grow] {
+            lset counts $group_index [expr {[lindex $counts $group_index] + 1}]
+        }
     }
 
     for {set index 0} {$index < [llength $runs]} {incr index} {
-        set run [lindex $runs $index]
+        set run [lindex $runs $index 1]
         lassign [lindex $bounds $index] low high
-        set area 0
-        set registers {}
-        if {[dict exists $registers_of $index]} {
-            set registers [dict get $registers_of $index]
-        }
-        foreach inst $registers {
-            set master [$inst getMaster]
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-        }
-        set needed [expr {int(ceil($area / $port_fence_fill / ($high - $low) / $row_height)) * $row_height}]
-        set run_depth [expr {min($deepest, max($depth, $needed))}]
+        set registers [expr {[dict exists $registers_of $index] ? [dict get $registers_of $index] : {}}]
+        set area [register_area $registers]
+        lassign [fence_depths $area [expr {$high - $low}]] needed allowed
+        set run_depth [expr {min($needed, $allowed)}]
         set note ""
-        if {$run_depth > $depth} {
-            set note [format ", deepened to %.2f um (bar reach %.1f um)" [expr {double($run_depth) / $dbu}] \
-                [expr {double($margin + $run_depth + $high - $low) / $dbu}]]
+        if {$needed > $allowed} {
+            set note ", over the fill"
         }
 
         set name "port_fence_${edge}_$index"
@@ -262,14 +311,15 @@ foreach edge {north south west} {
         foreach inst $registers {
             $region addInst $inst
         }
-        puts [format "port regions: %-20s %-14s to %-14s %6.2f to %6.2f um, %3d registers, %4.0f%% full%s" $name \
-            [[lindex $run 0] getName] [[lindex $run end] getName] \
-            [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] [llength $registers] \
-            [expr {100.0 * $area / ($high - $low) / $run_depth}] $note]
+        puts [format "port regions: %-20s %-14s to %-14s %6.2f to %6.2f um, %.2f um deep, %3d registers, %3.0f%% full, reach %.1f um%s" \
+            $name [[lindex $run 0] getName] [[lindex $run end] getName] \
+            [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] [expr {double($run_depth) / $dbu}] \
+            [llength $registers] [expr {100.0 * $area / ($high - $low) / $run_depth}] \
+            [expr {double($margin + $run_depth + $high - $low) / $dbu}] $note]
         incr fences
         incr fenced [llength $registers]
     }
 }
-puts "port regions: $fenced registers in $fences fences, [format %.2f [expr {double($depth) / $dbu}]] um deep, runs of at most [format %.2f [expr {double($run_length) / $dbu}]] um"
+puts "port regions: $fenced registers in $fences fences"
 
 write_db $::env(FLOW_OUTPUT)
