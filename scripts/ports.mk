@@ -5,7 +5,10 @@ PORT_OPTIONS ?=
 PORT_DIR := $(FLOW_DIR)/reports/ports
 PORT_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-PORT_SETTINGS := flow/port_distance.toml
+PORT_SETTINGS_wrc := flow/port_distance.toml
+PORT_SETTINGS_wrc20 := flow/wrc20/port_distance.toml
+PORT_SETTINGS := $(PORT_SETTINGS_$(BLOCK))
+PORT_PREFIX_wrc20 := u_core\.
 PORT_DISTANCE = python3 scripts/port_distance.py $(1) --lef $(PORT_LEFS)
 
 .PHONY: port-distance port-paths check-port-distance check-port-distance-bad
@@ -42,10 +45,12 @@ port-paths: $(PORT_DEF) $(PORT_PATHS_DB) $(PORT_PATHS_SPEF) scripts/port_distanc
 	  $(PORT_PATHS) | sort
 	@echo "port-paths: written to $(PORT_PATHS)"
 
-# The settings' bar on the placed design. Release 2.0's placement does not
-# meet it; the next base layout must (doc/plan-2.0.rst).
-check-port-distance: $(PLACED_DEF) scripts/port_distance.py $(PORT_SETTINGS)
-	$(call PORT_DISTANCE,$(PLACED_DEF)) --settings $(PORT_SETTINGS)
+# The settings' bar on the placed design, or on PORT_CHECK_DEF such as the
+# final one. Release 2.0's placement does not meet it; the next base layout
+# must (doc/plan-2.0.rst).
+PORT_CHECK_DEF ?= $(PLACED_DEF)
+check-port-distance: $(PORT_CHECK_DEF) scripts/port_distance.py $(PORT_SETTINGS)
+	$(call PORT_DISTANCE,$(PORT_CHECK_DEF)) --settings $(PORT_SETTINGS)
 
 # The check must refuse a copy of a placed DEF whose register of
 # ahb_haddr[3] is moved to the east edge, more than 200 um from its pin, and
@@ -56,12 +61,12 @@ BAD_PORT_DIR := $(FLOW_DIR)/checks/ports
 BAD_PORT_DEF := $(BAD_PORT_DIR)/bad_port_register.def
 check-port-distance-bad: $(BAD_PORT_SOURCE_DEF) scripts/port_distance.py $(PORT_SETTINGS)
 	@mkdir -p $(BAD_PORT_DIR)
-	sed -e '/^ *- u_regs\.address_q\\\[1\\\]\$$_DFFE_PP_ /s/\(PLACED\|FIXED\) ( [0-9]* /\1 ( 210000 /' $< > $(BAD_PORT_DEF)
+	sed -e '/^ *- $(PORT_PREFIX_$(BLOCK))u_regs\.address_q\\\[1\\\]\$$_DFFE_PP_ /s/\(PLACED\|FIXED\) ( [0-9]* /\1 ( 210000 /' $< > $(BAD_PORT_DEF)
 	@if $(call PORT_DISTANCE,$(BAD_PORT_DEF)) --settings $(PORT_SETTINGS) > $(BAD_PORT_DEF).log; then \
 	  cat $(BAD_PORT_DEF).log; echo "check-port-distance-bad: the moved register passed"; exit 1; fi
 	@grep "^FAIL port-distance: ahb_haddr\[3\] " $(BAD_PORT_DEF).log \
 	  || { tail -5 $(BAD_PORT_DEF).log; echo "check-port-distance-bad: refused, but not for ahb_haddr[3]"; exit 1; }
-	@grep -q '^FAIL port-distance: ahb_haddr\[3\] (ahb) to u_regs\.address_q\[1\]\$$_DFFE_PP_ is 2[0-9][0-9]\.[0-9] um' $(BAD_PORT_DEF).log \
+	@grep -q '^FAIL port-distance: ahb_haddr\[3\] (ahb) to $(PORT_PREFIX_$(BLOCK))u_regs\.address_q\[1\]\$$_DFFE_PP_ is 2[0-9][0-9]\.[0-9] um' $(BAD_PORT_DEF).log \
 	  || { echo "check-port-distance-bad: refused for the wrong reason"; exit 1; }
 	awk '/^NETS / { nets = 1 } nets && ++lines > 1000 { exit } { print }' $(BAD_PORT_DEF) > $(BAD_PORT_DIR)/bad_port_cut.def
 	@$(call PORT_DISTANCE,$(BAD_PORT_DIR)/bad_port_cut.def) > $(BAD_PORT_DIR)/bad_port_cut.log; status=$$?; \

@@ -26,6 +26,8 @@ set clock_max_routing_layer M7
 
 # Placement
 set place_density 0.60
+# Prefix of the core's cell names under the wrc20 top
+set instance_prefix u_core.
 set setup_margin 20.0
 # Port registers are fenced in the rows next to their pins before global
 # placement. A fence reaches this deep into the core and is cut along the
