@@ -86,11 +86,25 @@ proc place_pair {pair centre row} {
     set left_x [snap [expr {$centre - $::pin_channel / 2 - $width}] $::site_width]
     set right_x [snap [expr {$centre + $::pin_channel / 2}] $::site_width]
 
-    # The mirrored macro keeps the mirror image of the upright one's pin column
-    # against the M5 tracks, within a few sites. At other offsets the router's
-    # way into the 128x64 pins ran against the macro's own M4 supply bars.
+    # Both pin columns stand against the M5 tracks as in release 2.0's clean
+    # route: the upright one 18 nm past a track, within a few sites, and the
+    # mirrored one as its mirror image. At other offsets the router's way into
+    # the 128x64 pins ran against the macro's own M4 supply bars.
     set track_offset 0.012
     set track_pitch 0.048
+    set upright_phase 0.018
+    set best_error inf
+    set nearest $right_x
+    for {set step -4} {$step <= 4} {incr step} {
+        set x [expr {$right_x + $step * $::site_width}]
+        set phase [expr {fmod($x - $track_offset - $upright_phase + 10 * $track_pitch, $track_pitch)}]
+        set error [expr {min($phase, $track_pitch - $phase)}]
+        if {$error < $best_error - 1e-6} {
+            set best_error $error
+            set nearest $x
+        }
+    }
+    set right_x $nearest
     set outer [expr {fmod($right_x - $track_offset, $track_pitch)}]
     set best_error inf
     set nearest $left_x
@@ -116,9 +130,17 @@ proc place_pair {pair centre row} {
     }
 }
 
-# North row: intake in the west half, charge banks in the east half
-foreach pair $north_pairs slot {1 3 5 7} {
-    place_pair $pair [expr {$core_margin + $core_width * $slot / 8.0}] north
+# North row: the intake pairs from the west end and the charge pairs from the
+# east end, each end pair set in by the row's inset and its neighbour
+# pair_gap further in. The middle of the row stays open from the north edge
+# to the south row for the tracker, whose nets would otherwise cross the
+# inner pairs.
+set pair_width [expr {2 * [um [[$by_role(intake_low0) getMaster] getWidth]] + $pin_channel}]
+set west_end [expr {$core_margin + $macro_inset + $pair_width / 2}]
+set east_end [expr {$core_margin + $core_width - $macro_inset - $pair_width / 2}]
+foreach pair $north_pairs centre [list $west_end [expr {$west_end + $pair_width + $pair_gap}] \
+        [expr {$east_end - $pair_width - $pair_gap}] $east_end] {
+    place_pair $pair $centre north
 }
 
 # South row: lanes 0 to 3 from west to east, seven pairs evenly spaced
