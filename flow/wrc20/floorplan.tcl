@@ -130,17 +130,9 @@ proc place_pair {pair centre row} {
     }
 }
 
-# North row: the intake pairs from the west end and the charge pairs from the
-# east end, each end pair set in by the row's inset and its neighbour
-# pair_gap further in. The middle of the row stays open from the north edge
-# to the south row for the tracker, whose nets would otherwise cross the
-# inner pairs.
-set pair_width [expr {2 * [um [[$by_role(intake_low0) getMaster] getWidth]] + $pin_channel}]
-set west_end [expr {$core_margin + $macro_inset + $pair_width / 2}]
-set east_end [expr {$core_margin + $core_width - $macro_inset - $pair_width / 2}]
-foreach pair $north_pairs centre [list $west_end [expr {$west_end + $pair_width + $pair_gap}] \
-        [expr {$east_end - $pair_width - $pair_gap}] $east_end] {
-    place_pair $pair $centre north
+# North row: intake in the west half, charge banks in the east half
+foreach pair $north_pairs slot {1 3 5 7} {
+    place_pair $pair [expr {$core_margin + $core_width * $slot / 8.0}] north
 }
 
 # South row: lanes 0 to 3 from west to east, seven pairs evenly spaced

@@ -14,7 +14,6 @@ set core_margin 1.08
 set max_utilization 0.60
 set macro_inset 10.8
 set pin_channel 10.0
-set pair_gap 10.8
 set macro_halo 1.0
 set tap_distance 25
 
