@@ -11,7 +11,6 @@ set thread_count 8
 set utilization 0.52
 set aspect_ratio 2.0
 set core_margin 1.08
-set max_utilization 0.60
 set macro_inset 10.8
 set pin_channel 10.0
 set macro_halo 1.0
@@ -30,9 +29,9 @@ set place_density 0.60
 set instance_prefix u_core.
 set setup_margin 20.0
 # Port registers are fenced in the rows next to their pins before global
-# placement. A fence reaches this deep into the core and is cut along the
-# edge so that no member can stand farther than the bar from a pin of its own
-# fence (flow/wrc20/port_distance.toml).
+# placement, at least port_fence_depth deep and at most port_fence_fill
+# full, in stretches of the edge short enough that no member stands farther
+# than the bar of flow/wrc20/port_distance.toml from a pin of its fence.
 set port_bar 18.0
 set port_fence_depth 3.24
 set port_trace_gates 4
