@@ -124,7 +124,7 @@ Units
 ~~~~~
 
 The placer puts each unit by its connections; the table gives where its
-registers landed in the layout of commit 836f649 (T8, 10th to 90th
+registers landed in the layout of commit 9881c11 (T8, 10th to 90th
 percentile and median, from the placed DEF). They follow the data flow:
 descriptors come in over the intake, the tracker takes the middle of the
 north half between the intake and the charge banks, each lane sits over its
@@ -269,7 +269,7 @@ T1 to T3 ran the stage scripts by hand with the layout tool, as the
 Makefile's ``layout_stage`` rule does, before the ``BLOCK=wrc20`` rules
 landed. T4 to T8 ran ``make BLOCK=wrc20 THREADS=8`` in build folders of
 their own, T7 with ``FLOORPLAN_SCRIPT`` naming the floorplan script that
-commit 836f649 then took over. T1 to T3 timed gates with tied inputs by the
+commit 9881c11 then took over. T1 to T3 timed gates with tied inputs by the
 layout tool's joint model. From T4 on every stage times them one by one as
 sign-off does (``tools/report_timer.tcl``), so T1 to T3 read somewhat more
 pessimistic (``runs/timing-01-own-and-signoff.rst``).
@@ -318,12 +318,12 @@ register at its pin needs hold buffers. The check now traces the inputs
 through six gates, with that reason. At six gates it found three block
 flags 18.1 to 18.6 um from ``ld_valid``: their fence, 5.94 um deep over
 12.5 um, reached 19.5 um. The runs are now shortened until each fence keeps
-its registers within 17 um (commit c0a384f).
+its registers within 17 um (commit 1f74032).
 
 T4 to T8: the north row and the pin phases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-T4 (commit 0551d92, ``make BLOCK=wrc20 global-route``, then ``final``) had
+T4 (commit a727499, ``make BLOCK=wrc20 global-route``, then ``final``) had
 the north pairs at eighths of the width, as in ``wrc``. Placement and global
 route met timing and the port checks passed, but detailed routing left 313
 markers, 175 of them shorts and 268 on M6, over and beside the inner intake
@@ -350,7 +350,7 @@ not (0 and 8 nm).
 
 Each pair now places its upright file with its pin column 18 nm past a
 track, within four sites of its place, and mirrors the other on it (commit
-2720a91). With the open middle (T6) the route came clean, with the eighths
+dd89552). With the open middle (T6) the route came clean, with the eighths
 (T7) too:
 
 .. code-block:: text
@@ -371,7 +371,7 @@ the clock tree than T6 (+43.4 against +9.9 ps at global route, +60.8 against
 +26.5 ps after the fix-up stage). With the open middle the tracker's
 counters had gathered at the charge banks (median x 172 um) and left the
 middle to the victim scanners, and the AHB-Lite read wires grew to 103 ps.
-So the north row went back to eighths (commit 836f649), and T8, ``make
+So the north row went back to eighths (commit 9881c11), and T8, ``make
 BLOCK=wrc20 final`` at that commit in ``build/wrc20/flow``, rebuilt T7's
 placed DEF byte for byte and its figures exactly.
 
@@ -475,7 +475,7 @@ T1 is left out: it was placed only.
 Paths by class
 --------------
 
-T8 (commit 836f649), placed with ideal clocks, endpoints within 40 ps of
+T8 (commit 9881c11), placed with ideal clocks, endpoints within 40 ps of
 failing, ``func`` (``bist`` has the same rows). Placement repairs to its own
 estimate with 20 ps in hand, so four classes read below zero here and are
 met after the clock tree:
