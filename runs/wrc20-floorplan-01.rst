@@ -373,7 +373,8 @@ counters had gathered at the charge banks (median x 172 um) and left the
 middle to the victim scanners, and the AHB-Lite read wires grew to 103 ps.
 So the north row went back to eighths (commit 9881c11), and T8, ``make
 BLOCK=wrc20 final`` at that commit in ``build/wrc20/flow``, rebuilt T7's
-placed DEF byte for byte and its figures exactly.
+placed DEF byte for byte and its figures exactly. The same target at commit
+de24409 rebuilt T8's placed and final DEFs byte for byte.
 
 .. list-table:: Figures of the trials (slack in ps, setup at SS, func)
    :header-rows: 1
