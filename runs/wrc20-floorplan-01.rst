@@ -641,6 +641,14 @@ does the same check with ``PORT_CHECK_DEF`` on its final DEF:
      - 7.5, 4.2
      - 7.5, 4.2
 
+Placed along three edges, the port registers still share the clock well:
+on T8's final database at SS without derates (extraction of the flow,
+``func``), the 622 fenced ``fclk`` registers see the clock between 234.6 and
+251.1 ps, at most 10.0 ps from their mean of 241.1 ps, against sign-off's
+5% of the period (50 ps). All ``fclk`` registers lie between 232.2 and
+258.4 ps. This was read with a session like ``flow/clock_spread.tcl`` that
+keeps the members of the port fences; it is not a committed report.
+
 The release 2.0 column is from ``doc/integration.rst``. The exceptions of
 ``flow/wrc20/port_distance.toml`` are those of ``wrc``, except that
 ``pq_req[31:28]`` are now read (CUs 16 to 19). Its two longer traces are
