@@ -343,9 +343,9 @@ detailed routing left 1,708 markers, 1,400 of them on M4 in the pin columns
 of the north files. The new centres had put the upright 128x64 files 0, 30,
 36 and 42 nm past an M5 track instead of the 18 nm at which release 2.0's
 files routed clean, the fault of ``runs/route-01-intake-pin-access.rst``. The
-release 1.0 script only mirrors the second file of a pair on the first, and
-the first had been on 18 nm in ``wrc`` and in T4's north row by the
-arithmetic of the eighths alone. T4's upright release banks 2 and 3 were
+release 1.0 script aligns only the mirrored file, to its upright partner,
+and the upright files had been on 18 nm in ``wrc`` and in T4's north row by
+the arithmetic of the eighths alone. T4's upright release banks 2 and 3 were
 not (0 and 8 nm).
 
 Each pair now places its upright file with its pin column 18 nm past a
