@@ -275,15 +275,24 @@ check-floorplan: $(PLACED_DEF)
 # and name all three faults.
 BAD_SOURCE_DEF ?= $(SCAN_CHAINS_DEF)
 BAD_DEF := $(FLOW_DIR)/bad_floorplan.def
+ifeq ($(BLOCK),wrc20)
+BAD_DIE := 235440 117720
+BAD_WIDER_DIE := 235980 117720
+BAD_OUTLINE := 235.98 x 117.72
+else
+BAD_DIE := 218160 109080
+BAD_WIDER_DIE := 218700 109080
+BAD_OUTLINE := 218.70 x 109.08
+endif
 check-floorplan-bad: $(BAD_SOURCE_DEF)
 	sed -e '/u_ram_low0/s/ FN ;/ S ;/' \
 	    -e '/- ld_valid /,/;/s/\(PLACED\|FIXED\) ( \([0-9]*\) [0-9]* ) N/\1 ( \2 42 ) N/' \
-	    -e 's/^DIEAREA ( 0 0 ) ( 218160 109080 ) ;/DIEAREA ( 0 0 ) ( 218700 109080 ) ;/' $< > $(BAD_DEF)
+	    -e 's/^DIEAREA ( 0 0 ) ( $(BAD_DIE) ) ;/DIEAREA ( 0 0 ) ( $(BAD_WIDER_DIE) ) ;/' $< > $(BAD_DEF)
 	@if python3 scripts/check_floorplan.py --def $(BAD_DEF) --settings $(FLOW_SETTINGS) --global > $(BAD_DEF).log; then \
 	  cat $(BAD_DEF).log; echo "check-floorplan-bad: the bad layout passed"; exit 1; fi
 	@grep "^FAIL" $(BAD_DEF).log
 	@grep -q "^FAIL macro orientation:.*u_ram_low0" $(BAD_DEF).log && grep -q "^FAIL pin sides:.*ld_valid on south" $(BAD_DEF).log \
-	  && grep -q "^FAIL outline: die 218.70 x 109.08" $(BAD_DEF).log \
+	  && grep -q "^FAIL outline: die $(BAD_OUTLINE)" $(BAD_DEF).log \
 	  || { echo "check-floorplan-bad: refused for the wrong reasons"; exit 1; }
 	@echo "check-floorplan-bad: refused as expected"
 
@@ -295,7 +304,7 @@ check-scan-bad: $(SCAN_CHAINS_DB)
 	@if python3 scripts/check_floorplan.py --def $(BAD_SCAN_DEF) --settings $(FLOW_SETTINGS) --global > $(BAD_SCAN_DEF).log; then \
 	  cat $(BAD_SCAN_DEF).log; echo "check-scan-bad: the bad chains passed"; exit 1; fi
 	@grep "^FAIL" $(BAD_SCAN_DEF).log
-	@grep -q "^FAIL scan chains:.*47 chains" $(BAD_SCAN_DEF).log && grep -q "^FAIL scan chain length:.*chain 0 " $(BAD_SCAN_DEF).log \
+	@grep -q "^FAIL scan chains:.*$$(($(SCAN_CHAINS) - 1)) chains" $(BAD_SCAN_DEF).log && grep -q "^FAIL scan chain length:.*chain 0 " $(BAD_SCAN_DEF).log \
 	  || { echo "check-scan-bad: refused for the wrong reasons"; exit 1; }
 	@echo "check-scan-bad: refused as expected"
 

@@ -32,6 +32,8 @@ set clock_max_routing_layer M7
 set place_density 0.60
 # Prefix of the core's cell names (the 16-CU block is the core itself)
 set instance_prefix ""
+# Spare-cell clusters of 47 cells by unit (doc/plan-2.0.rst, Spare cells)
+set spare_clusters {tracker 4 lane0 1 lane1 1 lane2 1 lane3 1 regs 2}
 # Repair keeps 20 ps of setup in hand. At 1.000 ns the worst routed paths
 # moved between +8 and +30 ps from one layout run to the next (F2, F3), so a
 # repair that stops at 0 in its own view leaves sign-off to chance.

@@ -32,17 +32,26 @@ set spare_flops 4
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_pins 12
 
-# Clusters: regular expressions on a unit's register names, and how many
-# clusters share it (the lanes' names may carry escaped brackets)
+# Clusters: regular expressions on a unit's register names (the lanes' names
+# may carry escaped brackets); the settings give how many clusters share each
+# unit (spare_clusters)
 set core [string map {. \\.} $instance_prefix]
-set spare_units [subst -nocommands -nobackslashes {
-    tracker {{^${core}u_tracker\.} {^${core}u_event_check\.}} 4
-    lane0 {{^${core}g_lane\\?\[0\\?\]\.}} 1
-    lane1 {{^${core}g_lane\\?\[1\\?\]\.}} 1
-    lane2 {{^${core}g_lane\\?\[2\\?\]\.}} 1
-    lane3 {{^${core}g_lane\\?\[3\\?\]\.}} 1
-    regs {{^${core}u_regs\.}} 2
+set unit_patterns [subst -nocommands -nobackslashes {
+    tracker {{^${core}u_tracker\.} {^${core}u_event_check\.}}
+    lane0 {{^${core}g_lane\\?\[0\\?\]\.}}
+    lane1 {{^${core}g_lane\\?\[1\\?\]\.}}
+    lane2 {{^${core}g_lane\\?\[2\\?\]\.}}
+    lane3 {{^${core}g_lane\\?\[3\\?\]\.}}
+    regs {{^${core}u_regs\.}}
+    preempt {{^${core}u_preempt\.} {^${core}u_victim\.}}
 }]
+set spare_units {}
+foreach {unit count} $spare_clusters {
+    if {![dict exists $unit_patterns $unit]} {
+        error "spare cells: no unit $unit"
+    }
+    lappend spare_units $unit [dict get $unit_patterns $unit] $count
+}
 
 proc spare_master {name} {
     set master [[ord::get_db] findMaster $name]

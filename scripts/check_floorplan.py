@@ -8,22 +8,18 @@ import sys
 
 UTILIZATION_START = 0.52
 UTILIZATION_BAND = (0.48, 0.64)
-ASPECT_RATIO = 2.0
-ASPECT_TOLERANCE = 0.01
 CHANNEL_RANGE = (8.0, 12.0)
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_SIGNAL_LAYER = "M7"
 CHAIN_LENGTH = 200
 
-# Targets of each block, chosen by the DEF's DESIGN name. The wrc outline was
-# fixed at its RTL freeze (98c8925), and chip integration holds a slot of that
-# size, so any other die fails. wrc20's outline is derived by the floorplan
-# from its netlist until its own freeze, so only its shape and the settings
-# that derive it are held.
+# Targets of each block, chosen by the DEF's DESIGN name. Each outline was
+# fixed at the block's RTL freeze (wrc 98c8925, wrc20 doc/plan-wrc20.rst), and
+# chip integration holds a slot of that size, so any other die fails.
 BLOCKS = {
     "wrc": {"die": (218.16, 109.08), "core_margin": 1.08, "north_macros": 8, "south_macros": 12,
             "chains": 48, "test_clock_prefix": "u_tap."},
-    "wrc20": {"die": None, "core_margin": 1.08, "north_macros": 8, "south_macros": 14,
+    "wrc20": {"die": (235.44, 117.72), "core_margin": 1.08, "north_macros": 8, "south_macros": 14,
               "chains": 52, "test_clock_prefix": "u_core.u_tap."},
 }
 
@@ -219,30 +215,19 @@ def main():
     core = (die_x0 / dbu + margin, die_y0 / dbu + margin, die_x1 / dbu - margin, die_y1 / dbu - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    # Outline: the frozen die, in the layout and in the settings, or before the
-    # freeze a 2:1 die from the settings' utilization
+    # Outline: the frozen die, in the layout and in the settings
     aspect = die_width / die_height
-    if targets["die"]:
-        frozen_die = targets["die"]
-        frozen_margin = targets["core_margin"]
-        same_die = (die_x0, die_y0) == (0, 0) and all(
-            round(measured * dbu) == round(frozen * dbu) for measured, frozen in zip((die_width, die_height), frozen_die))
-        report.check("outline", same_die,
-                     f"die {die_width:.2f} x {die_height:.2f} um at ({die_x0 / dbu:g}, {die_y0 / dbu:g}), aspect {aspect:.3f} "
-                     f"(frozen {frozen_die[0]:.2f} x {frozen_die[1]:.2f} um at the origin)")
-        set_die = tuple(float(settings.get(key, "nan")) for key in ("die_width", "die_height"))
-        report.check("outline settings", set_die == frozen_die and margin == frozen_margin,
-                     f"settings die {set_die[0]:g} x {set_die[1]:g} um, margin {margin:g} um "
-                     f"(frozen {frozen_die[0]:g} x {frozen_die[1]:g} um, margin {frozen_margin:g} um)")
-    else:
-        report.check("outline", (die_x0, die_y0) == (0, 0) and abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE,
-                     f"die {die_width:.2f} x {die_height:.2f} um at ({die_x0 / dbu:g}, {die_y0 / dbu:g}), aspect {aspect:.3f} "
-                     f"(before the freeze: {ASPECT_RATIO:g}:1 within {ASPECT_TOLERANCE:g}, at the origin)")
-        wanted = (UTILIZATION_START, ASPECT_RATIO, targets["core_margin"])
-        given = tuple(float(settings.get(key, "nan")) for key in ("utilization", "aspect_ratio", "core_margin"))
-        report.check("outline settings", given == wanted,
-                     f"settings utilization {given[0]:g}, aspect {given[1]:g}, margin {given[2]:g} um "
-                     f"(want {wanted[0]:g}, {wanted[1]:g}, {wanted[2]:g} um)")
+    frozen_die = targets["die"]
+    frozen_margin = targets["core_margin"]
+    same_die = (die_x0, die_y0) == (0, 0) and all(
+        round(measured * dbu) == round(frozen * dbu) for measured, frozen in zip((die_width, die_height), frozen_die))
+    report.check("outline", same_die,
+                 f"die {die_width:.2f} x {die_height:.2f} um at ({die_x0 / dbu:g}, {die_y0 / dbu:g}), aspect {aspect:.3f} "
+                 f"(frozen {frozen_die[0]:.2f} x {frozen_die[1]:.2f} um at the origin)")
+    set_die = tuple(float(settings.get(key, "nan")) for key in ("die_width", "die_height"))
+    report.check("outline settings", set_die == frozen_die and margin == frozen_margin,
+                 f"settings die {set_die[0]:g} x {set_die[1]:g} um, margin {margin:g} um "
+                 f"(frozen {frozen_die[0]:g} x {frozen_die[1]:g} um, margin {frozen_margin:g} um)")
 
     # Utilization
     macros = []

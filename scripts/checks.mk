@@ -231,13 +231,16 @@ idle-power-noise: $(NOISE_FIGURES) $(POWER_FIGURES)
 	  --netlist $(POWER_NETLIST) --summary $(NOISE_DIR)/idle-power-noise.txt
 
 # Every check, then one summary line each in checks/summary.txt
+# wrc20 also holds its port registers to the distance bar (scripts/ports.mk).
+OWN_CHECKS := check-scan-shift check-x-reset check-slvt check-idle-power check-views \
+              $(if $(filter wrc20,$(BLOCK)),check-port-distance check-port-distance-final)
 checks:
 	@rm -f $(CHECK_DIR)/check-*.txt
-	@failed=0; for check in check-scan-shift check-x-reset check-slvt check-idle-power check-views; do \
+	@failed=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check FLOW_DIR=$(FLOW_DIR) || failed=$$((failed + 1)); \
 	done; \
 	mkdir -p $(CHECK_DIR); \
-	for check in check-scan-shift check-x-reset check-slvt check-idle-power check-views; do \
+	for check in $(OWN_CHECKS); do \
 	  cat $(CHECK_DIR)/$$check.txt 2>/dev/null || echo "FAIL $$check: no result"; \
 	done > $(CHECK_DIR)/summary.txt; \
 	echo "checks: summary in $(CHECK_DIR)/summary.txt"; cat $(CHECK_DIR)/summary.txt; \

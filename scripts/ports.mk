@@ -49,8 +49,18 @@ port-paths: $(PORT_DEF) $(PORT_PATHS_DB) $(PORT_PATHS_SPEF) scripts/port_distanc
 # final one. Release 2.0's placement does not meet it; the next base layout
 # must (doc/plan-2.0.rst).
 PORT_CHECK_DEF ?= $(PLACED_DEF)
+PORT_CHECK_RESULT := $(FLOW_DIR)/checks/$(if $(filter $(FINAL_DEF),$(PORT_CHECK_DEF)),check-port-distance-final,check-port-distance).txt
 check-port-distance: $(PORT_CHECK_DEF) scripts/port_distance.py $(PORT_SETTINGS)
-	$(call PORT_DISTANCE,$(PORT_CHECK_DEF)) --settings $(PORT_SETTINGS)
+	@mkdir -p $(dir $(PORT_CHECK_RESULT))
+	@$(call PORT_DISTANCE,$(PORT_CHECK_DEF)) --settings $(PORT_SETTINGS) > $(PORT_CHECK_RESULT).log; status=$$?; \
+	  cat $(PORT_CHECK_RESULT).log; \
+	  if [ $$status -eq 0 ]; then echo "PASS $(notdir $(basename $(PORT_CHECK_RESULT))): $(PORT_CHECK_DEF)"; \
+	  else echo "FAIL $(notdir $(basename $(PORT_CHECK_RESULT))): $(PORT_CHECK_DEF) (exit $$status)"; fi > $(PORT_CHECK_RESULT); \
+	  exit $$status
+
+.PHONY: check-port-distance-final
+check-port-distance-final:
+	$(MAKE) --no-print-directory check-port-distance PORT_CHECK_DEF=$(FINAL_DEF)
 
 # The check must refuse a copy of a placed DEF whose register of
 # ahb_haddr[3] is moved to the east edge, more than 200 um from its pin, and

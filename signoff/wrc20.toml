@@ -29,6 +29,14 @@ max = 1.000
 figure = "hold_slack_ns"
 min = 0.010
 
+# Outline, fixed at the RTL freeze: the 2:1 die that 52% starting utilization
+# gives to the frozen RTL's cells and macros, 235.44 x 117.72 um
+# (doc/plan-wrc20.rst, Outline)
+[[goal]]
+figure = "die_area_um2"
+min = 27711
+max = 27721
+
 # Modes
 [[mode]]
 name = "func"

@@ -13,7 +13,8 @@ set row_height 0.270
 proc um {value} { expr {double($value) / $::dbu} }
 proc snap {value step} { expr {round($value / $step) * $step} }
 
-# Outline from the synthesized area
+# Outline: the fixed die from the settings, with the utilization that this
+# netlist gives in it
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -27,20 +28,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# The die is exactly 2:1, and the core inside its margin holds the area at the
-# starting utilization: (aspect * H - 2m)(H - 2m) = area, solved for the die height H.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect_ratio
-set m $core_margin
-set die_height [expr {(2 * $m * ($a + 1) + sqrt(pow(2 * $m * ($a + 1), 2) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
-set die_height [snap $die_height [expr {$row_height * 4}]]
-set die_width [expr {$aspect_ratio * $die_height}]
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set start [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2 (%d), die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $macro_area [llength $macros] $die_width $die_height $core_width $core_height [expr {100 * $start}]]
+if {$start > $max_utilization} {
+    error [format "floorplan: the cells and macros fill %.1f%% of the fixed core, more than the %.0f%% that placement and repair leave room for" \
+        [expr {100 * $start}] [expr {100 * $max_utilization}]]
+}
 if {[llength $macros] != 22} {
     error "floorplan: [llength $macros] macros, the floorplan has places for 22"
 }

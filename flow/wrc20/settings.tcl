@@ -4,13 +4,15 @@
 set thread_count 8
 
 # Floorplan
-# Until the RTL freeze the floorplan derives the outline from the netlist it
-# reads: a 2:1 die whose core, inside the margin, holds the cells and the 22
-# macros at 52%, its height snapped to four rows. The freeze replaces these
-# with the die it printed.
-set utilization 0.52
-set aspect_ratio 2.0
+# The outline is fixed at the RTL freeze (doc/plan-wrc20.rst): the 2:1 die
+# whose core, inside a 1.08 um margin, held the frozen netlist's 8,407.5 um2
+# of cells and 5,711.6 um2 of macros at 52% starting utilization, its height
+# snapped to four rows (52.4%). Later netlists keep it; the floorplan reports
+# their utilization and stops when they no longer fit.
+set die_width 235.44
+set die_height 117.72
 set core_margin 1.08
+set max_utilization 0.60
 set macro_inset 10.8
 set pin_channel 10.0
 set macro_halo 1.0
@@ -27,6 +29,10 @@ set clock_max_routing_layer M7
 set place_density 0.60
 # Prefix of the core's cell names under the wrc20 top
 set instance_prefix u_core.
+# Spare-cell clusters of 47 cells by unit: release 2.0's share of the
+# instances (0.68%), with a fifth tracker cluster and one at the victim lists
+# and the preemption choice
+set spare_clusters {tracker 5 lane0 1 lane1 1 lane2 1 lane3 1 regs 2 preempt 1}
 set setup_margin 20.0
 # Port registers are fenced in the rows next to their pins before global
 # placement, at least port_fence_depth deep and at most port_fence_fill
