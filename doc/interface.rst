@@ -783,7 +783,7 @@ The power of an idle block assumes that the sender holds ``ld_desc`` while
 every cycle in which ``ld_ready`` is high, so a changing idle bus makes it
 toggle.
 
-While the block is idle, the clock pins ``rclk`` and ``wclk`` of the 20
+While the block is idle, the clock pins ``rclk`` and ``wclk`` of all its
 macros (the ``u_macro`` of each instance in the table under Memory BIST) do
 not rise. This holds whatever records are allocated, with queued descriptors
 waiting for room or held by a launch pause (release 2.1), and with a save
@@ -870,7 +870,7 @@ and captures 0001.
      - data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x0A770001
+     - 32 bits, 0x0A770001 (0x0A771001 in ``wrc20``)
    * - BIST_START
      - 1000
      - 1 bit; Update-DR with 1 requests a BIST run
@@ -964,9 +964,13 @@ release is wrc20 release 1.0.
    * - TAP ``BIST_STATUS``
      - 24 bits: 19:0 pass, 20 done, 21 running, 22 refused, 23 0
      - 26 bits: 21:0 pass, 22 done, 23 running, 24 refused, 25 0
+   * - TAP ``IDCODE``
+     - 0x0A770001 (part number 0xA770)
+     - 0x0A771001 (part number 0xA771)
 
-The TAP's IDCODE is 0x0A770001 in both blocks. In the register windows, CUs
-16 to 19 are mapped in ``wrc20``, and addresses for CUs 20 to 31 behave as
+A test program tells the blocks apart by the IDCODE before it shifts
+``BIST_STATUS``, whose length and bit places differ. In the register
+windows, CUs 16 to 19 are mapped in ``wrc20``, and addresses for CUs 20 to 31 behave as
 unmapped CUs do in ``wrc``. A retire event's CU field names one of the five
 CUs of its lane (0 to 4); a field of 5 to 7 is a protocol error, and
 ``EVENT_ERROR`` then reports CU 5 x lane + field, a CU of the next lane or
@@ -975,9 +979,19 @@ CUs of its lane (0 to 4); a field of 5 to 7 is a protocol error, and
 Each charge and release bank of ``wrc20`` holds one entry per context and CU
 of its lane: 16 x 5 = 80 entries in a 128-entry macro. The entry of context
 *c* and lane CU *k* (0 to 4) is at row ``8c + k``, so rows ``8c + 5`` to
-``8c + 7`` (48 in all) are never read or written in functional use. Memory
-BIST and the bank clear after reset cover all 128 rows, so every row of every
-macro holds zeros after either.
+``8c + 7`` (48 in all) are read by no register window. Only a retire event
+whose CU field is 5 to 7, a protocol error whose effect is not specified,
+can write them. Memory BIST and the bank clear after reset cover all 128
+rows, so every row of every macro holds zeros after either. The fault of
+``+sram_fault`` (bit 9 of word 5) therefore lies in an unused row of a
+charge or release bank, where BIST finds it and no window shows it.
+
+In ``wrc20`` two wave table banks hold CUs of two lanes: bank 2 holds CU 4
+(lane 0) and CU 5 (lane 1), and bank 7 holds CU 14 (lane 2) and CU 15
+(lane 3). Events for both CUs of such a bank can therefore be applied at
+one edge. Each acts as an event of its CU alone: at that edge both records
+are freed and leave the victim lists of their CUs, as two events on CUs of
+different banks do, and neither is offered as a victim afterwards.
 
 .. list-table:: Macros of wrc20
    :header-rows: 1

@@ -18,8 +18,9 @@ What stays shared
 The RTL is one design. ``rtl/wrc20.sv`` holds the block's top: it sets
 ``NUM_CU`` to 20 on the core (``wrc``, instance ``u_core``) and carries the
 block's own scan ports, since the chains are stitched in the layout from the
-top's ports. The core was already written for 12, 16 or 20 CUs, so no unit
-changed for the derivative. Every cell name of ``wrc20`` therefore starts
+top's ports. The core was already written for 12, 16 or 20 CUs. The one change to the
+shared RTL is a parameter for the part number of the TAP's IDCODE, whose
+default keeps the 16-CU block's value. Every cell name of ``wrc20`` therefore starts
 with ``u_core.``, and the constraints, the sign-off configuration and the
 flow's settings take that prefix. The 16-CU block keeps release 2.1's RTL
 byte for byte; ``make equiv-release-2.1`` proves the 16-CU synthesis of the
@@ -57,10 +58,11 @@ Memories
      - macros
      - rows used
      - why
-   * - intake banks
+      * - intake banks
      - 4 x ``fakeregfile_128x64``
      - 128 of 128
-     - 16 contexts x 16 descriptors, as in ``wrc``
+     - the low and high words of 8 contexts x 16 descriptors each, as in
+       ``wrc``
    * - charge banks
      - 4 x ``fakeregfile_128x64``
      - 80 of 128
@@ -76,8 +78,9 @@ Memories
 
 A charge or release entry is addressed by the context and the CU's place in
 its lane, so the entry of context *c* and lane CU *k* is at row ``8c + k``.
-With five CUs a lane, rows ``8c + 5`` to ``8c + 7`` are never used: 48 rows
-of each of these eight macros. We keep the power-of-two layout because it
+With five CUs a lane, rows ``8c + 5`` to ``8c + 7`` are read by no register
+window: 48 rows of each of these eight macros. Only a retire event with a CU
+field of 5 to 7, a protocol error, can write them. We keep the power-of-two layout because it
 makes the address a concatenation, with no multiply by five in the launch
 and retire paths. Memory BIST tests all 128 rows of every 128-entry macro,
 the unused ones included, since a fault there is still a fault of the part,
@@ -100,9 +103,11 @@ Outline
 ~~~~~~~
 
 The outline is a 2:1 rectangle at 52% starting utilization, counted with
-the macros, computed by the floorplan stage from the frozen RTL's synthesis
-(see RTL freeze below) as for release 1.0. The macros count with their LEF
-outlines.
+the macros. Until the RTL freeze the floorplan stage computed it from the
+synthesized netlist, as for release 1.0; at the freeze (below) its figures
+for the frozen RTL went into the settings, and the stage now reports the
+utilization of each netlist in that fixed outline. The macros count with
+their LEF outlines.
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +192,15 @@ Channels
      - 26.9 um (32.5 over the wave table)
      - tracker, launch, preemption, registers
 
-Every pair places its upright macro with its pin column 18 nm past an M5
-track and mirrors its partner on it. At other offsets the router's way into
-the 128x64 pins runs against the macro's own M4 supply bars
-(``runs/route-01-intake-pin-access.rst``), and with 12 such macros every
-pair must keep that phase.
+Every pair places its east macro upright (R0) with its pin column 18 nm
+past an M5 track and mirrors its west partner (MY) on it. At other offsets
+the router's way into the 128x64 pins runs against the macro's own M4
+supply bars (``runs/route-01-intake-pin-access.rst``). Both macro types are
+8.36 um wide with the pin column at the same place, so the mirrored macro of
+a mixed pair, such as release bank 0 beside wave table bank 2, lands on the
+mirror phase as a 128x64 partner would, and every one of the 12 128x64
+macros keeps it. Sign-off's DRC and routing checks on the final layout
+judge the result.
 
 Units
 ~~~~~
@@ -258,14 +267,19 @@ the save command's CU and record fields (eight gates, since the register
 also feeds the save tracking), and the inputs (six gates, for the hold
 buffers that a register at its pin needs).
 
-The north inputs that pass several gates before a flop are registered at
-the pin. ``ld_valid`` reaches the per-context block flags through seven
-gates, logic that the specification ties to the taking edge (a descriptor
-blocks its context in the cycle it is taken), and ``ld_desc[0]`` reaches
-``ld_ready`` through nine. Those flags and ``ld_ready`` sit in the
-intake's context fence, at most 15.9 um from their pins in the trials, so
-the logic between stays as it is and the distance costs at most some 25 ps
-at 1.56 ps per um.
+The north inputs that pass several gates before a flop keep that logic,
+which the specification ties to the taking edge (a descriptor blocks its
+context in the cycle it is taken). ``ld_valid`` reaches the per-context
+block flags through seven gates, and ``ld_desc[0]`` reaches ``ld_ready``
+through nine. The fence step traces four gates on the netlist before
+repair, the check traces six on the placed and final layouts, which count
+the input and hold buffers. The block flags and ``ld_ready`` are found by
+both, sit in the intake's context fence, and the check holds them to the
+bar on the final layout as well. The save command's CU and record
+registers are found within four gates before repair; the check follows
+them through eight, because the register also feeds the save tracking and
+repair buffers its net. Every output is still driven by its register
+through buffers only.
 
 Scan
 ----
@@ -277,8 +291,10 @@ test-clock chain stays one chain of its own, as in ``wrc``. ``wrc20`` has
 52 chains, and ``scan_in`` and ``scan_out`` are 52 bits wide, which
 ``doc/interface.rst`` and the integration notes state. The chains are
 ordered by placement, every clock gate is transparent in shift, and no chain
-ends on a synchronizer's first stage. Any RTL change that adds flops needs
-a 53rd chain.
+ends on a synchronizer's first stage. The specification asks for the fewest
+chains, so only 27 fabric flops are left: an RTL change that adds more
+needs a 53rd chain and wider scan ports, and must be weighed before it is
+made.
 
 Spare cells
 -----------
@@ -342,11 +358,16 @@ record to its CU's kept victim (from the tracker in the north to the victim
 lists in the south, -30.2 ps with 41.7 ps of wire), the AHB-Lite read
 (-8.3 ps) and the victim lists into the preemption choice (-3.5 ps). After
 the clock tree and its repair all met, with +43.4 ps at global route and
-+60.8 ps on the final layout in the flow's own timing. So the 20-CU build
-needs no RTL change for 1.000 ns in this floorplan. Should the offer path
-close badly in a later layout, registering the offer for one cycle moves no
-launch, but the kept victim then sees a new record a cycle late, which the
-sweep rules would have to allow.
++60.8 ps on the final layout in the flow's own timing. ``doc/plan.rst``
+had estimated the F-stage loop at 660 ps with 370 ps in hand at 16 CUs, so
+the 50 ps of the larger pick leave it far from the limit, as measured; the
+47.6 ps of release 2.1 belong to another path (the pick enable into the
+intake's read pointer). So the 20-CU build needs no RTL change for
+1.000 ns in this floorplan, which sign-off on the final layout decides. A
+cycle added on the offer path would not do as a fallback: the first save
+command after a launch would take 7 cycles against the limit of 6
+(``doc/plan-2.0.rst``), so such a change would need a bypass of the
+registered offer into the choice.
 
 RTL freeze
 ----------
@@ -357,6 +378,12 @@ outline above in ``flow/wrc20/settings.tcl``, in the floorplan check and
 in the sign-off goal on ``die_area_um2``, before the first full sign-off run
 of ``wrc20``. A later RTL change needs a reason from a report, a review or
 a failing test, and keeps the outline.
+
+One change followed the freeze, from the design review (row W3 of
+``doc/design_review.rst``): the TAP's IDCODE carries the part number 0xA771
+in ``wrc20`` (0x0A771001), so that a test program can tell the blocks apart
+before it shifts ``BIST_STATUS``, whose length and bit places differ. It
+changes a constant of the TAP and adds no flop.
 
 Risks
 -----

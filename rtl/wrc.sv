@@ -1,6 +1,7 @@
 // Wave residency controller: units, root clock gates, memory BIST and TAP
 module wrc #(
-  parameter int NumCu = 16
+  parameter int          NumCu         = 16,
+  parameter logic [15:0] TapPartNumber = 16'hA770
 ) (
   input  logic         fclk,
   input  logic         rst_n,
@@ -613,7 +614,8 @@ module wrc #(
 
   // Test access port
   wrc_tap #(
-    .PassBits (BistMacros)
+    .PassBits   (BistMacros),
+    .PartNumber (TapPartNumber)
   ) u_tap (
     .tck              (tck),
     .reset_n          (tap_reset_n),

@@ -54,8 +54,11 @@ module wrc20 #(
   // so the core's scan ports stay unused.
   logic [47:0] core_scan_out;
 
+  // The TAP's IDCODE names the part, since the BIST_STATUS register is
+  // longer than in the 16-CU block.
   wrc #(
-    .NumCu (20)
+    .NumCu         (20),
+    .TapPartNumber (16'hA771)
   ) u_core (
     .fclk          (fclk),
     .rst_n         (rst_n),

@@ -4,7 +4,8 @@
 // the fclk side acknowledges it, and the status comes in through
 // synchronizers, with the pass bits qualified by the synchronized done bit.
 module wrc_tap #(
-  parameter int PassBits = 20
+  parameter int          PassBits   = 20,
+  parameter logic [15:0] PartNumber = 16'hA770
 ) (
   input  logic                tck,
   input  logic                reset_n,
@@ -22,7 +23,7 @@ module wrc_tap #(
 
   localparam int StatusBits = PassBits + 4;
 
-  localparam logic [31:0] IdCode = 32'h0A77_0001;
+  localparam logic [31:0] IdCode = {4'h0, PartNumber, 11'h000, 1'b1};
 
   // Instructions
   localparam logic [3:0] InstructionIdCode     = 4'b0001;
