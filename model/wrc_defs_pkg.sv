@@ -1,15 +1,20 @@
 // Sizes, packet layouts and register map of the wave residency controller
 package wrc_defs_pkg;
 
-  // sizes
+  // sizes; the 20-CU derivative's bench is built with WRC20
+`ifdef WRC20
+  localparam int NUM_CU = 20;
+`else
   localparam int NUM_CU = 16;
+`endif
   localparam int NUM_CONTEXTS = 16;
   localparam int NUM_RECORDS = 32;
   localparam int QUEUE_DEPTH = 16;
   localparam int NUM_LANES = 4;
   localparam int CUS_PER_LANE = NUM_CU / NUM_LANES;
   localparam int LANE_CREDITS = 8;
-  localparam int NUM_MACROS = 20;
+  localparam int NUM_BANKS = NUM_CU / 2;
+  localparam int NUM_MACROS = 4 + 2 * NUM_LANES + NUM_BANKS;
 
   // reset capacities
   localparam int RESET_CAP_REG = 128;
@@ -50,6 +55,20 @@ package wrc_defs_pkg;
   localparam logic [3:0] IR_BIST_START = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // TAP BIST_STATUS: the pass bits, then done, running, refused and a 0
+  localparam int TAP_STATUS_BITS = NUM_MACROS + 4;
+  localparam int TAP_DONE = NUM_MACROS;
+  localparam int TAP_RUNNING = NUM_MACROS + 1;
+  localparam int TAP_REFUSED = NUM_MACROS + 2;
+  typedef logic [TAP_STATUS_BITS-1:0] tap_status_t;
+
+  // The top's own name and where the macros sit below it
+`ifdef WRC20
+  localparam string CORE_PATH = "wrc_tb.dut.u_core.";
+`else
+  localparam string CORE_PATH = "wrc_tb.dut.";
+`endif
 
   function automatic logic [15:0] addr_cu_cap(int cu);
     return 16'h0100 + 16'(4 * cu);
@@ -137,6 +156,24 @@ package wrc_defs_pkg;
   function automatic logic [NUM_CU-1:0] request_mask(logic [31:0] req);
     return req[12 +: NUM_CU];
   endfunction
+
+  // CU masks
+  function automatic logic [NUM_CU-1:0] cu_bit(int cu);
+    logic [NUM_CU-1:0] mask;
+    mask = '0;
+    mask[cu] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic logic [NUM_CU-1:0] lane_cus(int lane);
+    logic [NUM_CU-1:0] mask;
+    mask = '0;
+    for (int c = lane * CUS_PER_LANE; c < (lane + 1) * CUS_PER_LANE; c++)
+      mask[c] = 1'b1;
+    return mask;
+  endfunction
+
+  localparam logic [19:0] ALL_CUS = 20'((64'd1 << NUM_CU) - 1);
 
   // save command fields
   function automatic int save_cu(logic [63:0] cmd);
@@ -254,7 +291,7 @@ package wrc_defs_pkg;
         path = $sformatf("g_lane[%0d].u_lane.u_ram", macro - 8);
       else
         path = $sformatf("u_wave_table.g_bank[%0d].u_ram", macro - 12);
-      return {"wrc_tb.dut.", path, ".u_macro"};
+      return {CORE_PATH, path, ".u_macro"};
     endfunction
 
     static function string letters_and_digits(string text);

@@ -116,8 +116,11 @@ package wrc_model_pkg;
     // CHARGE and RELEASE sums, with a short history for reads in traffic
     int sums[2][NUM_CONTEXTS][NUM_CU][4];
     bit touched[NUM_CONTEXTS][NUM_CU];
-    longint history_time[2][NUM_CONTEXTS][NUM_CU][$];
-    logic [63:0] history_value[2][NUM_CONTEXTS][NUM_CU][$];
+    // The CU index of these queues runs to 32, because the simulator that
+    // signs off mixes up the queues of an array whose size is not a power
+    // of two (20 CUs).
+    longint history_time[2][NUM_CONTEXTS][32][$];
+    logic [63:0] history_value[2][NUM_CONTEXTS][32][$];
 
     longint launch_count;
     longint event_count;

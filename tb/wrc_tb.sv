@@ -13,6 +13,15 @@ module wrc_tb;
   localparam int SV_HELD = 2;
   localparam longint IDLE_AFTER = 140;
 
+  // scan chains, and the ID that the specification gives for the build
+`ifdef WRC20
+  localparam int SCAN_CHAINS = 52;
+  localparam logic [31:0] ID_SPECIFIED = 32'h5752_0314;
+`else
+  localparam int SCAN_CHAINS = 48;
+  localparam logic [31:0] ID_SPECIFIED = 32'h5752_0310;
+`endif
+
   // clocks and resets
   real period_ns = 1.066667;
   logic fclk = 1'b0;
@@ -57,8 +66,8 @@ module wrc_tb;
   logic         tap_trst_n;
   logic         tap_tdo;
   logic         scan_en = 1'b0;
-  logic [47:0]  scan_in = '0;
-  logic [47:0]  scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   // Loop bounds are variables, because a constant bound lets the simulator
   // unroll the loop at every place that calls the function.
@@ -75,7 +84,11 @@ module wrc_tb;
   string fault_name = "";
 
   // design under test
+`ifdef WRC20
+  wrc20 dut (
+`else
   wrc dut (
+`endif
     .fclk, .rst_n,
     .ld_valid, .ld_ready, .ld_desc,
     .pq_valid, .pq_ready, .pq_req,
@@ -675,13 +688,23 @@ module wrc_tb;
         fail($sformatf("TAP IDCODE reads %h", data[31:0]));
     endtask
 
-    task tap_status(output logic [23:0] status);
+    task tap_status(output tap_status_t status);
       logic [63:0] data;
       tap_instruction(IR_BIST_STATUS);
-      u_tap.scan_dr(24, '0, data);
-      status = data[23:0];
-      if (status[23] !== 1'b0)
-        fail("TAP BIST_STATUS bit 23 is not 0");
+      u_tap.scan_dr(TAP_STATUS_BITS, '0, data);
+      status = data[TAP_STATUS_BITS-1:0];
+      if (status[TAP_STATUS_BITS-1] !== 1'b0)
+        fail($sformatf("TAP BIST_STATUS bit %0d is not 0", TAP_STATUS_BITS - 1));
+    endtask
+
+    // Ones shifted in come out after exactly the register's length
+    task tap_status_length();
+      logic [63:0] data;
+      tap_instruction(IR_BIST_STATUS);
+      u_tap.scan_dr(TAP_STATUS_BITS + 8, '1, data);
+      if (data[TAP_STATUS_BITS +: 8] !== 8'hFF || data[TAP_STATUS_BITS-1] !== 1'b0)
+        fail($sformatf("TAP BIST_STATUS is not %0d bits long: %0d bits shifted out read %h", TAP_STATUS_BITS,
+                       TAP_STATUS_BITS + 8, data[TAP_STATUS_BITS + 7:0]));
     endtask
 
     task tap_start(bit value);
@@ -767,12 +790,13 @@ module wrc_tb;
     endtask
 
     task check_bist_result(logic [NUM_MACROS-1:0] expected_pass, string what);
-      logic [23:0] status;
+      tap_status_t status;
       check_read(ADDR_BIST_PASS, 32'(expected_pass), '1, {what, ": BIST_PASS"});
       check_read(ADDR_STATUS, (32'(expected_pass != '1) << STATUS_BIST_FAILED) | (32'h1 << STATUS_BIST_DONE),
                  32'h0000_008F, {what, ": STATUS after BIST"});
       tap_status(status);
-      if (status[19:0] !== expected_pass || status[20] !== 1'b1 || status[21] !== 1'b0 || status[22] !== 1'b0)
+      if (status[NUM_MACROS-1:0] !== expected_pass || status[TAP_DONE] !== 1'b1 || status[TAP_RUNNING] !== 1'b0 ||
+          status[TAP_REFUSED] !== 1'b0)
         fail($sformatf("%s: TAP BIST_STATUS reads %h, expected pass %h and done", what, status, expected_pass));
     endtask
 
@@ -826,6 +850,8 @@ module wrc_tb;
           push(descriptor(ctx, 1 + ctx % 6, wrc_bench_util::random_range(0, 3), wrc_bench_util::random_range(0, 1), wrc_bench_util::random_chance(10) ? 2 : 1));
         end
         wait_launches(start + longint'(fill), 4 * fill, "workload fill");
+        for (int c = 0; c < num_cu; c++)
+          check(u_cu.first_alive(c) >= 0, $sformatf("workload fill: no wave on CU %0d", c));
         first = launch_edges[32];
         last = launch_edges[fill - 33];
         if (rate(fill - 64, first, last) < launch_rate)
@@ -874,7 +900,7 @@ module wrc_tb;
       cycles(300);
       for (int i = 0; i < 4; i++)
         push(small_descriptor(15, 7));
-      request(15, 7, 6, 20'hFFFF, handshake);
+      request(15, 7, 6, ALL_CUS, handshake);
       wait_launched(8000, "workload mixed");
       $display("FIGURE full_load_end_ns %0d", longint'($realtime / 1ns));
       drain("workload mixed");
@@ -925,7 +951,7 @@ module wrc_tb;
       for (int q = 0; q < num_lanes; q++)
         u_cu.retire(q * CUS_PER_LANE + 1, u_cu.first_alive(q * CUS_PER_LANE + 1));
       fork
-        request(14, 7, 4, 20'hFFFF, handshake);
+        request(14, 7, 4, ALL_CUS, handshake);
         reg_read(ADDR_STATUS, data);
         tap_idcode();
       join
@@ -942,7 +968,7 @@ module wrc_tb;
       while (model.queued_total() > 2 || u_source.backlog() > 0)
         @(negedge fclk);
       u_cu.sv_mode = SV_HELD;
-      request(13, 6, 1, 20'hFFFF, handshake);
+      request(13, 6, 1, ALL_CUS, handshake);
       wait_save(50, "idle with a held save");
       count_idle_rises(last_activity, 600, rises);
       $display("bench: %0d macro clock rises in 600 cycles from %0d cycles after the last activity, with a save held and 2 descriptors waiting",
@@ -967,7 +993,7 @@ module wrc_tb;
 
       // one resident wave per CU, with the request masked to that CU
       for (int c = 0; c < num_cu; c++) begin
-        restrict_cus(16'(1) << c);
+        restrict_cus(cu_bit(c));
         u_cu.hold = 1'b1;
         push(small_descriptor(c % 8, 1));
         wait_launched(100, "latency on every CU");
@@ -1016,7 +1042,7 @@ module wrc_tb;
       wait_launched(200, "latency residents");
       cycles(150);
       for (int i = 0; i < 3; i++) begin
-        request(15, 7, 1, 20'hFFFF, handshake);
+        request(15, 7, 1, ALL_CUS, handshake);
         wait_save(100, "latency resident save");
         latency = int'(model.first_save_time - handshake);
         if (latency > worst_save)
@@ -1082,7 +1108,7 @@ module wrc_tb;
     // quiescent block, BIST over both ports, then a refused start
     task test_bist();
       logic [NUM_MACROS-1:0] expected_pass;
-      logic [23:0] status;
+      tap_status_t status;
       logic [63:0] data;
       int taken;
       int first_taken;
@@ -1097,6 +1123,7 @@ module wrc_tb;
       tap_idcode();
       tap_status(status);
       check(status == '0, $sformatf("TAP BIST_STATUS before any run reads %h", status));
+      tap_status_length();
 
       // bypass, by its own code and by an unused one
       for (int i = 0; i < 2; i++) begin
@@ -1134,7 +1161,7 @@ module wrc_tb;
       do begin
         tap_status(status);
         check(model.now - start < 20000, "TAP-started BIST never done");
-      end while (!status[20]);
+      end while (!status[TAP_DONE]);
       bist_active = 1'b0;
       model.bist_done();
       check_bist_result(expected_pass, "BIST over the TAP");
@@ -1168,7 +1195,8 @@ module wrc_tb;
         cycles(20);
       end
       tap_status(status);
-      check(status[22] == 1'b1 && status[21] == 1'b0, $sformatf("TAP BIST_STATUS after refusal reads %h", status));
+      check(status[TAP_REFUSED] == 1'b1 && status[TAP_RUNNING] == 1'b0,
+            $sformatf("TAP BIST_STATUS after refusal reads %h", status));
       for (int i = 0; i < 64; i++)
         push(small_descriptor(i % 16, i % 8));
       drain("bist refusal");
@@ -1189,7 +1217,7 @@ module wrc_tb;
 
       // from +sram_fault_everywhere_ns on, every macro fails; this run starts over the TAP
       if ($value$plusargs("sram_fault_everywhere_ns=%f", everywhere_ns)) begin
-        logic [23:0] status;
+        tap_status_t status;
         longint start;
         $display("bench: fault planted in every macro from %0.0f ns", everywhere_ns);
         check($realtime < everywhere_ns * 1ns, "the fault in every macro was planted before the first run ended");
@@ -1201,7 +1229,7 @@ module wrc_tb;
         do begin
           tap_status(status);
           check(model.now - start < 20000, "TAP-started BIST never done");
-        end while (!status[20]);
+        end while (!status[TAP_DONE]);
         bist_active = 1'b0;
         model.bist_done();
         check_bist_result('0, "BIST with a fault in every macro");
@@ -1236,7 +1264,7 @@ module wrc_tb;
       string what;
       what = $sformatf("held save on CU %0d", cu);
 
-      restrict_cus(16'(1) << cu);
+      restrict_cus(cu_bit(cu));
       u_cu.hold = 1'b1;
       push(descriptor(1, 1, 1, 0, 1));
       for (int i = 0; i < 15; i++)
@@ -1315,7 +1343,7 @@ module wrc_tb;
       string what;
       what = $sformatf("victim after frees on CU %0d", cu);
 
-      restrict_cus(16'(1) << cu);
+      restrict_cus(cu_bit(cu));
       u_cu.hold = 1'b1;
       if (!dear_last)
         push(descriptor(3, 2, 1, 0, 1));
@@ -1349,7 +1377,7 @@ module wrc_tb;
         push(small_descriptor(i % 4, 1 + i % 3));
       wait_launched(200, "preempt residents");
       cycles(80);
-      request(8, 6, 5, 20'hFFFF, handshake);
+      request(8, 6, 5, ALL_CUS, handshake);
       for (int i = 0; i < 8; i++)
         push(small_descriptor(i % 4, 1 + i % 3));
       for (int i = 0; i < 3; i++)
@@ -1401,7 +1429,7 @@ module wrc_tb;
       verify("shortfall");
 
       // no eligible wave on an idle block
-      request(11, 3, 2, 20'hFFFF, handshake);
+      request(11, 3, 2, ALL_CUS, handshake);
       wait_lifted(400, "idle request");
       check(model.lifted_time - handshake <= 140 + 4, "shortfall on an idle block took more than 140 cycles");
       check(model.formed == 0, "save command on an idle block");
@@ -1415,7 +1443,7 @@ module wrc_tb;
       wait_launched(200, "own descriptor residents");
       cycles(80);
       u_cu.sv_mode = SV_HELD;
-      request(6, 6, 2, 20'hFFFF, handshake);
+      request(6, 6, 2, ALL_CUS, handshake);
       wait_save(50, "own descriptor");
       push(small_descriptor(6, 2));
       wait_launched(40, "lower-priority descriptor of the requesting context");
@@ -1459,7 +1487,7 @@ module wrc_tb;
       wait_launched(200, "clear residents");
       cycles(80);
       u_cu.sv_mode = SV_HELD;
-      request(7, 6, 3, 20'hFFFF, handshake);
+      request(7, 6, 3, ALL_CUS, handshake);
       wait_save(50, "clear");
       push(small_descriptor(0, 1));
       cycles(40);
@@ -1472,6 +1500,28 @@ module wrc_tb;
       wait_lifted(200, "PREEMPT_CLEAR");
       drain("PREEMPT_CLEAR");
       verify("PREEMPT_CLEAR");
+    endtask
+
+    // The CU windows have room for 32 CUs. Those at or above NUM_CU are
+    // unmapped: they read 0 and writes to them are ignored.
+    task beyond_last_cu(string what);
+      string names[5];
+      names = '{"CU_CAP", "CU_FREE", "CU_RESIDENT", "CHARGE", "RELEASE"};
+      for (int c = num_cu; c < 32; c++)
+        u_ahb.add(NONSEQ, 1'b1, addr_cu_cap(c), 32'hFFFF_FFFF);
+      u_ahb.run();
+      for (int c = num_cu; c < 32; c++) begin
+        u_ahb.add(NONSEQ, 1'b0, addr_cu_cap(c), '0);
+        u_ahb.add(NONSEQ, 1'b0, addr_cu_free(c), '0);
+        u_ahb.add(NONSEQ, 1'b0, addr_cu_resident(c), '0);
+        u_ahb.add(NONSEQ, 1'b0, addr_charge(c % 8, c, c % 2), '0);
+        u_ahb.add(NONSEQ, 1'b0, addr_release(c % 8, c, c % 2), '0);
+      end
+      u_ahb.run();
+      foreach (u_ahb.results[i])
+        if (u_ahb.results[i] !== '0)
+          fail($sformatf("%s: %s of CU %0d, beyond the last CU, reads %h", what, names[i % 5], num_cu + i / 5,
+                         u_ahb.results[i]));
     endtask
 
     task test_registers();
@@ -1564,6 +1614,8 @@ module wrc_tb;
       wait_launched(400, "register residents");
       cycles(20);
       verify("registers with residents");
+      beyond_last_cu("registers with residents");
+      verify("registers after writes beyond the last CU");
 
       // capacity writes together with launches
       for (int i = 0; i < 64; i++)
@@ -1614,7 +1666,7 @@ module wrc_tb;
       wait_launched(200, "register request residents");
       cycles(80);
       u_cu.sv_mode = SV_HELD;
-      request(12, 5, 2, 20'hFFFF, handshake);
+      request(12, 5, 2, ALL_CUS, handshake);
       wait_save(50, "register request");
       check_read(ADDR_STATUS, 32'h0000_C530, 32'h0001_F7F0, "STATUS with a request active");
       u_cu.sv_mode = SV_READY;
@@ -1623,6 +1675,34 @@ module wrc_tb;
       check_read(ADDR_STATUS, '0, 32'h0000_00F0, "STATUS after the request");
       drain("register request");
       verify("registers end");
+      banks_cleared("registers");
+    endtask
+
+    // rst_n after traffic: the bank clear leaves every CHARGE and RELEASE word 0
+    task banks_cleared(string what);
+      int touched;
+      touched = 0;
+      for (int k = 0; k < num_contexts; k++)
+        for (int c = 0; c < num_cu; c++)
+          if (model.touched[k][c])
+            touched++;
+      drive_reset(1'b0);
+      cycles(6);
+      drive_reset(1'b1);
+      wait_accepting();
+      calibrate_time();
+      for (int k = 0; k < num_contexts; k++)
+        for (int c = 0; c < num_cu; c++)
+          for (int word = 0; word < 2; word++) begin
+            u_ahb.add(NONSEQ, 1'b0, addr_charge(k, c, word), '0);
+            u_ahb.add(NONSEQ, 1'b0, addr_release(k, c, word), '0);
+          end
+      u_ahb.run();
+      foreach (u_ahb.results[i])
+        if (u_ahb.results[i] !== '0)
+          fail($sformatf("%s: %s[%0d][%0d] word %0d reads %h after rst_n", what, choose(i % 2, "RELEASE", "CHARGE"),
+                         i / (4 * NUM_CU), (i / 4) % NUM_CU, (i / 2) % 2, u_ahb.results[i]));
+      $display("bench: %s: CHARGE and RELEASE read 0 after rst_n, %0d entries held sums before it", what, touched);
     endtask
 
     task test_limits();
@@ -1721,7 +1801,7 @@ module wrc_tb;
       verify("full CU");
 
       // one lane at full rate on its credits
-      restrict_cus(16'h00F0);
+      restrict_cus(lane_cus(1));
       u_cu.hold = 1'b1;
       for (int i = 0; i < 64; i++)
         push(small_descriptor(i % 16, 2));
@@ -1752,7 +1832,7 @@ module wrc_tb;
       check_read(ADDR_PREEMPT_COUNT, 32'h0000_0F0F, 32'h0000_FFFF, "PREEMPT_COUNT of 15");
 
       // a request for no saves completes at once
-      request(13, 6, 0, 20'hFFFF, handshake);
+      request(13, 6, 0, ALL_CUS, handshake);
       wait_lifted(40, "request for no saves");
       check(model.formed == 0, "save command for a request of 0");
       drain("large request");
@@ -1780,7 +1860,7 @@ module wrc_tb;
     endtask
 
     task test_reset_fclk();
-      logic [23:0] status;
+      tap_status_t status;
       longint handshake;
       logic [31:0] marker;
       int taken;
@@ -1791,7 +1871,7 @@ module wrc_tb;
       tap_start(1'b1);
       do
         tap_status(status);
-      while (!status[20]);
+      while (!status[TAP_DONE]);
       bist_active = 1'b0;
       model.bist_done();
       check_bist_result('1, "BIST over the TAP");
@@ -1801,7 +1881,7 @@ module wrc_tb;
         cycles(300 + 137 * round);
         if (round == 1) begin
           u_cu.sv_mode = SV_HELD;
-          request(15, 7, 3, 20'hFFFF, handshake);
+          request(15, 7, 3, ALL_CUS, handshake);
           wait_save(100, "save held at reset");
         end
 
@@ -1813,7 +1893,7 @@ module wrc_tb;
         drive_reset(1'b1);
         fork
           reg_write(addr_cu_cap(7), marker);
-          request(15, 7, 2, 20'hFFFF, handshake);
+          request(15, 7, 2, ALL_CUS, handshake);
           tap_idcode();
           wait_accepting();
         join
@@ -1831,7 +1911,7 @@ module wrc_tb;
     endtask
 
     task test_reset_tck();
-      logic [23:0] status;
+      tap_status_t status;
       logic [31:0] data;
       int taken;
 
@@ -1850,7 +1930,7 @@ module wrc_tb;
           reg_read(ADDR_STATUS, data);
         join
         tap_status(status);
-        check(status[19:0] == '1 && status[20] == 1'b1 && status[21] == 1'b0,
+        check(status[NUM_MACROS-1:0] == '1 && status[TAP_DONE] == 1'b1 && status[TAP_RUNNING] == 1'b0,
               $sformatf("TAP BIST_STATUS after tap_trst_n reads %h", status));
         watch_no_bist(600, 1'b1, "BIST status after tap_trst_n");
         drain("after tap_trst_n");
@@ -1880,7 +1960,7 @@ module wrc_tb;
           tap_start(1'b1);
           do
             tap_status(status);
-          while (!status[20] || status[21]);
+          while (!status[TAP_DONE] || status[TAP_RUNNING]);
           bist_active = 1'b0;
           model.bist_done();
           check_bist_result('1, "BIST over the TAP after tap_trst_n");
@@ -1900,7 +1980,7 @@ module wrc_tb;
       string what;
       what = $sformatf("free %0d cycles into a sweep on CU %0d", offset, cu);
 
-      restrict_cus(16'(1) << cu);
+      restrict_cus(cu_bit(cu));
       u_cu.hold = 1'b1;
       push(descriptor(8, 0, 1, 0, 1));
       push(weighted(4, 1, 16'hFF00, 0));
@@ -2044,7 +2124,8 @@ module wrc_tb;
       verify("launch and retire on one entry");
 
       // back-to-back events on one entry on every lane at once
-      restrict_cus(16'h2222);
+      restrict_cus(cu_bit(1) | cu_bit(CUS_PER_LANE + 1) | cu_bit(2 * CUS_PER_LANE + 1) |
+                   cu_bit(3 * CUS_PER_LANE + 1));
       u_cu.hold = 1'b1;
       for (int i = 0; i < 32; i++)
         push(descriptor(3, 3, wrc_bench_util::random_range(0, 3), wrc_bench_util::random_range(0, 1), 1));
@@ -2079,9 +2160,9 @@ module wrc_tb;
     int launch_latency;
     int worst_answer;
     int steps;
-    int group_cu[8];
-    int record_a[8];
-    logic [127:0] wave_e[8];
+    int group_cu[NUM_BANKS];
+    int record_a[NUM_BANKS];
+    logic [127:0] wave_e[NUM_BANKS];
 
     function logic [127:0] shortfall_wave(int ctx, int prio, int deadline, int cost, int reg_granules,
                                           int scratch_granules, int slots);
@@ -2090,7 +2171,8 @@ module wrc_tb;
       return make_desc(ctx, prio, deadline, reg_granules, scratch_granules, slots, cost, payload[84:0]);
     endfunction
 
-    // Group position p gets 8 - p register and 8 - p scratch granules. Its E
+    // Group position p gets NUM_BANKS - p register and as many scratch
+    // granules (8 - p at 16 CUs). Its E
     // takes all the register granules and its D all the scratch granules. The
     // E and the D of each step launch in position order, so each fits only
     // its own CU, because the earlier CUs have given theirs away and the later
@@ -2099,8 +2181,8 @@ module wrc_tb;
       logic [31:0] value[NUM_CU];
       for (int c = 0; c < num_cu; c++)
         value[c] = {10'b0, 6'd0, 1'b0, 7'(RESET_CAP_SCRATCH), 8'(RESET_CAP_REG)};
-      for (int p = 0; p < 8; p++)
-        value[group_cu[p]] = {10'b0, 6'(slots), 1'b0, 7'(8 - p), 8'(8 - p)};
+      for (int p = 0; p < NUM_BANKS; p++)
+        value[group_cu[p]] = {10'b0, 6'(slots), 1'b0, 7'(NUM_BANKS - p), 8'(NUM_BANKS - p)};
       for (int c = 0; c < num_cu; c++)
         u_ahb.add(NONSEQ, 1'b1, addr_cu_cap(c), value[c]);
       u_ahb.run();
@@ -2108,11 +2190,11 @@ module wrc_tb;
 
     // A takes two slots, so each CU with three or fewer free gets one
     task shortfall_new_a(string what);
-      for (int p = 0; p < 8; p++)
+      for (int p = 0; p < NUM_BANKS; p++)
         push(shortfall_wave(1, 1, wrc_bench_util::random_range(0, 65535), wrc_bench_util::random_range(0, 255),
                             0, 0, 2));
       wait_launched(100, what);
-      for (int p = 0; p < 8; p++) begin
+      for (int p = 0; p < NUM_BANKS; p++) begin
         record_a[p] = -1;
         for (int r = 0; r < num_records; r++)
           if (u_cu.alive[group_cu[p]][r] && desc_context(u_cu.wave[group_cu[p]][r]) == 1)
@@ -2129,34 +2211,35 @@ module wrc_tb;
     // event. Once D has retired, a request masked to the CU must be answered
     // with a shortfall within 6 cycles, because B is still known.
     task shortfall_step(int offset, int gap);
-      logic [127:0] wave_d[8];
-      longint launch_e[8];
-      longint event_a[8];
+      logic [127:0] wave_d[NUM_BANKS];
+      longint launch_e[NUM_BANKS];
+      longint event_a[NUM_BANKS];
       longint first;
       longint launches;
       longint events;
       longint count;
-      int record_d[8];
+      int record_d[NUM_BANKS];
       string what;
       what = $sformatf("shortfall with A retired %0d cycles after E and D %0d cycles after A", offset, gap);
 
       // D of priority 1, or of B's priority and lighter, by turns
-      for (int p = 0; p < 8; p++) begin
-        wave_e[p] = shortfall_wave(8 + p, 5, 0, 255, 8 - p, 0, 1);
+      for (int p = 0; p < NUM_BANKS; p++) begin
+        wave_e[p] = shortfall_wave(NUM_CONTEXTS - NUM_BANKS + p, 5, 0, 255, NUM_BANKS - p, 0, 1);
         if ((p + offset) % 2 == 0)
-          wave_d[p] = shortfall_wave(p, 2, 0, 10, 0, 8 - p, 1);
+          wave_d[p] = shortfall_wave(p, 2, 0, 10, 0, NUM_BANKS - p, 1);
         else
-          wave_d[p] = shortfall_wave(p, 1, 0, wrc_bench_util::random_range(0, 255), 0, 8 - p, 1);
+          wave_d[p] = shortfall_wave(p, 1, 0, wrc_bench_util::random_range(0, 255), 0, NUM_BANKS - p, 1);
       end
 
       // The first E is taken 20 cycles after the block has gone idle. The Es
       // launch 3 cycles apart, so lane neighbours (positions p and p + 4)
-      // retire A 12 cycles apart. An E whose descriptor would meet a D on the
+      // retire A 12 cycles apart, more than the 8 quiet cycles that a lane
+      // needs before A's event. An E whose descriptor would meet a D on the
       // ld_ port moves one cycle on.
       first = last_activity + IDLE_AFTER + 20 + launch_latency;
       if (first < model.now + 4 + launch_latency)
         first = model.now + 4 + launch_latency;
-      for (int p = 0; p < 8; p++) begin
+      for (int p = 0; p < NUM_BANKS; p++) begin
         launch_e[p] = p == 0 ? first : launch_e[p - 1] + 3;
         for (int q = 0; q < p; q++)
           if (launch_e[p] == launch_e[q] + offset + gap)
@@ -2167,15 +2250,15 @@ module wrc_tb;
       // E, A's retire and D, edge by edge
       launches = model.launch_count;
       events = model.event_count;
-      for (longint at = launch_e[0] - launch_latency; at <= event_a[7] + gap; at++) begin
+      for (longint at = launch_e[0] - launch_latency; at <= event_a[NUM_BANKS - 1] + gap; at++) begin
         bit due;
         due = 1'b0;
-        for (int p = 0; p < 8; p++)
+        for (int p = 0; p < NUM_BANKS; p++)
           if (at == launch_e[p] - launch_latency || at == event_a[p] || at == event_a[p] + gap - launch_latency)
             due = 1'b1;
         if (due) begin
           before_edge(at, what);
-          for (int p = 0; p < 8; p++) begin
+          for (int p = 0; p < NUM_BANKS; p++) begin
             if (at == launch_e[p] - launch_latency)
               push(wave_e[p]);
             if (at == event_a[p] + gap - launch_latency)
@@ -2185,9 +2268,9 @@ module wrc_tb;
           end
         end
       end
-      wait_launches(launches + 16, 100, what);
+      wait_launches(launches + 2 * NUM_BANKS, 100, what);
 
-      for (int p = 0; p < 8; p++) begin
+      for (int p = 0; p < NUM_BANKS; p++) begin
         int cu;
         int record_e;
         longint late;
@@ -2205,11 +2288,11 @@ module wrc_tb;
 
       // D retires, then one request per CU, priority 2 as B's
       before_edge(model.now + 3, what);
-      for (int p = 0; p < 8; p++)
+      for (int p = 0; p < NUM_BANKS; p++)
         u_cu.retire(group_cu[p], record_d[p]);
-      wait_events(events + 16, 50, what);
+      wait_events(events + 2 * NUM_BANKS, 50, what);
       cycles(10);
-      for (int p = 0; p < 8; p++) begin
+      for (int p = 0; p < NUM_BANKS; p++) begin
         string where;
         int answer;
         where = $sformatf("%s on CU %0d", what, group_cu[p]);
@@ -2230,28 +2313,62 @@ module wrc_tb;
       // next A, then E retires, which starts the next quiet period
       shortfall_new_a(what);
       count = model.event_count;
-      for (int p = 0; p < 8; p++)
+      for (int p = 0; p < NUM_BANKS; p++)
         u_cu.retire(group_cu[p], record_of(group_cu[p], wave_e[p]));
-      wait_events(count + 8, 50, what);
+      wait_events(count + NUM_BANKS, 50, what);
     endtask
 
-    // Eight CUs run side by side, one per wave table bank and two per lane.
-    // B and C stay resident for the whole group.
+    // The CUs of one parity run side by side, one per wave table bank. They
+    // take their positions lane by lane in turn, lanes with more of them
+    // first, so that CUs of one lane are 4 positions apart. B and C stay
+    // resident for the whole group.
     task shortfall_group(int parity);
       int gaps[3];
+      int count[NUM_LANES];
+      int lanes[$];
+      int n;
       string what;
       gaps = '{5, 8, 13};
       what = $sformatf("shortfall on the %s CUs", parity ? "odd" : "even");
-      for (int p = 0; p < 8; p++)
-        group_cu[p] = 4 * (p % 4) + 2 * (p / 4) + parity;
+      for (int q = 0; q < num_lanes; q++) begin
+        count[q] = 0;
+        for (int c = q * CUS_PER_LANE; c < (q + 1) * CUS_PER_LANE; c++)
+          if (c % 2 == parity)
+            count[q]++;
+      end
+      for (int most = CUS_PER_LANE; most > 0; most--)
+        for (int q = 0; q < num_lanes; q++)
+          if (count[q] == most)
+            lanes.push_back(q);
+      n = 0;
+      for (int rank = 0; n < NUM_BANKS; rank++)
+        foreach (lanes[i]) begin
+          int seen;
+          seen = 0;
+          for (int c = lanes[i] * CUS_PER_LANE; c < (lanes[i] + 1) * CUS_PER_LANE; c++)
+            if (c % 2 == parity) begin
+              if (seen == rank) begin
+                group_cu[n] = c;
+                n++;
+              end
+              seen++;
+            end
+        end
+      begin
+        string text;
+        text = "";
+        foreach (group_cu[p])
+          text = {text, $sformatf(" %0d", group_cu[p])};
+        $display("bench: %s: positions on CUs%s", what, text);
+      end
 
       u_cu.hold = 1'b1;
       shortfall_caps(1);
-      for (int p = 0; p < 8; p++)
+      for (int p = 0; p < NUM_BANKS; p++)
         push(shortfall_wave(2, 2, 0, 200, 0, 0, 1));
       wait_launched(100, what);
       shortfall_caps(2);
-      for (int p = 0; p < 8; p++)
+      for (int p = 0; p < NUM_BANKS; p++)
         push(shortfall_wave(3, 3, wrc_bench_util::random_range(0, 65535), wrc_bench_util::random_range(0, 255),
                             0, 0, 1));
       wait_launched(100, what);
@@ -2495,7 +2612,7 @@ module wrc_tb;
 
       // waves on the CU, the last of which takes the error
       if (kind < 2) begin
-        restrict_cus(16'(1) << cu);
+        restrict_cus(cu_bit(cu));
         u_cu.hold = 1'b1;
         waves = 1 + (cu + kind) % 4;
         for (int i = 0; i < waves; i++)
@@ -2533,7 +2650,7 @@ module wrc_tb;
     task errors_among_residents();
       restart("errors among residents");
       u_cu.hold = 1'b1;
-      for (int i = 0; i < 22 * NUM_CU; i++)
+      for (int i = 0; i < (NUM_CU + 6) * NUM_CU; i++)
         push(descriptor(i % 12, 1 + i % 5, wrc_bench_util::random_range(0, 2), 0, 1));
       wait_launched(1500, "errors among residents");
       for (int c = 0; c < num_cu; c++) begin
@@ -2570,7 +2687,7 @@ module wrc_tb;
       cu = 7;
       what = "an event with other amounts than the launch's";
       restart(what);
-      restrict_cus(16'(1) << cu);
+      restrict_cus(cu_bit(cu));
       u_cu.hold = 1'b1;
       push(descriptor(5, 2, 1, 0, 1));
       push(descriptor(13, 2, 9, 4, 2));
@@ -2599,8 +2716,12 @@ module wrc_tb;
     task error_kinds();
       for (int q = 0; q < num_lanes; q++)
         for (int side = 0; side < 2; side++) begin
+          int field;
           int cu;
-          cu = q * CUS_PER_LANE + (side == 0 ? q : CUS_PER_LANE - 1 - q);
+          field = side == 0 ? q : CUS_PER_LANE - 1 - q;
+          if (side == 1 && field == q)
+            field = (field + 1) % CUS_PER_LANE;
+          cu = q * CUS_PER_LANE + field;
           restart($sformatf("error kinds on CU %0d", cu));
           for (int kind = 0; kind < 3; kind++)
             error_of_kind(cu, kind, 1'((q + side + kind) % 2));
@@ -2883,8 +3004,9 @@ module wrc_tb;
         end
     endtask
 
-    // An event on lane q whose CU field is 4 to 7, alone or with an event for
-    // a record never launched on another lane at the same edge. The reported
+    // An event on lane q whose CU field lies beyond the lane (4 to 7 at 16
+    // CUs, 5 to 7 at 20), alone or with an event for a record never launched
+    // on another lane at the same edge. The reported
     // CU is the lane's first CU plus the field, beyond the lane.
     task outside_lane(int q, int field, int other, int rec);
       logic [23:0] ev;
@@ -2932,7 +3054,7 @@ module wrc_tb;
       logic [23:0] ev;
       for (int q = 0; q < num_lanes; q++) begin
         restart($sformatf("events outside lane %0d", q));
-        for (int field = CUS_PER_LANE; field < 2 * CUS_PER_LANE; field++) begin
+        for (int field = CUS_PER_LANE; field < 2 * CUS_PER_LANE && field < 8; field++) begin
           outside_lane(q, field, -1, 2 * field - 2 * CUS_PER_LANE);
           outside_lane(q, field, (q + 1 + field % 3) % NUM_LANES, 2 * field - 2 * CUS_PER_LANE + 1);
         end
@@ -2947,7 +3069,7 @@ module wrc_tb;
         int ctx;
         ctx = wrc_bench_util::random_range(0, NUM_CONTEXTS - 1);
         ev = make_raw_event(1'(q % 2), 0, 9 + q, ctx, 2, 1, 1);
-        ev[3:1] = 3'(CUS_PER_LANE + (q + 2) % CUS_PER_LANE);
+        ev[3:1] = 3'(CUS_PER_LANE + (q + 2) % (8 - CUS_PER_LANE));
         u_cu.inject(ev, q);
         expected = event_error_word(1'b1, q, q * CUS_PER_LANE + int'(ev[3:1]), 9 + q, ctx, 4);
       end
@@ -2968,7 +3090,7 @@ module wrc_tb;
       what = $sformatf("second event after its record was given again on CU %0d", cu);
       lane = cu / CUS_PER_LANE;
 
-      restrict_cus(16'(1) << cu);
+      restrict_cus(cu_bit(cu));
       u_cu.hold = 1'b1;
       for (int i = 0; i < cu % 3; i++)
         push(descriptor(0, 1, 1, 0, 1));
@@ -3020,7 +3142,7 @@ module wrc_tb;
       what = $sformatf("an event with another context on CU %0d", cu);
       lane = cu / CUS_PER_LANE;
 
-      restrict_cus(16'(1) << cu);
+      restrict_cus(cu_bit(cu));
       u_cu.hold = 1'b1;
       desc = descriptor(cu % NUM_CONTEXTS, 2, 5, 3, 2);
       push(desc);
@@ -3050,7 +3172,7 @@ module wrc_tb;
     // each case starts from rst_n.
     task records_not_waves();
       int cus[4];
-      cus = '{2, 5, 8, 15};
+      cus = '{2, 5, 8, NUM_CU - 1};
       foreach (cus[i]) begin
         restart($sformatf("record given again on CU %0d", cus[i]));
         event_after_reuse(cus[i]);
@@ -3157,11 +3279,11 @@ module wrc_tb;
         if (q > 0)
           restart($sformatf("events before their launch on CU %0d", cu));
         u_cu.hold = 1'b1;
-        restrict_cus(~(16'(1) << cu));
+        restrict_cus(~cu_bit(cu));
         for (int i = 0; i < 6 * (NUM_CU - 1); i++)
           push(descriptor(i % 8, 1, 0, 0, 1));
         wait_launched(400, "waves on the other CUs");
-        restrict_cus(16'(1) << cu);
+        restrict_cus(cu_bit(cu));
         for (int i = 0; i < q; i++)
           push(descriptor(q, 1, 0, 0, 1));
         wait_launched(100, "waves below the test record");
@@ -3174,7 +3296,7 @@ module wrc_tb;
     endtask
 
     // Errors on four CUs, one a lane, among launches and events on the other
-    // twelve. The four keep the waves that they hold at the start and take no
+    // CUs. The four keep the waves that they hold at the start and take no
     // new one, so an erroneous event there never meets a launch.
     task errors_in_traffic();
       logic [NUM_CU-1:0] chosen;
@@ -3182,7 +3304,8 @@ module wrc_tb;
       logic [31:0] expected;
       longint handshake;
       int count;
-      chosen_cu = '{1, 6, 11, 12};
+      foreach (chosen_cu[q])
+        chosen_cu[q] = q * CUS_PER_LANE + (q + 1) % CUS_PER_LANE;
       chosen = '0;
       foreach (chosen_cu[i])
         chosen[chosen_cu[i]] = 1'b1;
@@ -3378,11 +3501,11 @@ module wrc_tb;
       lane = cu / CUS_PER_LANE;
 
       u_cu.hold = 1'b1;
-      restrict_cus(~(16'(1) << cu));
+      restrict_cus(~cu_bit(cu));
       for (int i = 0; i < 2 * (NUM_CU - 1); i++)
         push(descriptor(2, 6, 1, 0, 1));
       wait_launched(200, what);
-      restrict_cus(16'(1) << cu);
+      restrict_cus(cu_bit(cu));
       push(descriptor(3 + lane, 1, 1, 0, 1));
       for (int i = 0; i < 7; i++)
         push(descriptor(2, 6, 1, 0, 1));
@@ -3446,7 +3569,7 @@ module wrc_tb;
       lane = cu / CUS_PER_LANE;
 
       restart(what);
-      restrict_cus(16'(1) << cu);
+      restrict_cus(cu_bit(cu));
       u_cu.hold = 1'b1;
       push(descriptor(3 + lane, 1, 1, 0, 1));
       for (int i = 0; i < 5; i++)
@@ -3605,7 +3728,7 @@ module wrc_tb;
       u_source.noise = 1'b1;
       u_cu.noise = 1'b1;
       fresh_records();
-      near_cus = '{1, 13, 6, 11, 4};
+      near_cus = '{1, NUM_CU - 3, 6, 11, 4};
 
       // correct save-done events never flag
       u_cu.hold = 1'b1;
@@ -3614,7 +3737,7 @@ module wrc_tb;
       wait_launched(300, "save-done residents");
       cycles(80);
       u_cu.sv_mode = SV_RANDOM;
-      request(8, 6, 12, 20'hFFFF, handshake);
+      request(8, 6, 12, ALL_CUS, handshake);
       wait_lifted(2000, "save-done events");
       check(model.formed == 12, $sformatf("%0d saves for a request of 12", model.formed));
       expect_no_event_error("save-done events");
@@ -3623,7 +3746,7 @@ module wrc_tb;
 
       // retires held behind a save, racing and not
       held_save(5, -1);
-      held_save(14, 2);
+      held_save(NUM_CU - 2, 2);
       expect_no_event_error("held retires");
 
       second_event_while_held(2, 1'b0);
@@ -3694,10 +3817,10 @@ module wrc_tb;
         begin
           wait (tap_trst_n === 1'b0);
           @(negedge fclk);
-          u_cu.inject(stray_event(1'b0, 9, fresh_record(9), 4), 2);
+          u_cu.inject(stray_event(1'b0, 2 * CUS_PER_LANE + 1, fresh_record(2 * CUS_PER_LANE + 1), 4), 2);
         end
       join
-      u_cu.inject(stray_event(1'b1, 14, fresh_record(14), 11), 3);
+      u_cu.inject(stray_event(1'b1, 3 * CUS_PER_LANE + 2, fresh_record(3 * CUS_PER_LANE + 2), 11), 3);
       expected[31:24] = expected[31:24] + 8'd1;
       fork
         tap_idcode_after_reset();
@@ -3721,7 +3844,7 @@ module wrc_tb;
       cycles(250);
       for (int i = 0; i < 4; i++) begin
         int c;
-        c = 4 * i + (i + 2) % 4;
+        c = CUS_PER_LANE * i + (i + 2) % CUS_PER_LANE;
         u_cu.inject(make_raw_event(1'(i % 2), c, fresh_record(c), 2 * i + 1, 3, 1, 1), i);
         cycles(15);
       end
@@ -4286,7 +4409,7 @@ module wrc_tb;
       cycles(80);
       write_ctrl(1'b1, write_edge);
       trace_start();
-      request(8, 6, 5, 20'hFFFF, handshake);
+      request(8, 6, 5, ALL_CUS, handshake);
       for (int i = 0; i < 3; i++)
         push(small_descriptor(8, 6));
       for (int i = 0; i < 4; i++)
@@ -4318,7 +4441,7 @@ module wrc_tb;
 
       // a second request is taken and completes while paused
       what = "second request while paused";
-      request(10, 7, 2, 20'hFFFF, handshake);
+      request(10, 7, 2, ALL_CUS, handshake);
       wait_lifted(600, what);
       $display("bench: %s: taken in cycle %0d, %0d saves, pq_ready high again in cycle %0d", what, handshake,
                model.formed, model.lifted_time);
@@ -4339,7 +4462,7 @@ module wrc_tb;
       cycles(80);
       write_ctrl(1'b1, write_edge);
       trace_start();
-      request(8, 6, 2, 20'hFFFF, handshake);
+      request(8, 6, 2, ALL_CUS, handshake);
       for (int i = 0; i < 2; i++) begin
         own.push_back(small_descriptor(8, 6));
         push(own[i]);
@@ -4405,7 +4528,7 @@ module wrc_tb;
     // BIST while launches are paused
     task test_pause_bist();
       longint write_edge;
-      logic [23:0] status;
+      tap_status_t status;
       int taken;
       string what;
 
@@ -4444,7 +4567,8 @@ module wrc_tb;
       cycles(100);
       tap_status(status);
       $display("bench: %s: TAP BIST_STATUS %h", what, status);
-      check(status[22] && !status[21] && status[19:0] == '1, $sformatf("%s: TAP BIST_STATUS reads %h", what, status));
+      check(status[TAP_REFUSED] && !status[TAP_RUNNING] && status[NUM_MACROS-1:0] == '1,
+            $sformatf("%s: TAP BIST_STATUS reads %h", what, status));
       check_read(ADDR_CTRL, 32'h1, '1, {what, ": CTRL"});
       check(model.queued_total() == 6 && model.launch_count == 0, {what, ": the queued descriptors moved"});
       write_ctrl(1'b0, write_edge);
@@ -4461,7 +4585,7 @@ module wrc_tb;
       do begin
         tap_status(status);
         check(model.now - write_edge < 20000, {what, ": never done"});
-      end while (!status[20] || status[21]);
+      end while (!status[TAP_DONE] || status[TAP_RUNNING]);
       bist_active = 1'b0;
       model.bist_done();
       check_bist_result('1, what);
@@ -4578,15 +4702,15 @@ module wrc_tb;
     // identification of release 2.1
     task test_id();
       logic [31:0] data;
-      check(ID_VALUE == 32'h5752_0310, $sformatf("the model's ID is %h", ID_VALUE));
-      check_read(ADDR_ID, 32'h5752_0310, '1, "ID");
+      check(ID_VALUE == ID_SPECIFIED, $sformatf("the model's ID is %h, not %h", ID_VALUE, ID_SPECIFIED));
+      check_read(ADDR_ID, ID_SPECIFIED, '1, "ID");
       u_ahb.add(NONSEQ, 1'b0, ADDR_ID + 16'd1, '0, 3'd0);
       u_ahb.add(NONSEQ, 1'b0, ADDR_ID + 16'd2, '0, 3'd1);
       u_ahb.run();
-      check(u_ahb.results[0] === 32'h5752_0310 && u_ahb.results[1] === 32'h5752_0310,
+      check(u_ahb.results[0] === ID_SPECIFIED && u_ahb.results[1] === ID_SPECIFIED,
             $sformatf("ID reads %h and %h by byte and halfword", u_ahb.results[0], u_ahb.results[1]));
       reg_write(ADDR_ID, 32'hFFFF_FFFF);
-      check_read(ADDR_ID, 32'h5752_0310, '1, "ID after a write");
+      check_read(ADDR_ID, ID_SPECIFIED, '1, "ID after a write");
       tap_idcode();
       drive_reset(1'b0);
       cycles(6);
@@ -4595,7 +4719,7 @@ module wrc_tb;
         reg_read(ADDR_ID, data);
         wait_accepting();
       join
-      check(data === 32'h5752_0310, $sformatf("ID reads %h in the first cycle after rst_n", data));
+      check(data === ID_SPECIFIED, $sformatf("ID reads %h in the first cycle after rst_n", data));
       $display("bench: ID reads %h", data);
       calibrate_time();
     endtask
@@ -4640,7 +4764,7 @@ module wrc_tb;
       logic [31:0] pass_before;
       logic [31:0] status;
       logic [31:0] pass;
-      logic [23:0] tap_bits;
+      tap_status_t tap_bits;
       longint start_edge;
       longint judged;
       longint held_from;
@@ -4800,8 +4924,8 @@ module wrc_tb;
                         pass, status_before, pass_before));
       if (over_tap) begin
         tap_status(tap_bits);
-        check(tap_bits[22] == !ran && tap_bits[20] == status[STATUS_BIST_DONE] && !tap_bits[21] &&
-              tap_bits[19:0] == pass[19:0],
+        check(tap_bits[TAP_REFUSED] == !ran && tap_bits[TAP_DONE] == status[STATUS_BIST_DONE] &&
+              !tap_bits[TAP_RUNNING] && tap_bits[NUM_MACROS-1:0] == pass[NUM_MACROS-1:0],
               $sformatf("%s: TAP BIST_STATUS %h, STATUS %h, BIST_PASS %h", what, tap_bits, status, pass));
       end
       if (paused)
