@@ -64,12 +64,12 @@
       "+test=workload",
       "+test=idle",
       "+test=latency,pause_resume,pause_status,pause_edges",
-      "+test=bist,pause_bist",
-      "+test=bist_fault +sram_fault=u_wave_table.g_bank[3] +sram_fault_everywhere_ns=4000",
+      "+test=bist +sram_fault=u_wave_table.g_bank[8]",
+      "+test=bist_fault +sram_fault=u_tracker.g_charge[2] +sram_fault_everywhere_ns=4000",
       "+test=preempt,pause_preempt",
       "+test=shortfall",
       "+test=registers,event_errors,event_errors_preempt,event_errors_reset,ctrl,id",
-      "+test=limits,pause_load,pause_idle",
+      "+test=limits,pause_load,pause_idle,pause_bist",
       "+test=reset_fclk,reset_tck",
       "+test=hazards,bist_ld_edge",
       "+test=random +seed=1"
