@@ -195,6 +195,17 @@ module wrc_tb;
   longint trace_pq_ready_edges[$];
   longint trace_ld_low_edges[$];
 
+  // The handshake outputs must be 0 from the first edge that comes 2 ns
+  // after rst_n falls; the run reports the latest edge that it saw them 0.
+  realtime reset_fall = 0;
+  bit outputs_cleared = 1'b0;
+  int latest_clear_edge = 0;
+
+  always @(negedge rst_n) begin
+    reset_fall = $realtime;
+    outputs_cleared = 1'b0;
+  end
+
   always @(posedge fclk) begin
     bit bus_active;
     bus_active = bus_data || (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1);
@@ -208,12 +219,15 @@ module wrc_tb;
       awaiting_first = 1'b1;
       sv_seen = 1'b0;
       bus_data = 1'b0;
-      if (reset_edges >= 2) begin
+      if (reset_edges >= 2)
         checks_on = 1'b1;
-        if (ld_ready !== 1'b0 || pq_ready !== 1'b0 || lc_valid !== 1'b0 || sv_valid !== 1'b0 ||
-            rt_credit !== 4'b0 || ahb_hreadyout !== 1'b0)
-          fail("a handshake output is not 0 while rst_n is low");
-      end
+      if ({ld_ready, pq_ready, lc_valid, sv_valid, rt_credit, ahb_hreadyout} === '0) begin
+        if (!outputs_cleared && reset_edges > latest_clear_edge)
+          latest_clear_edge = reset_edges;
+        outputs_cleared = 1'b1;
+      end else if ($realtime - reset_fall >= 2ns)
+        fail($sformatf("a handshake output is not 0 at edge %0d after rst_n fell: ld_ready %b, pq_ready %b, lc_valid %b, sv_valid %b, rt_credit %b, ahb_hreadyout %b",
+                       reset_edges, ld_ready, pq_ready, lc_valid, sv_valid, rt_credit, ahb_hreadyout));
     end else begin
       if (in_reset) begin
         in_reset = 1'b0;
@@ -5042,6 +5056,7 @@ module wrc_tb;
     runs.cycles(20);
     if (wrc_bench_util::failed)
       $finish;
+    $display("bench: handshake outputs 0 by edge %0d after each fall of rst_n", latest_clear_edge);
     $display("bench: %s done after %0d cycles", test, model.now);
     $display("BENCH PASS");
     $finish;
