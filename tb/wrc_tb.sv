@@ -1381,6 +1381,42 @@ module wrc_tb;
       drain(what);
     endtask
 
+    // Waves A and B (records 0 and 1) are the CU's kept victim and runner-up.
+    // B retires, a wave of priority 7 takes record 1 and A retires, so a
+    // request of priority 4 masked to the CU has nothing to save.
+    task stale_runner_up(int cu);
+      longint handshake;
+      longint count;
+      string what;
+      what = $sformatf("stale runner-up on CU %0d", cu);
+      restrict_cus(cu_bit(cu));
+      u_cu.hold = 1'b1;
+      push(descriptor(3, 1, 1, 0, 1));
+      wait_launched(100, {what, ": A"});
+      push(descriptor(4, 2, 1, 0, 1));
+      wait_launched(100, {what, ": B"});
+      check(u_cu.alive[cu][0] && u_cu.alive[cu][1], {what, ": waves not in records 0 and 1"});
+      cycles(140);
+      count = model.event_count;
+      u_cu.retire(cu, 1);
+      wait_events(count + 1, 50, {what, ": B retires"});
+      cycles(60);
+      count = model.launch_count;
+      push(descriptor(5, 7, 1, 0, 1));
+      wait_launches(count + 1, 100, {what, ": C"});
+      check(model.last_record == 1, $sformatf("%s: priority-7 wave took record %0d, not 1", what, model.last_record));
+      cycles(3);
+      count = model.event_count;
+      u_cu.retire(cu, 0);
+      wait_events(count + 1, 50, {what, ": A retires"});
+      request(12, 4, 1, 20'(1) << cu, handshake);
+      wait_lifted(400, what);
+      check(model.formed == 0, {what, ": save command for a wave of priority 7"});
+      restore_caps();
+      drain(what);
+      verify(what);
+    endtask
+
     task test_preempt();
       longint handshake;
       longint count;
@@ -1467,32 +1503,8 @@ module wrc_tb;
       verify("own descriptor");
 
       // a stale runner-up must not name the wave that took its record
-      restrict_cus(16'h0001);
-      u_cu.hold = 1'b1;
-      push(descriptor(3, 1, 1, 0, 1));
-      wait_launched(100, "runner-up A");
-      push(descriptor(4, 2, 1, 0, 1));
-      wait_launched(100, "runner-up B");
-      check(u_cu.alive[0][0] && u_cu.alive[0][1], "runner-up waves not in records 0 and 1");
-      cycles(140);
-      count = model.event_count;
-      u_cu.retire(0, 1);
-      wait_events(count + 1, 50, "runner-up B retire");
-      cycles(60);
-      count = model.launch_count;
-      push(descriptor(5, 7, 1, 0, 1));
-      wait_launches(count + 1, 100, "runner-up C");
-      check(model.last_record == 1, $sformatf("priority-7 wave took record %0d, not 1", model.last_record));
-      cycles(3);
-      count = model.event_count;
-      u_cu.retire(0, 0);
-      wait_events(count + 1, 50, "runner-up A retire");
-      request(12, 4, 1, 20'h0001, handshake);
-      wait_lifted(400, "stale runner-up");
-      check(model.formed == 0, "save command for a wave of priority 7");
-      restore_caps();
-      drain("stale runner-up");
-      verify("stale runner-up");
+      stale_runner_up(0);
+      stale_runner_up(NUM_CU - 1);
 
       // PREEMPT_CLEAR ends a request whose save is held
       u_cu.hold = 1'b1;
