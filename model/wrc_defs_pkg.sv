@@ -23,7 +23,11 @@ package wrc_defs_pkg;
 
   // identification
   localparam logic [31:0] ID_VALUE = {16'h5752, 8'h03, 8'(NUM_CU)};
+`ifdef WRC20
+  localparam logic [31:0] IDCODE_VALUE = 32'h0A77_1001;
+`else
   localparam logic [31:0] IDCODE_VALUE = 32'h0A77_0001;
+`endif
 
   // register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
