@@ -64,7 +64,7 @@ views-release: $(RELEASE_VIEWS)
 
 # Committed copies of the release views and of the test maps, one folder and
 # one map document a release
-RELEASE_NAME ?= 2.1
+RELEASE_NAME ?= $(if $(filter wrc20,$(BLOCK)),wrc20-1.0,2.1)
 views-commit: $(RELEASE_VIEWS) $(MAPS_DIR)/test_maps.rst
 	@mkdir -p views/$(RELEASE_NAME)
 	cp $(RELEASE_VIEWS) views/$(RELEASE_NAME)/
@@ -78,7 +78,7 @@ MAP_FILES := $(MAPS_DIR)/test_maps.rst $(MAPS_DIR)/scan_map.tsv $(MAPS_DIR)/bist
 $(MAP_FILES) &: $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS_MAP) scripts/test_maps.py
 	@mkdir -p $(MAPS_DIR)
 	python3 scripts/test_maps.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --chains $(SCAN_CHAINS_MAP) \
-	  $(addprefix --lef ,$(MAP_LEFS)) --flow-dir $(FLOW_DIR) \
+	  $(addprefix --lef ,$(MAP_LEFS)) --flow-dir $(FLOW_DIR) --block $(TOP) \
 	  --rst $(MAPS_DIR)/test_maps.rst --scan-tsv $(MAPS_DIR)/scan_map.tsv --bist-tsv $(MAPS_DIR)/bist_map.tsv
 
 test-maps: $(MAP_FILES)
