@@ -10,4 +10,4 @@ gate_sim = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS
 # $(call activity_sim,file list,top,plusargs,log): the block in two states
 # from a random start, the testbench in four, as the sign-off command's
 # netlist runs start the block.
-activity_sim = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) --timescale 1ns/1ps --two-state=random:1 --two-state-module wrc $(3) > $(4) 2>&1
+activity_sim = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) --timescale 1ns/1ps --two-state=random:1 --two-state-module $(TOP) $(3) > $(4) 2>&1
