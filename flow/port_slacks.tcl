@@ -28,7 +28,7 @@ if {$side eq "layout"} {
 } else {
     read_liberty $::env(FLOW_LIBERTY)
     read_verilog $::env(FLOW_WRAPPER)
-    link_design wrc_top
+    link_design $::env(FLOW_TOP)_top
 
     # The model holds the mode's case analysis and has no internal pins, so
     # those commands are passed over here. The derates stay: the model's

@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import EDGES, FROZEN_DIE, Report  # noqa: E402
+from check_floorplan import BLOCKS, EDGES, Report  # noqa: E402
 
 SUPPLY_LAYER = "M9"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -91,8 +91,12 @@ def main():
         return 1
 
     width, height = block["size"]
-    report.check("outline", (round(width, 3), round(height, 3)) == FROZEN_DIE,
-                 f"{block['name']} is {width:.2f} x {height:.2f} um, the frozen outline {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f}")
+    if block["name"] not in BLOCKS:
+        report.check("outline", False, f"{block['name']} is no block of this project")
+        return 1
+    frozen_die = BLOCKS[block["name"]]["die"]
+    report.check("outline", (round(width, 3), round(height, 3)) == frozen_die,
+                 f"{block['name']} is {width:.2f} x {height:.2f} um, the frozen outline {frozen_die[0]:.2f} x {frozen_die[1]:.2f}")
 
     signals = {name: pin for name, pin in block["pins"].items() if name not in SUPPLIES}
     missing = sorted(ports - set(signals) - set(SUPPLIES))

@@ -4,7 +4,8 @@ include tools/checks.mk
 CHECK_DIR := $(FLOW_DIR)/checks
 CELL_MODEL_DIR := $(CHECK_DIR)/cells
 MACRO_MODELS := sim/fakeregfile_64x64.sv sim/fakeregfile_128x64.sv
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_DESIGN := $(if $(filter wrc20,$(BLOCK)),designs/wrc20.json,design.json)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 CHECK_WALL := 600
 
 # Each check also runs on the final netlist once the flow has written it.
@@ -31,6 +32,15 @@ $(CELL_MODEL_DIR)/cells.f: $(KIT_CELL_MODELS)
 	done
 	@mv $@.new $@
 
+# The block that the check benches instantiate, its scan chains, and for
+# wrc20 the define with which its testbench is built
+BLOCK_DEFINES := $(CHECK_DIR)/block.svh
+$(BLOCK_DEFINES): FORCE
+	@mkdir -p $(dir $@)
+	@{ echo '`define CHECK_BLOCK $(TOP)'; echo '`define CHECK_SCAN_CHAINS $(SCAN_CHAINS)'; \
+	  $(if $(filter wrc20,$(BLOCK)),echo '`define WRC20';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # $(call file_list,list,files): the cell models, then the files
 define file_list
 	@mkdir -p $(dir $(1))
@@ -43,30 +53,30 @@ endef
 SCAN_DIR := $(CHECK_DIR)/scan_shift
 SCAN_NETLISTS := $(SCAN_CHAINS_NETLIST) $(FINAL_READY)
 
-check-scan-shift: $(SCAN_NETLISTS) $(SCAN_CHAINS_MAP) $(CELL_MODEL_DIR)/cells.f
+check-scan-shift: $(SCAN_NETLISTS) $(SCAN_CHAINS_MAP) $(CELL_MODEL_DIR)/cells.f $(BLOCK_DEFINES)
 	@mkdir -p $(SCAN_DIR)
 	@rm -f $(CHECK_DIR)/check-scan-shift.txt
-	python3 scripts/scan_lengths.py $(SCAN_CHAINS_MAP) $(SCAN_DIR)/lengths.hex
+	python3 scripts/scan_lengths.py $(SCAN_CHAINS_MAP) $(SCAN_DIR)/lengths.hex --chains $(SCAN_CHAINS)
 	@runs=""; for netlist in $(SCAN_NETLISTS); do \
 	  name=$$(basename $$netlist .v); \
 	  watch=""; if [ "$(METAL_ECO)" = 1 ] && [ "$$netlist" = "$(FINAL_NETLIST)" ]; then watch=scripts/scan_watch_pause.sv; fi; \
-	  { cat $(CELL_MODEL_DIR)/cells.f; printf '%s\n' $(MACRO_MODELS) $$netlist $$watch scripts/scan_shift_tb.sv; } > $(SCAN_DIR)/$$name.f; \
+	  { cat $(CELL_MODEL_DIR)/cells.f; printf '%s\n' $(MACRO_MODELS) $$netlist $$watch $(BLOCK_DEFINES) scripts/scan_shift_tb.sv; } > $(SCAN_DIR)/$$name.f; \
 	  echo "scan shift: $$netlist"; \
 	  timeout $(CHECK_WALL) $(call gate_sim,$(SCAN_DIR)/$$name.f,scan_shift_tb,+lengths=$(SCAN_DIR)/lengths.hex,$(SCAN_DIR)/$$name.log); \
 	  grep -E "^(chain|RESULT)" $(SCAN_DIR)/$$name.log | head -20; \
 	  runs="$$runs $$netlist=$(SCAN_DIR)/$$name.log"; \
 	done; \
 	python3 scripts/sim_verdict.py --check check-scan-shift --summary $(CHECK_DIR)/check-scan-shift.txt \
-	  --what "four-state shift of all 48 chains at 100 MHz, scan_en high, lengths from $(SCAN_CHAINS_MAP)" $$runs
+	  --what "four-state shift of all $(SCAN_CHAINS) chains at 100 MHz, scan_en high, lengths from $(SCAN_CHAINS_MAP)" $$runs
 
 # A copy of the stitched netlist with the SI pins of chain 5's flop 20 and
 # chain 6's flop 100 swapped must fail on both chains.
 BAD_SCAN_NETLIST := $(SCAN_DIR)/bad/$(TOP)_swapped.v
-check-scan-shift-bad: $(SCAN_CHAINS_NETLIST) $(SCAN_CHAINS_MAP) $(CELL_MODEL_DIR)/cells.f
+check-scan-shift-bad: $(SCAN_CHAINS_NETLIST) $(SCAN_CHAINS_MAP) $(CELL_MODEL_DIR)/cells.f $(BLOCK_DEFINES)
 	@mkdir -p $(SCAN_DIR)/bad
-	python3 scripts/scan_lengths.py $(SCAN_CHAINS_MAP) $(SCAN_DIR)/bad/lengths.hex
+	python3 scripts/scan_lengths.py $(SCAN_CHAINS_MAP) $(SCAN_DIR)/bad/lengths.hex --chains $(SCAN_CHAINS)
 	python3 tests/cases/swap_scan_inputs.py $(SCAN_CHAINS_NETLIST) $(SCAN_CHAINS_MAP) $(BAD_SCAN_NETLIST) --flops 5:20 6:100
-	$(call file_list,$(SCAN_DIR)/bad/$(TOP)_swapped.f,$(MACRO_MODELS) $(BAD_SCAN_NETLIST) scripts/scan_shift_tb.sv)
+	$(call file_list,$(SCAN_DIR)/bad/$(TOP)_swapped.f,$(MACRO_MODELS) $(BAD_SCAN_NETLIST) $(BLOCK_DEFINES) scripts/scan_shift_tb.sv)
 	-timeout $(CHECK_WALL) $(call gate_sim,$(SCAN_DIR)/bad/$(TOP)_swapped.f,scan_shift_tb,+lengths=$(SCAN_DIR)/bad/lengths.hex,$(SCAN_DIR)/bad/$(TOP)_swapped.log)
 	@if python3 scripts/sim_verdict.py --check check-scan-shift --what "swapped SI pins" \
 	    $(BAD_SCAN_NETLIST)=$(SCAN_DIR)/bad/$(TOP)_swapped.log; then \
@@ -84,12 +94,12 @@ RESET_DIR := $(CHECK_DIR)/x_reset
 RESET_NETLISTS := $(SYNTH_NETLIST) $(FINAL_READY)
 RESET_ORDERS := tap_first fabric_first
 
-check-x-reset: $(RESET_NETLISTS) $(CELL_MODEL_DIR)/cells.f
+check-x-reset: $(RESET_NETLISTS) $(CELL_MODEL_DIR)/cells.f $(BLOCK_DEFINES)
 	@mkdir -p $(RESET_DIR)
 	@rm -f $(CHECK_DIR)/check-x-reset.txt
 	@runs=""; for netlist in $(RESET_NETLISTS); do \
 	  name=$$(basename $$netlist .v); \
-	  { cat $(CELL_MODEL_DIR)/cells.f; printf '%s\n' $(MACRO_MODELS) $$netlist scripts/reset_x_tb.sv; } > $(RESET_DIR)/$$name.f; \
+	  { cat $(CELL_MODEL_DIR)/cells.f; printf '%s\n' $(MACRO_MODELS) $$netlist $(BLOCK_DEFINES) scripts/reset_x_tb.sv; } > $(RESET_DIR)/$$name.f; \
 	  for order in $(RESET_ORDERS); do \
 	    echo "reset: $$netlist, order $$order"; \
 	    timeout $(CHECK_WALL) $(call gate_sim,$(RESET_DIR)/$$name.f,reset_x_tb,+order=$$order,$(RESET_DIR)/$$name.$$order.log); \
@@ -102,10 +112,10 @@ check-x-reset: $(RESET_NETLISTS) $(CELL_MODEL_DIR)/cells.f
 # A copy of the synthesized netlist whose preemption root gate stays closed
 # through reset must fail even in the order that the design passes.
 BAD_RESET_NETLIST := $(RESET_DIR)/bad/$(TOP)_closed_gate.v
-check-x-reset-bad: $(SYNTH_NETLIST) $(CELL_MODEL_DIR)/cells.f
+check-x-reset-bad: $(SYNTH_NETLIST) $(CELL_MODEL_DIR)/cells.f $(BLOCK_DEFINES)
 	@mkdir -p $(RESET_DIR)/bad
 	python3 tests/cases/close_root_gate.py $(SYNTH_NETLIST) $(BAD_RESET_NETLIST) --gate u_gate_preempt.u_icg
-	$(call file_list,$(RESET_DIR)/bad/$(TOP)_closed_gate.f,$(MACRO_MODELS) $(BAD_RESET_NETLIST) scripts/reset_x_tb.sv)
+	$(call file_list,$(RESET_DIR)/bad/$(TOP)_closed_gate.f,$(MACRO_MODELS) $(BAD_RESET_NETLIST) $(BLOCK_DEFINES) scripts/reset_x_tb.sv)
 	-timeout $(CHECK_WALL) $(call gate_sim,$(RESET_DIR)/bad/$(TOP)_closed_gate.f,reset_x_tb,+order=tap_first,$(RESET_DIR)/bad/$(TOP)_closed_gate.log)
 	@if python3 scripts/sim_verdict.py --check check-x-reset --what "closed root gate" \
 	    "$(BAD_RESET_NETLIST)(tap_first)=$(RESET_DIR)/bad/$(TOP)_closed_gate.log"; then \
@@ -154,10 +164,10 @@ $(CHECK_DIR)/power/placed/$(TOP)_placed.v: $(PLACED_DB) scripts/write_netlist.tc
 
 # Activity runs
 # The dumps stay beside the figures, because the power reports read them too.
-$(POWER_ACTIVITY) $(POWER_DUMPS) &: $(POWER_NETLIST) $(CELL_MODEL_DIR)/cells.f $(MACRO_MODELS) $(BENCH_FILES) \
+$(POWER_ACTIVITY) $(POWER_DUMPS) &: $(POWER_NETLIST) $(CELL_MODEL_DIR)/cells.f $(BLOCK_DEFINES) $(MACRO_MODELS) $(BENCH_FILES) \
                                      scripts/power_dump_tb.sv scripts/power_windows.py
 	@rm -f $(POWER_ACTIVITY) $(POWER_DUMPS)
-	$(call file_list,$(POWER_DIR)/power.f,$(MACRO_MODELS) $(POWER_NETLIST) $(BENCH_FILES) scripts/power_dump_tb.sv)
+	$(call file_list,$(POWER_DIR)/power.f,$(MACRO_MODELS) $(POWER_NETLIST) $(BLOCK_DEFINES) $(BENCH_FILES) scripts/power_dump_tb.sv)
 	@echo "power: idle and workload runs on $(POWER_NETLIST)"
 	@timeout $(CHECK_WALL) $(call activity_sim,$(POWER_DIR)/power.f,power_dump_tb,+test=idle +period_ns=$(FCLK_PERIOD_NS) +dump=$(POWER_DIR)/idle.vcd,$(POWER_DIR)/idle.log) & idle=$$!; \
 	  timeout $(CHECK_WALL) $(call activity_sim,$(POWER_DIR)/power.f,power_dump_tb,+test=workload +period_ns=$(FCLK_PERIOD_NS) +dump=$(POWER_DIR)/workload.vcd,$(POWER_DIR)/workload.log); \
@@ -207,10 +217,10 @@ NOISE_FIGURES := $(foreach corner,$(POWER_CORNERS),$(NOISE_DIR)/power_$(corner).
 
 # The layout session reads the busy window from workload.vcd beside its
 # output, so a link stands in for the held runs' dump.
-$(NOISE_ACTIVITY) $(NOISE_DIR)/idle.vcd &: $(POWER_NETLIST) $(CELL_MODEL_DIR)/cells.f $(MACRO_MODELS) $(BENCH_FILES) \
+$(NOISE_ACTIVITY) $(NOISE_DIR)/idle.vcd &: $(POWER_NETLIST) $(CELL_MODEL_DIR)/cells.f $(BLOCK_DEFINES) $(MACRO_MODELS) $(BENCH_FILES) \
                                           scripts/power_dump_tb.sv scripts/power_windows.py $(POWER_ACTIVITY)
 	@rm -f $(NOISE_ACTIVITY) $(NOISE_DIR)/idle.vcd
-	$(call file_list,$(NOISE_DIR)/power.f,$(MACRO_MODELS) $(POWER_NETLIST) $(BENCH_FILES) scripts/power_dump_tb.sv)
+	$(call file_list,$(NOISE_DIR)/power.f,$(MACRO_MODELS) $(POWER_NETLIST) $(BLOCK_DEFINES) $(BENCH_FILES) scripts/power_dump_tb.sv)
 	@echo "power: idle run with ld_desc noise on $(POWER_NETLIST)"
 	@timeout $(CHECK_WALL) $(call activity_sim,$(NOISE_DIR)/power.f,power_dump_tb,+test=idle +ld_desc_noise +period_ns=$(FCLK_PERIOD_NS) +dump=$(NOISE_DIR)/idle.vcd,$(NOISE_DIR)/idle.log); \
 	  echo "power: idle run with ld_desc noise exit $$?"

@@ -170,7 +170,7 @@ MODEL_WRAPPER := $(VIEW_CHECK_DIR)/$(TOP)_top.v
 
 $(MODEL_WRAPPER): $(FINAL_NETLIST) scripts/model_wrapper.py
 	@mkdir -p $(dir $@)
-	python3 scripts/model_wrapper.py $< $@
+	python3 scripts/model_wrapper.py $< $@ $(TOP)
 
 # $(call liberty_check,mode,corner)
 define liberty_check

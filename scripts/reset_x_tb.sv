@@ -1,4 +1,4 @@
-// Four-state reset check of a wrc netlist: from all-X state, no control output is unknown after reset
+// Four-state reset check of a netlist of the block: from all-X state, no control output is unknown after reset
 `timescale 1ns/1ps
 module reset_x_tb;
 
@@ -26,12 +26,12 @@ module reset_x_tb;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
   logic         tap_tdo;
-  logic [47:0]  scan_out;
+  logic [`CHECK_SCAN_CHAINS-1:0] scan_out;
 
   // Every input but the clocks and resets rests at its idle value: no
   // transfer is offered, the AHB-Lite bus is idle and the TAP stays in
   // Test-Logic-Reset.
-  wrc dut (
+  `CHECK_BLOCK dut (
     .fclk, .rst_n,
     .ld_valid (1'b0), .ld_ready, .ld_desc ('0),
     .pq_valid (1'b0), .pq_ready, .pq_req ('0),

@@ -1,17 +1,17 @@
-// Scan shift through every chain of a stitched wrc netlist at the shift clock
+// Scan shift through every chain of a stitched netlist of the block at the shift clock
 `timescale 1ns/1ps
 module scan_shift_tb;
 
-  localparam int Chains = 48;
+  localparam int Chains = `CHECK_SCAN_CHAINS;
   localparam real ShiftPeriod = 10.0;
   localparam int Padding = 64;
 
   // Both clock ports carry the shift clock, as in shift mode.
   logic        shift_clk = 1'b0;
-  logic [47:0] scan_in = 'x;
-  logic [47:0] scan_out;
+  logic [Chains-1:0] scan_in = 'x;
+  logic [Chains-1:0] scan_out;
 
-  wrc dut (
+  `CHECK_BLOCK dut (
     .fclk (shift_clk), .rst_n (1'b1),
     .ld_valid (1'b0), .ld_ready (), .ld_desc ('0),
     .pq_valid (1'b0), .pq_ready (), .pq_req ('0),
