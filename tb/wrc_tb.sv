@@ -1417,6 +1417,91 @@ module wrc_tb;
       verify(what);
     endtask
 
+    // CUs a and b share a wave table bank (banks 2 and 7). Each holds one
+    // wave of priority 1, its kept victim, and both events are sent at one
+    // edge E when the CUs sit on two lanes (wrc20), back to back on one lane
+    // otherwise. Waves of priority 6 then take the freed records, and a
+    // request of priority 4 masked to the pair must end in a shortfall.
+    task bank_pair_events(int a, int b, bit early);
+      longint handshake;
+      longint event_edge;
+      longint launches;
+      longint events;
+      longint change;
+      longint first_launch;
+      int latency;
+      int record_a;
+      int record_b;
+      logic [NUM_CU-1:0] pair;
+      logic [127:0] wave_a;
+      logic [127:0] wave_b;
+      bit two_lanes;
+      string what;
+      what = $sformatf("events on CUs %0d and %0d of wave table bank %0d", a, b, a / 2);
+      pair = cu_bit(a) | cu_bit(b);
+      two_lanes = a / CUS_PER_LANE != b / CUS_PER_LANE;
+
+      // One slot on each CU of the pair, none elsewhere, so that the new
+      // waves wait for the freed records. With two slots they launch at once.
+      write_caps(~pair, {10'b0, 6'd0, 1'b0, 7'(RESET_CAP_SCRATCH), 8'(RESET_CAP_REG)});
+      write_caps(pair, {10'b0, 6'(early ? 2 : 1), 1'b0, 7'(RESET_CAP_SCRATCH), 8'(RESET_CAP_REG)});
+      u_cu.hold = 1'b1;
+      push(descriptor(3, 1, 1, 0, 1));
+      push(descriptor(3, 1, 1, 0, 1));
+      wait_launched(100, {what, ": old waves"});
+      latency = model.last_latency;
+      record_a = u_cu.first_alive(a);
+      record_b = u_cu.first_alive(b);
+      check(record_a >= 0 && record_b >= 0, {what, ": an old wave is missing"});
+      cycles(160);
+
+      // both events at E, the new waves aimed at E+4 and E+5
+      wait_lanes_idle(what);
+      event_edge = model.now + 8;
+      wave_a = descriptor(5, 6, 1, 0, 1);
+      wave_b = descriptor(6, 6, 1, 0, 1);
+      launches = model.launch_count;
+      events = model.event_count;
+      for (longint at = event_edge + 4 - latency; at <= event_edge; at++)
+        if (at == event_edge + 4 - latency || at == event_edge + 5 - latency || at == event_edge) begin
+          before_edge(at, what);
+          if (at == event_edge + 4 - latency)
+            push(wave_a);
+          if (at == event_edge + 5 - latency)
+            push(wave_b);
+          if (at == event_edge) begin
+            u_cu.retire(a, record_a);
+            u_cu.retire(b, record_b);
+          end
+        end
+      wait_events(events + 2, 50, what);
+      check(cu_event_edge[a] == event_edge && cu_event_edge[b] == event_edge + (two_lanes ? 0 : 1),
+            $sformatf("%s: events sent in cycles %0d and %0d, not %0d and %0d", what, cu_event_edge[a],
+                      cu_event_edge[b], event_edge, event_edge + (two_lanes ? 0 : 1)));
+      wait_launches(launches + 1, 100, {what, ": new waves"});
+      first_launch = model.last_launch;
+      wait_launches(launches + 2, 100, {what, ": new waves"});
+      if (!early)
+        check(u_cu.alive[a][record_a] && u_cu.alive[b][record_b] && u_cu.wave[a][record_a] !== u_cu.wave[b][record_b],
+              $sformatf("%s: the new waves did not take records %0d and %0d of their CUs", what, record_a, record_b));
+      $display("bench: %s sent in cycle %0d, new waves launched in cycles %0d and %0d", what, event_edge,
+               first_launch, model.last_launch);
+
+      // nothing below priority 4 is left on the pair
+      request(12, 4, 2, 20'(pair), handshake);
+      change = model.last_launch > handshake ? model.last_launch : handshake;
+      wait_lifted(400, what);
+      check(model.formed == 0, $sformatf("%s: %0d saves where no wave of lower priority is resident", what,
+                                         model.formed));
+      check(model.lifted_time - change <= 140 + 4,
+            $sformatf("%s: shortfall found %0d cycles after the last change", what, model.lifted_time - change));
+      check_read(ADDR_STATUS, 32'h1 << STATUS_SHORTFALL, 32'h0000_00F0, {what, ": STATUS after the request"});
+      check_read(ADDR_PREEMPT_COUNT, 32'h0, 32'h0000_FFFF, {what, ": PREEMPT_COUNT"});
+      restore_caps();
+      drain(what);
+      verify(what);
+    endtask
+
     task test_preempt();
       longint handshake;
       longint count;
@@ -1506,6 +1591,12 @@ module wrc_tb;
       stale_runner_up(0);
       stale_runner_up(NUM_CU - 1);
 
+      // two lanes on one wave table bank in wrc20, one lane in wrc
+      bank_pair_events(4, 5, 1'b0);
+      bank_pair_events(14, 15, 1'b0);
+      bank_pair_events(4, 5, 1'b1);
+      bank_pair_events(14, 15, 1'b1);
+
       // PREEMPT_CLEAR ends a request whose save is held
       u_cu.hold = 1'b1;
       for (int i = 0; i < 8; i++)
@@ -1593,6 +1684,17 @@ module wrc_tb;
       cycles(4);
       check_read(addr_cu_free(3), '0, '1, "CU_FREE of zero capacity");
       reg_write(addr_cu_cap(3), RESET_CAP);
+
+      // a capacity of its own on every CU, so that no window can alias another
+      for (int c = 0; c < num_cu; c++)
+        u_ahb.add(NONSEQ, 1'b1, addr_cu_cap(c), {10'b0, 6'(c + 1), 1'b0, 7'(60 - c), 8'(120 - 3 * c)});
+      u_ahb.run();
+      cycles(4);
+      verify("a capacity of its own on every CU");
+      beyond_last_cu("a capacity of its own on every CU");
+      verify("own capacities after writes beyond the last CU");
+      restore_caps();
+      cycles(4);
 
       // every size is a word access; BUSY and IDLE do nothing
       u_ahb.add(NONSEQ, 1'b1, addr_cu_cap(5) + 16'd2, 32'h0010_5020, 3'd0);
