@@ -1502,9 +1502,51 @@ module wrc_tb;
       verify(what);
     endtask
 
+    // preference across lanes: lowest priority, then lowest weight
+    task save_preference(int x, int y, int prio_x, int cost_x, int deadline_x, int prio_y, int cost_y,
+                         int deadline_y, bit x_first);
+      longint handshake;
+      string what;
+      what = $sformatf("save preference between CU %0d and CU %0d", x, y);
+      restrict_cus(cu_bit(x) | cu_bit(y));
+      u_cu.hold = 1'b1;
+      write_caps(cu_bit(y), {10'b0, 6'd0, 1'b0, 7'(RESET_CAP_SCRATCH), 8'(RESET_CAP_REG)});
+      push(weighted(3, prio_x, deadline_x, cost_x));
+      wait_launched(100, what);
+      write_caps(cu_bit(y), RESET_CAP);
+      write_caps(cu_bit(x), {10'b0, 6'd0, 1'b0, 7'(RESET_CAP_SCRATCH), 8'(RESET_CAP_REG)});
+      push(weighted(4, prio_y, deadline_y, cost_y));
+      wait_launched(100, what);
+      cycles(160);
+      u_cu.sv_mode = SV_HELD;
+      request(12, 7, 1, 20'(cu_bit(x) | cu_bit(y)), handshake);
+      wait_save(50, what);
+      check(save_cu(sv_cmd) == (x_first ? x : y), $sformatf("%s: the save names CU %0d", what, save_cu(sv_cmd)));
+      u_cu.sv_mode = SV_READY;
+      wait_lifted(500, what);
+      restore_caps();
+      drain(what);
+    endtask
+
     task test_preempt();
       longint handshake;
       longint count;
+
+      // The first save of a request masked to a CU of lane 2 and a CU of
+      // another lane names the lower priority, then the lower weight. Both
+      // deadlines are large or 0, so the weight orders alike whether it is
+      // taken as signed or not.
+      for (int q = 0; q < num_lanes; q++)
+        if (q != 2) begin
+          save_preference(2 * CUS_PER_LANE, q * CUS_PER_LANE + 1, 1, 10, 0, 2, 10, 0, 1'b1);
+          save_preference(2 * CUS_PER_LANE, q * CUS_PER_LANE + 1, 2, 10, 0, 1, 10, 0, 1'b0);
+          save_preference(2 * CUS_PER_LANE, q * CUS_PER_LANE + 1, 3, 10, 0, 3, 200, 0, 1'b1);
+          save_preference(2 * CUS_PER_LANE, q * CUS_PER_LANE + 1, 3, 200, 0, 3, 10, 0, 1'b0);
+          save_preference(2 * CUS_PER_LANE, q * CUS_PER_LANE + 1, 5, 0, 16'h8000, 5, 0, 16'h0400, 1'b1);
+          save_preference(2 * CUS_PER_LANE, q * CUS_PER_LANE + 1, 5, 0, 16'h0400, 5, 0, 16'h8000, 1'b0);
+          save_preference(2 * CUS_PER_LANE, q * CUS_PER_LANE + 1, 4, 0, 16'h4000, 4, 0, 16'h6000, 1'b0);
+          save_preference(2 * CUS_PER_LANE, q * CUS_PER_LANE + 1, 6, 0, 16'h6000, 6, 0, 16'h4000, 1'b1);
+        end
 
       // saves, blocked contexts and the lift
       u_cu.hold = 1'b1;
