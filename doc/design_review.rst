@@ -12,7 +12,9 @@ release 2.0 plan (``doc/plan-2.0.rst``), made the same way on the interface
 specification, the plan and the 2.0 plan alone. Rows M1 to M13 come from a
 review of the ECO 2 plan (``doc/eco-2.rst``, release 2.1), made the same way
 on the interface specification, the plan, the 2.0 plan and the ECO 2 plan
-alone.
+alone. Rows W1 to W8 come from a review of the plan of the 20-CU block
+(``doc/plan-wrc20.rst``), made the same way on the interface specification,
+the plan, the 2.0 plan and the wrc20 plan alone.
 Every fix below is in the plan and the interface specification. The last
 column names where each finding is covered, either a run of the top-level
 testbench (its ``test=`` plusarg) or a run of the flow. Results are in the
@@ -569,6 +571,75 @@ run records (``runs/``) and the README.
      - minor
      - All five are in the specification now.
      - ``doc/interface.rst``
+   * - W1
+     - The plan declared 1.000 ns closed from one trial in the flow's own
+       timing, and offered a registered victim offer as a fallback; that
+       register makes the first save command after a launch take 7 cycles
+       (a request at cycle 1 after ``lc_valid``, the save at cycle 8).
+     - serious
+     - The plan leaves closure to sign-off on the final layout and drops
+       that fallback; a change there would need a bypass of the offer into
+       the choice.
+     - sign-off ``slack`` on the wrc20 layout; ``test=latency``
+   * - W2
+     - 52 chains leave 27 fabric flops: 28 more flops need a 53rd chain and
+       wider scan ports after the pins are placed.
+     - major
+     - The specification asks for the fewest chains, so the count stays;
+       the plan states the headroom, and no change after the freeze adds a
+       flop.
+     - ``check-floorplan`` (chains, lengths, cover); ``check-scan-shift``
+   * - W3
+     - Both blocks read IDCODE 0x0A770001 while ``BIST_STATUS`` is 24 bits
+       in one and 26 in the other: a program that takes wrc20 for wrc reads
+       macro 20's pass bit as done and done as refused.
+     - serious
+     - The TAP's part number is a parameter; wrc20 reads 0x0A771001. The
+       16-CU block keeps 0x0A770001.
+          - ``test=registers,...,id`` and the reset runs (IDCODE of each block),
+       ``test=bist`` (the status length); ``make equiv-release-2.1``
+   * - W4
+     - Wave table banks 2 and 7 hold CUs of two lanes, so two events can
+       reach one bank's victim list at one edge, a case that 16 CUs never
+       have and that nothing specified or tested.
+     - serious
+     - The specification states that each event acts for its own CU, and
+       the bench frees the kept victims of CUs 4 and 5 (and 14 and 15) at
+       one edge, reuses both records for higher-priority waves and checks
+       that a request on those CUs sends no save.
+          - ``test=preempt,pause_preempt`` (``bank_pair_events``)
+   * - W5
+     - The fence step traces four gates and the check up to eight, so the
+       save command's CU and record registers, and the block flags behind
+       ``ld_valid``, were held to the bar by no stated mechanism.
+     - major
+     - The plan states both depths; the check on the placed and the final
+       DEF measures these registers. Outputs are driven by their register
+       through buffers only.
+     - ``check-port-distance``, ``check-port-distance-final``
+   * - W6
+     - The pin-phase rule was stated for the upright macro of a pair, so a
+       mirrored 128x64 beside a 64x64 seemed off phase.
+     - major
+     - The plan states each pair's orientation and why every 128x64 keeps
+       the phase (both macros are 8.36 um wide with the same pin column).
+     - sign-off ``drc`` and ``routing`` on the final layout
+   * - W7
+     - ``pq_req[31:28]`` stood as unread in the 16-CU exceptions, which would
+       hide a broken mask connection at 20 CUs.
+     - major
+     - wrc20 lists neither an unread-input allowance nor a distance
+       exception for them.
+          - sign-off ``structure``; ``test=preempt,pause_preempt``;
+       ``check-port-distance``
+   * - W8
+     - Text: "the 20 macros" of the idle clocks, unused bank rows "never
+       written" although an erroneous event may write them, the planted
+       fault in an unused row, the intake rows, the outline "computed" and
+       "fixed".
+     - minor
+     - All five are corrected in the specification and the plan.
+     - ``doc/interface.rst``, ``doc/plan-wrc20.rst``
 
 Results
 -------
