@@ -347,22 +347,33 @@ signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views-release $(SIGNOFF_
 	  $(MAKE) --no-print-directory checks FLOW_DIR=$(FLOW_DIR) METAL_ECO=$(METAL_ECO) || status=1; \
 	  exit $$status
 
-# Release 2.1: release 2.0 rebuilt from its commit, the metal-only change,
-# sign-off of signoff/wrc-eco2.toml, the project's own checks, the checks of
-# the change and the equivalence of its netlist with the RTL
+# Sign-off of the newest release, wrc20 release 1.0: the layout from the RTL,
+# sign-off of signoff/wrc20.toml, the project's own checks and the
+# equivalence of the final netlist with the RTL
+WRC20_MAKE := $(MAKE) --no-print-directory BLOCK=wrc20
+.PHONY: signoff signoff-layout signoff-wrc-eco2 release-2.1-layout
+signoff:
+	@status=0; \
+	  $(WRC20_MAKE) signoff-run || status=1; \
+	  $(WRC20_MAKE) equiv EQUIV_NETLIST=$(BUILD)/wrc20/flow/wrc20_final.v EQUIV_DIR=$(BUILD)/wrc20/flow/equiv_final || status=1; \
+	  exit $$status
+
+# wrc release 2.1 in this tree: release 2.0 rebuilt from its commit, the
+# metal-only change, sign-off of signoff/wrc-eco2.toml, the project's own
+# checks, the checks of the change and the equivalence of its netlist with
+# the RTL. make release-2.1 rebuilds it from its own commit instead.
 METAL_MAKE := $(MAKE) --no-print-directory METAL_ECO=1 FLOW_DIR=$(METAL_DIR)
-.PHONY: signoff signoff-layout release-2.1-layout
 release-2.1-layout:
 	$(METAL_MAKE) gds
 
-signoff: release-2.1-layout
+signoff-wrc-eco2: release-2.1-layout
 	@status=0; \
 	  $(METAL_MAKE) SIGNOFF_CONFIG=signoff/wrc-eco2.toml signoff-run || status=1; \
 	  $(METAL_MAKE) check-metal-only || status=1; \
 	  $(METAL_MAKE) equiv EQUIV_NETLIST=$(METAL_DIR)/wrc_final.v EQUIV_DIR=$(METAL_DIR)/equiv || status=1; \
 	  exit $$status
 
-# Sign-off of a new layout from the RTL (signoff/wrc.toml)
+# Sign-off of the block's layout from the RTL (SIGNOFF_CONFIG)
 signoff-layout: signoff-run
 
 # Pictures of the placed and routed designs

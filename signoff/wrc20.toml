@@ -20,6 +20,20 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Committed hand-off views against the ones rebuilt from the final layout
+# (make BLOCK=wrc20 views-release)
+[[rebuilt]]
+committed = "views/wrc20-1.0/wrc20.lef"
+built = "$flow/views/release/wrc20.lef"
+
+[[rebuilt]]
+committed = "views/wrc20-1.0/*.lib"
+built = "$flow/views/release/*.lib"
+
+[[rebuilt]]
+committed = "views/wrc20-1.0/*.sdc"
+built = "$flow/views/release/*.sdc"
+
 # Goals of wrc20
 [[goal]]
 figure = "period_ns"
