@@ -54,8 +54,8 @@ if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $liberty_head -> voltage]
 
 proc header {file title} {
     global database parasitics corner voltage temperature mode
-    puts $file "# $top: $title"
-    puts $file "# database    $database (netlist [file dirname $database]/${top}_final.v)"
+    puts $file "# $::top: $title"
+    puts $file "# database    $database (netlist [file dirname $database]/${::top}_final.v)"
     puts $file "# parasitics  $parasitics"
     puts $file "# corner      $corner, ASAP7 standard cells at $voltage V and $temperature C; register files from their typical view (0.7 V, 25 C)"
     puts $file "# mode        $mode, $::env(FLOW_SDC), propagated clocks"
