@@ -630,7 +630,7 @@ run records (``runs/``) and the README.
      - major
      - wrc20 lists neither an unread-input allowance nor a distance
        exception for them.
-          - sign-off ``structure``; ``test=preempt,pause_preempt``;
+               - sign-off ``structure``; ``test=latency,...``;
        ``check-port-distance``
    * - W8
      - Text: "the 20 macros" of the idle clocks, unused bank rows "never
@@ -802,6 +802,49 @@ The rows of the ECO 2 plan were checked in the release run of release 2.1
      - Open: no production pattern or scan pattern set is made.
    * - M12, M13
      - Documents only (``doc/eco-2.rst``, ``doc/interface.rst``).
+
+The rows of the wrc20 plan were checked in the release run of wrc20 release
+1.0 (``runs/wrc20-release-1.0.rst``), where every bench run named passes on
+the RTL and on both netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - #
+     - result
+   * - W1
+     - Setup +53.0 ps at SS in func and bist in sign-off on the final layout;
+       ``test=latency,...`` measures 7 cycles to the launch command and 6 to
+       the first save command.
+   * - W2
+     - ``check-floorplan``: 52 chains, the longest of 200 flops, all 10,271
+       scan flops chained; ``check-scan-shift`` shifts all 52.
+   * - W3
+     - The ``id`` test reads IDCODE 0x0A771001 on wrc20 and 0x0A770001 on
+       ``wrc``, and failed on a model value of 0x0A770001 for wrc20; ``make
+       equiv-release-2.1`` proves the 16-CU synthesis with the parameter
+       equal to release 2.1's RTL.
+   * - W4
+     - ``bank_pair_events`` sends both events at one edge on two lanes (and
+       back to back on one lane in ``wrc``), sees the freed records reused
+       and no save for the request; with the request's priority raised it
+       failed as it should (two saves where no wave of lower priority is
+       resident).
+   * - W5
+     - ``check-port-distance`` and ``check-port-distance-final`` pass: 543
+       ports within 18 um, 139 excepted, the farthest register 15.8 um from
+       its pin on the final DEF.
+   * - W6
+     - No router or DRC marker beyond a stock block's on the final layout
+       (sign-off ``drc``, ``routing``).
+   * - W7
+          - Sign-off ``structure`` passes with ``pq_req[7]`` alone allowed as
+       unread, and ``test=latency,...`` sends a request masked to each CU
+       alone, CUs 16 to 19 (bits 28 to 31) included, and gets its save
+       within 6 cycles.
+   * - W8
+     - Documents only (``doc/interface.rst``, ``doc/plan-wrc20.rst``).
 
 Surviving mutants
 -----------------

@@ -797,3 +797,220 @@ Known limitations and open items
 * The port registers of release 2.0 sit up to 174 um from their pins (Port
   registers). Their paths meet the budgets, but the block's share that they
   use grows with the distance.
+
+The 20-CU block wrc20
+---------------------
+
+``wrc20`` is the same design for shader engines of 20 CUs, a block of its
+own (cell ``wrc20``) that a chip library can hold beside ``wrc``. Everything
+above holds for it except what follows; the figures come from the layout of
+its release 1.0 (``runs/wrc20-release-1.0.rst``), whose final DEF is named
+at the head of ``doc/test_maps-wrc20-1.0.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``wrc`` release 2.1
+     - ``wrc20`` release 1.0
+   * - outline
+     - 218.16 x 109.08 um
+     - 235.44 x 117.72 um, fixed at its RTL freeze
+   * - pins (north, south, west)
+     - 166, 309, 199
+     - 166, 309, 207, in their own places (``doc/plan-wrc20.rst``, Pins)
+   * - scan chains, ``scan_in`` and ``scan_out``
+     - 48 (chain 47 on ``tck``)
+     - 52 (chain 51 on ``tck``)
+   * - register-file macros
+     - 20
+     - 22
+   * - TAP IDCODE
+     - 0x0A770001
+     - 0x0A771001
+   * - views
+     - ``views/2.1/``
+     - ``views/wrc20-1.0/``, the files named ``wrc20_*``
+
+The chip's scan controller must drive 52 chains; the tester reads the
+chain order from ``doc/test_maps-wrc20-1.0.rst``, whose BIST map lists the
+22 macros with their pass bits.
+
+Port registers of wrc20
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``wrc20`` is the first layout whose port registers are fenced at their
+pins before global placement (``doc/plan-wrc20.rst``). ``make BLOCK=wrc20
+check-port-distance`` and ``check-port-distance-final`` hold them to 18 um
+on the placed and the final DEF, with the exceptions of
+``flow/wrc20/port_distance.toml``. The table gives the farthest first
+register within four gates on the final DEF (``make BLOCK=wrc20
+port-distance``) beside release 2.1's.
+
+.. list-table:: Farthest first register, distance from the pin in um
+   :header-rows: 1
+   :widths: 12 8 16 40 12
+
+   * - ports
+     - dir
+     - wrc20 min to max
+     - wrc20 farthest pair
+     - 2.1 min to max
+   * - ``ld_``
+     - in
+     - 1.9 to 13.3
+     - ``ld_desc[3]``, ``u_core.u_intake.port_select[11]``
+     - 5.3 to 53.8
+   * - ``ld_``
+     - out
+     - 5.7
+     - ``ld_ready``
+     - 16.1
+   * - ``pq_``
+     - in
+     - 3.0 to 14.8
+     - ``pq_req[11]``, ``u_core.u_preempt.taken_saves[3]``
+     - 5.2 to 77.7
+   * - ``pq_``
+     - out
+     - 5.5
+     - ``pq_ready``
+     - 14.6
+   * - ``lc_``
+     - out
+     - 1.6 to 11.3
+     - ``lc_cu[4]``, ``u_core.u_launch.lc_cu[4]``
+     - 2.7 to 120.9
+   * - ``sv_``
+     - in
+     - 5.5 to 7.5
+     - ``sv_ready``, ``u_core.u_preempt.save_taken``
+     - 2.7 to 35.9
+   * - ``sv_``
+     - out
+     - 1.7 to 13.4
+     - ``sv_cmd[0]``, ``u_core.u_preempt.sv_cmd[0]``
+     - 1.8 to 56.1
+   * - ``rt_``
+     - in
+     - 1.7 to 15.8
+     - ``rt_valid[3]``, ``u_core.g_lane[3].u_lane.arrived_event[23]``
+     - 29.2 to 85.2
+   * - ``rt_``
+     - out
+     - 4.0 to 14.6
+     - ``rt_credit[2]``
+     - 53.5 to 66.4
+   * - ``ahb_``
+     - in
+     - 2.9 to 12.1
+     - ``ahb_hwdata[8]``, ``u_core.u_regs.write_data_q[8]``
+     - 84.6 to 136.3
+   * - ``ahb_``
+     - out
+     - 2.7 to 14.0
+     - ``ahb_hrdata[5]``, ``u_core.u_regs.hrdata_q[5]``
+     - 91.0 to 174.3
+   * - ``tap_``
+     - in
+     - 4.0 to 7.7
+     - ``tap_tms``, ``u_core.u_tap.state_q[1]``
+     - 130.1 to 134.0
+   * - ``tap_``
+     - out
+     - 4.1
+     - ``tap_tdo``
+     - 4.3 to 84.5
+
+Scan, clocks and resets have no bar: the scan ports reach registers up to
+140 um away (``scan_en`` fans out to every scan flop), and ``rst_n`` its
+synchronizer at 62.8 um, bounded to 1 ns by the constraints.
+
+The farthest pair of each interface, timed at SS (0.63 V, 100 C, 5% OCV) in
+mode func on the final database with the SS SPEF of sign-off (``make
+BLOCK=wrc20 port-paths``, four threads), and the tightest path of each
+interface:
+
+.. list-table:: wrc20, setup at SS, ps
+   :header-rows: 1
+   :widths: 34 8 7 10 11 10 10
+
+   * - port and register
+     - um
+     - gates
+     - gate delay
+     - clock to output
+     - wire delay
+     - slack
+   * - ``ld_desc[3]``, ``port_select[11]`` (farthest)
+     - 13.3
+     - 3
+     - 107.2
+     -
+     - 4.2
+     - 194.8
+   * - ``ld_desc[0]``, ``stored_priority[8]`` (tightest)
+     - 5.8
+     - 8
+     - 236.2
+     -
+     - 9.8
+     - 66.0
+   * - ``pq_req[11]``, ``taken_saves[3]`` (farthest)
+     - 14.8
+     - 4
+     - 138.8
+     -
+     - 0.6
+     - 183.5
+   * - ``lc_cu[4]`` (farthest)
+     - 11.3
+     - 2
+     - 93.8
+     - 71.4
+     - 2.1
+     - 342.7
+   * - ``sv_cmd[0]`` (farthest)
+     - 13.4
+     - 3
+     - 157.3
+     - 66.4
+     - 3.3
+     - 285.1
+   * - ``rt_valid[3]``, ``arrived_event[23]`` (farthest)
+     - 15.8
+     - 5
+     - 276.2
+     -
+     - 1.5
+     - 196.7
+   * - ``rt_valid[2]``, ``arrived_event[7]`` (tightest)
+     - 5.4
+     - 7
+     - 325.5
+     -
+     - 1.9
+     - 148.4
+   * - ``ahb_hrdata[5]`` (farthest)
+     - 14.0
+     - 2
+     - 83.1
+     - 75.8
+     - 2.6
+     - 247.5
+   * - ``ahb_htrans[1]``, ``address_q[5]`` (tightest)
+     - 3.6
+     - 9
+     - 300.0
+     -
+     - 2.2
+     - 72.1
+
+The wire to the farthest register costs at most 4.2 ps on the north inputs
+and 3.3 ps on the south outputs; in release 2.0 the farthest north inputs
+took 6.2 ps (``ld_desc[4]``, 53.8 um) and 15.1 ps (``pq_req[18]``,
+77.7 um) of wire. The tightest input paths are set by
+their gates, not by distance: ``ld_desc[0]`` loads the stored priority
+through eight gates with 66.0 ps to spare, and the AHB-Lite transfer
+controls reach the address register through nine with 72.1 ps.
+

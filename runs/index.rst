@@ -328,6 +328,28 @@ F1 to F4 are those of release 2.0 at 1.000 ns (``runs/speed-2.0.rst``).
      - 69,606 (sign-off's count)
      - 14,034
      - :doc:`release-2.1`
+   * - wrc20 T1 to T8
+     - 20-CU floorplan trials (T8: 9881c11)
+     - final reports of the flow
+     - +60.8 (flow's own, T8)
+     - 0
+     - +9.9 (flow's own, after the clock tree)
+     - 0
+     - 0 (T6 to T8)
+     - 83,696 (T8, placed)
+     - 14,119 (synthesis)
+     - :doc:`wrc20-floorplan-01`
+   * - wrc20 R1
+     - c96119c (wrc20 release 1.0)
+     - sign-off of wrc20 release 1.0 from a clean checkout
+     - +53.0
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 81,244 (sign-off's count)
+     - 16,263
+     - :doc:`wrc20-release-1.0`
 
 Report sessions
 ---------------

@@ -68,3 +68,26 @@ wrc-eco2,setup_slack_ns,0.047581
 wrc-eco2,synth_cells,55221
 wrc-eco2,timed_endpoints,70354
 wrc-eco2,wire_length_um,558588
+wrc20,bench_bist_cycles,1293
+wrc20,bench_full_load_end_ns,20563
+wrc20,bench_full_load_start_ns,19424
+wrc20,bench_idle_end_ns,3962
+wrc20,bench_idle_start_ns,962
+wrc20,bench_launch_latency_cycles,7
+wrc20,bench_launches_per_cycle,1
+wrc20,bench_retires_per_cycle,4
+wrc20,bench_save_latency_cycles,6
+wrc20,cell_area_um2,10550.9
+wrc20,core_area_um2,26957.8
+wrc20,die_area_um2,27716
+wrc20,die_aspect_ratio,2
+wrc20,excepted_endpoints,382
+wrc20,exceptions,10
+wrc20,hold_slack_ns,0.014528
+wrc20,max_delays_ns,1
+wrc20,period_ns,1
+wrc20,power_mw,76.0901
+wrc20,setup_slack_ns,0.053015
+wrc20,synth_cells,64029
+wrc20,timed_endpoints,77854
+wrc20,wire_length_um,684119
