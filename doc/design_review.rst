@@ -596,7 +596,7 @@ run records (``runs/``) and the README.
      - serious
      - The TAP's part number is a parameter; wrc20 reads 0x0A771001. The
        16-CU block keeps 0x0A770001.
-          - ``test=registers,...,id`` and the reset runs (IDCODE of each block),
+     - ``test=registers,...,id`` and the reset runs (IDCODE of each block),
        ``test=bist`` (the status length); ``make equiv-release-2.1``
    * - W4
      - Wave table banks 2 and 7 hold CUs of two lanes, so two events can
@@ -607,7 +607,7 @@ run records (``runs/``) and the README.
        the bench frees the kept victims of CUs 4 and 5 (and 14 and 15) at
        one edge, reuses both records for higher-priority waves and checks
        that a request on those CUs sends no save.
-          - ``test=preempt,pause_preempt`` (``bank_pair_events``)
+     - ``test=preempt,pause_preempt`` (``bank_pair_events``)
    * - W5
      - The fence step traces four gates and the check up to eight, so the
        save command's CU and record registers, and the block flags behind
@@ -630,7 +630,7 @@ run records (``runs/``) and the README.
      - major
      - wrc20 lists neither an unread-input allowance nor a distance
        exception for them.
-               - sign-off ``structure``; ``test=latency,...``;
+     - sign-off ``structure``; ``test=latency,...``;
        ``check-port-distance``
    * - W8
      - Text: "the 20 macros" of the idle clocks, unused bank rows "never
@@ -839,7 +839,7 @@ the RTL and on both netlists.
      - No router or DRC marker beyond a stock block's on the final layout
        (sign-off ``drc``, ``routing``).
    * - W7
-          - Sign-off ``structure`` passes with ``pq_req[7]`` alone allowed as
+     - Sign-off ``structure`` passes with ``pq_req[7]`` alone allowed as
        unread, and ``test=latency,...`` sends a request masked to each CU
        alone, CUs 16 to 19 (bits 28 to 31) included, and gets its save
        within 6 cycles.

@@ -58,7 +58,7 @@ Memories
      - macros
      - rows used
      - why
-      * - intake banks
+   * - intake banks
      - 4 x ``fakeregfile_128x64``
      - 128 of 128
      - the low and high words of 8 contexts x 16 descriptors each, as in
