@@ -69,7 +69,7 @@ FINAL_GDS := $(FLOW_DIR)/$(TOP)_final.gds
 ROUTED_PICTURE := $(FLOW_DIR)/$(TOP)_routed.png
 
 .PHONY: all synth synth-counts synth-sizes floorplan pins power-grid scan global-place scan-chains place \
-        ci-flow check-floorplan check-floorplan-bad check-scan-bad equiv early ci picture clock-tree \
+        ci-flow check-floorplan check-floorplan-bad check-scan-bad equiv equiv-synth early ci picture clock-tree \
         global-route route eco final gds routed-picture spare-picture signoff clean FORCE
 all: gds
 
@@ -372,6 +372,13 @@ signoff-wrc-eco2: release-2.1-layout
 	  $(METAL_MAKE) check-metal-only || status=1; \
 	  $(METAL_MAKE) equiv EQUIV_NETLIST=$(METAL_DIR)/wrc_final.v EQUIV_DIR=$(METAL_DIR)/equiv || status=1; \
 	  exit $$status
+
+# Equivalence of the synthesis netlist with the RTL, in under a minute: a
+# quick proof of the RTL and its synthesis, which also fails where the RTL
+# reads past the end of an array (a value that each synthesis fills in its
+# own way). CI runs it for wrc20.
+equiv-synth: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(SYNTH_NETLIST) EQUIV_DIR=$(FLOW_DIR)/equiv-synth
 
 # Sign-off of the block's layout from the RTL (SIGNOFF_CONFIG)
 signoff-layout: signoff-run

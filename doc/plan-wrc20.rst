@@ -385,6 +385,22 @@ in ``wrc20`` (0x0A771001), so that a test program can tell the blocks apart
 before it shifts ``BIST_STATUS``, whose length and bit places differ. It
 changes a constant of the TAP and adds no flop.
 
+A second change followed from a report. The equivalence run of the final
+netlist against the RTL gave no answer for ``wrc20``, and the reference
+writer's findings named its cause: at 20 CUs the preemption controller reads
+its per-CU views (``victim``, ``victim_key``, ``outstanding``,
+``chosen_here``, ``resident``) through indices that can name CU 20 to 31,
+a lane's pick (its base plus three bits) and the 5-bit CU of a lane winner or
+of the choice. Such an index is never reached, since a lane picks among its
+own five CUs, but past the end of a 20-entry array the RTL reads an undefined
+value, which each synthesis fills in its own way and which the equivalence
+proof can't match. At 16 CUs every such index is in range. The reads now go
+through copies of the views padded with zeros to the index's range
+(``rtl/wrc_preempt.sv``), which equal the views at 16 CUs; ``make
+equiv-release-2.1`` proves the 16-CU synthesis unchanged against release
+2.1's RTL. The runs that found and closed it are in
+``runs/wrc20-equivalence-01.rst``. The outline stays as frozen.
+
 Risks
 -----
 

@@ -138,6 +138,33 @@ module wrc_preempt #(
     assign chosen_here[cu]          = choice_valid && choice_cu == 5'(cu);
   end
 
+  // Views read by an index: a lane's pick (Base plus LocalBits), and the CU of
+  // a lane winner or of the choice (CuBits). Where NumCu is not a power of two, such an index can
+  // name a CU past the last one in states that a lane never reaches, since it
+  // picks among its own CUs only; there the read gives zero instead of an
+  // undefined value that each synthesis fills in its own way. At a power of two
+  // the copies equal the views.
+  localparam int IndexRange = 2 ** CuBits;
+
+  victim_t [IndexRange-1:0]          victim_read;
+  logic [IndexRange-1:0][21:0]       victim_key_read;
+  logic [IndexRange-1:0]             outstanding_read;
+  logic [IndexRange-1:0]             chosen_here_read;
+  logic [IndexRange-1:0][31:0]       resident_read;
+
+  always_comb begin
+    victim_read      = '0;
+    victim_key_read  = '0;
+    outstanding_read = '0;
+    chosen_here_read = '0;
+    resident_read    = '0;
+    victim_read[NumCu-1:0]      = victim;
+    victim_key_read[NumCu-1:0]  = victim_key;
+    outstanding_read[NumCu-1:0] = outstanding;
+    chosen_here_read[NumCu-1:0] = chosen_here;
+    resident_read[NumCu-1:0]    = resident;
+  end
+
   // Request seen by the first step: the port register in the handshake cycle
   logic [NumCu-1:0] mask_now;
   logic [2:0]       level_now;
@@ -197,8 +224,8 @@ module wrc_preempt #(
       end else begin
         lane_valid[lane] <= lane_found[lane];
         lane_cu[lane]    <= 5'(Base) + 5'(lane_pick[lane]);
-        lane_entry[lane] <= victim[Base + int'(lane_pick[lane])];
-        lane_key[lane]   <= victim_key[Base + int'(lane_pick[lane])];
+        lane_entry[lane] <= victim_read[Base + int'(lane_pick[lane])];
+        lane_key[lane]   <= victim_key_read[Base + int'(lane_pick[lane])];
       end
     end
   end
@@ -220,8 +247,8 @@ module wrc_preempt #(
     assign cu_index            = lane_cu[lane][CuBits-1:0];
     assign freed               = event_valid[lane] && event_cu[lane] == lane_cu[lane] &&
                                  event_record[lane] == lane_entry[lane].record;
-    assign lane_eligible[lane] = lane_valid[lane] && !outstanding[cu_index] && !chosen_here[cu_index] &&
-                                 resident[cu_index][lane_entry[lane].record] && !freed;
+    assign lane_eligible[lane] = lane_valid[lane] && !outstanding_read[cu_index] && !chosen_here_read[cu_index] &&
+                                 resident_read[cu_index][lane_entry[lane].record] && !freed;
   end
 
   always_comb begin
@@ -252,7 +279,7 @@ module wrc_preempt #(
   assign choice_index = choice_cu[CuBits-1:0];
   assign choice_freed = event_valid[choice_lane] && event_cu[choice_lane] == choice_cu &&
                         event_record[choice_lane] == choice_entry.record;
-  assign choice_live  = resident[choice_index][choice_entry.record] && !choice_freed;
+  assign choice_live  = resident_read[choice_index][choice_entry.record] && !choice_freed;
   assign choice_form  = choice_valid && choice_live && !sv_valid && !preempt_clear;
   assign choice_free  = !choice_valid || choice_form || !choice_live;
   assign choice_load  = choice_found && choice_free && request_active && committed < 9'(request_saves) && !preempt_clear;

@@ -365,3 +365,14 @@ sessions (``tools/report_timer.tcl``), the choice registers agree with
 sign-off within 0.2 ps and func setup at SS reads +50.7 ps, 1.2 ps above
 sign-off because of the register that the port delays count from. The layout
 is unchanged.
+
+Equivalence runs
+----------------
+
+:doc:`wrc20-equivalence-01` finds why the equivalence of wrc20 with its RTL
+gave no answer on the release build of c96119c: the final netlist equals the
+synthesis netlist register by register (7 s), and the synthesis netlist
+equals the RTL once undefined values may take any value (27 s). Five reads of
+the preemption controller, and a sixth found after the first fix, could pass
+the end of a 20-entry array. Padded reads make the proof pass in 24 s, and the
+16-CU synthesis still equals release 2.1's RTL.

@@ -54,9 +54,10 @@ run_step early 20 make early
 run_step floorplan 5 make check-floorplan
 run_step checks 15 make check-scan-shift check-x-reset check-slvt
 run_step equiv-release-2.1 10 make equiv-release-2.1
+run_step equiv-wrc20-synth 10 make BLOCK=wrc20 equiv-synth
 
 wait $wrc20_job
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
