@@ -691,7 +691,16 @@ flat timing of the same layout (``make check-liberty``). Without the derate
 the outputs read up to 30 ps better than flat timing. The paths from
 ``rst_n`` and ``tap_trst_n`` are bounded to 1 ns inside the block by an
 exception, which a model can't hold. The block's sign-off covers them, so
-the models' arcs from these two pins are no budget for the chip.
+the models' arcs from these two pins are no budget for the chip. The same
+holds for the crossing bound between ``fclk`` and ``tck`` (1 ns with the
+capture clock's latency left out): in the bist models, ``scan_en`` reaches
+the scan-enable pins of the test-clock chain under that bound, and the
+model's setup arc to ``tck`` credits the block's ``tck`` insertion delay,
+which the bound leaves out. In wrc20's layout that arc reads 46 ps better
+than flat timing, and the worst ``scan_en`` slack in mode bist at SS is
+that crossing, 409.9 ps in flat timing against 418.4 ps in the model
+(the working build of commit ad70419). ``scan_en`` is 0 in memory BIST by
+the interface specification, and the block's sign-off times the bound.
 
 Constraints
 ~~~~~~~~~~~
@@ -728,7 +737,9 @@ layout.
    * - ``check-liberty``
      - each model reads into the timer, and the worst setup and hold slack
        of every port agrees with flat timing of the layout and its SPEF at
-       the model's corner within 2 ps, with the resets left out
+       the model's corner within 2 ps, with the resets left out and the
+       clocks' path groups alone (the bounds across the block have no form
+       in a model)
      - the FF model against the layout at SS, and a model cut short
    * - ``check-sdc``
      - each mode's SDC reads on the final netlist with no unmatched object
@@ -791,7 +802,8 @@ Known limitations and open items
   the IR-drop limit.
 * The register files have no layout, so DRC and LVS treat them as black
   boxes on their LEF pins.
-* The models leave out the reset bound.
+* The models leave out the reset bound and the crossing bound between
+  ``fclk`` and ``tck``.
 * The chip's own IR-drop share and its clock balancing to the arrivals above
   are the chip's to close.
 * The port registers of release 2.0 sit up to 174 um from their pins (Port

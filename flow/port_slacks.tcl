@@ -54,9 +54,20 @@ rename set_driving_cell base_set_driving_cell
 proc set_driving_cell {args} {}
 source $::env(FLOW_BASE_SDC)
 
+# Path groups
+# Only the clocks' own groups are compared. The exceptions that bound a path
+# across the block with the capture clock's latency left out (group "path
+# delay": the bound on the resets, and the crossing bound between fclk and tck,
+# which scan_en meets at the test-clock chain in mode bist) have no form in a
+# Liberty model, whose checks count from the clock pin at the block's edge.
+set clock_groups {}
+foreach clock [all_clocks] {
+    lappend clock_groups [get_name $clock]
+}
+
 # Slacks
 set out [open $::env(FLOW_OUTPUT) w]
-puts $out "# port direction setup_ps hold_ps ($side, mode $wrc_mode, corner $corner)"
+puts $out "# port direction setup_ps hold_ps ($side, mode $wrc_mode, corner $corner, groups $clock_groups)"
 foreach object [get_ports *] {
     set port [get_full_name $object]
     if {$port in {fclk tck}} continue
@@ -65,9 +76,9 @@ foreach object [get_ports *] {
     set figures {}
     foreach delay {max min} {
         if {$direction eq "input"} {
-            set paths [find_timing_paths -from $object -path_delay $delay -group_path_count 1]
+            set paths [find_timing_paths -from $object -path_delay $delay -group_path_count 1 -path_group $clock_groups]
         } else {
-            set paths [find_timing_paths -to $object -path_delay $delay -group_path_count 1]
+            set paths [find_timing_paths -to $object -path_delay $delay -group_path_count 1 -path_group $clock_groups]
         }
         # One path comes back for each path group, so the worst is taken.
         set worst none

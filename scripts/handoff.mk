@@ -162,7 +162,10 @@ check-lef-bad: $(RELEASE_DIR)/$(TOP).lef $(FINAL_NETLIST)
 # port delays taken from the clock edge at the port, and the worst setup and
 # hold slack of every port is compared with the same figure from the layout
 # and its SPEF at the model's corner. The resets carry a bound across the block
-# instead of a port budget, which a model can't hold, so they are left out.
+# instead of a port budget, which a model can't hold, so they are left out; and
+# only the clocks' path groups are compared (flow/port_slacks.tcl), since the
+# crossing bound between fclk and tck, which scan_en meets at the test-clock
+# chain in mode bist, is such a bound too.
 LIBERTY_VIEWS := func_SS func_TT func_FF $(addprefix shift_,$(SHIFT_CORNERS)) $(addprefix bist_,$(BIST_CORNERS))
 PORT_TOLERANCE := 2
 UNBUDGETED_PORTS := rst_n tap_trst_n
