@@ -1,6 +1,9 @@
 # wrc and wrc20: synthesis to a routed GDS, the checks of CI and the sign-off run
 ROOT := $(CURDIR)
 BUILD := build
+# The flow scripts' folder: the machine's environment names it, and this is
+# where it lies where the environment does not
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
