@@ -814,7 +814,7 @@ the RTL and on both netlists.
    * - #
      - result
    * - W1
-     - Setup +53.0 ps at SS in func and bist in sign-off on the final layout;
+     - Setup +42.2 ps at SS in func and bist in sign-off on the final layout;
        ``test=latency,...`` measures 7 cycles to the launch command and 6 to
        the first save command.
    * - W2
@@ -833,7 +833,7 @@ the RTL and on both netlists.
        resident).
    * - W5
      - ``check-port-distance`` and ``check-port-distance-final`` pass: 543
-       ports within 18 um, 139 excepted, the farthest register 15.8 um from
+       ports within 18 um, 139 excepted, the farthest register 15.2 um from
        its pin on the final DEF.
    * - W6
      - No router or DRC marker beyond a stock block's on the final layout

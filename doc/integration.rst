@@ -870,73 +870,73 @@ port-distance``) beside release 2.1's.
      - 2.1 min to max
    * - ``ld_``
      - in
-     - 1.9 to 13.3
-     - ``ld_desc[3]``, ``u_core.u_intake.port_select[11]``
+     - 1.5 to 12.9
+     - ``ld_desc[3]``, ``u_core.u_intake.port_select[5]``
      - 5.3 to 53.8
    * - ``ld_``
      - out
-     - 5.7
+     - 8.2
      - ``ld_ready``
      - 16.1
    * - ``pq_``
      - in
-     - 3.0 to 14.8
+     - 3.9 to 9.5
      - ``pq_req[11]``, ``u_core.u_preempt.taken_saves[3]``
      - 5.2 to 77.7
    * - ``pq_``
      - out
-     - 5.5
+     - 5.7
      - ``pq_ready``
      - 14.6
    * - ``lc_``
      - out
-     - 1.6 to 11.3
-     - ``lc_cu[4]``, ``u_core.u_launch.lc_cu[4]``
+     - 1.7 to 11.4
+     - ``lc_cu[0]``, ``u_core.u_launch.lc_cu[0]``
      - 2.7 to 120.9
    * - ``sv_``
      - in
-     - 5.5 to 7.5
+     - 4.4 to 6.8
      - ``sv_ready``, ``u_core.u_preempt.save_taken``
      - 2.7 to 35.9
    * - ``sv_``
      - out
-     - 1.7 to 13.4
-     - ``sv_cmd[0]``, ``u_core.u_preempt.sv_cmd[0]``
+     - 2.3 to 12.3
+     - ``sv_cmd[2]``, ``u_core.u_preempt.sv_cmd[2]``
      - 1.8 to 56.1
    * - ``rt_``
      - in
-     - 1.7 to 15.8
-     - ``rt_valid[3]``, ``u_core.g_lane[3].u_lane.arrived_event[23]``
+     - 2.3 to 15.2
+     - ``rt_valid[2]``, ``u_core.g_lane[2].u_lane.arrived_event[20]``
      - 29.2 to 85.2
    * - ``rt_``
      - out
-     - 4.0 to 14.6
-     - ``rt_credit[2]``
+     - 3.0 to 4.8
+     - ``rt_credit[0]``
      - 53.5 to 66.4
    * - ``ahb_``
      - in
-     - 2.9 to 12.1
-     - ``ahb_hwdata[8]``, ``u_core.u_regs.write_data_q[8]``
+     - 2.1 to 10.1
+     - ``ahb_hwdata[6]``, ``u_core.u_regs.write_data_q[6]``
      - 84.6 to 136.3
    * - ``ahb_``
      - out
-     - 2.7 to 14.0
-     - ``ahb_hrdata[5]``, ``u_core.u_regs.hrdata_q[5]``
+     - 2.0 to 13.7
+     - ``ahb_hrdata[3]``, ``u_core.u_regs.hrdata_q[3]``
      - 91.0 to 174.3
    * - ``tap_``
      - in
-     - 4.0 to 7.7
-     - ``tap_tms``, ``u_core.u_tap.state_q[1]``
+     - 3.9 to 6.4
+     - ``tap_tdi``, ``u_core.u_tap.data_shift_q[25]``
      - 130.1 to 134.0
    * - ``tap_``
      - out
-     - 4.1
+     - 4.5 to 4.9
      - ``tap_tdo``
      - 4.3 to 84.5
 
 Scan, clocks and resets have no bar: the scan ports reach registers up to
-140 um away (``scan_en`` fans out to every scan flop), and ``rst_n`` its
-synchronizer at 62.8 um, bounded to 1 ns by the constraints.
+87.0 um away (``scan_en`` fans out to every scan flop), and ``rst_n`` its
+synchronizer at up to 103.4 um, bounded to 1 ns by the constraints.
 
 The farthest pair of each interface, timed at SS (0.63 V, 100 C, 5% OCV) in
 mode func on the final database with the SS SPEF of sign-off (``make
@@ -954,75 +954,75 @@ interface:
      - clock to output
      - wire delay
      - slack
-   * - ``ld_desc[3]``, ``port_select[11]`` (farthest)
-     - 13.3
-     - 3
-     - 107.2
-     -
-     - 4.2
-     - 194.8
-   * - ``ld_desc[0]``, ``stored_priority[8]`` (tightest)
-     - 5.8
-     - 8
-     - 236.2
-     -
-     - 9.8
-     - 66.0
-   * - ``pq_req[11]``, ``taken_saves[3]`` (farthest)
-     - 14.8
+   * - ``ld_desc[3]``, ``port_select[5]`` (farthest)
+     - 12.9
      - 4
-     - 138.8
-     -
-     - 0.6
-     - 183.5
-   * - ``lc_cu[4]`` (farthest)
-     - 11.3
-     - 2
-     - 93.8
-     - 71.4
-     - 2.1
-     - 342.7
-   * - ``sv_cmd[0]`` (farthest)
-     - 13.4
-     - 3
-     - 157.3
-     - 66.4
-     - 3.3
-     - 285.1
-   * - ``rt_valid[3]``, ``arrived_event[23]`` (farthest)
-     - 15.8
-     - 5
-     - 276.2
-     -
-     - 1.5
-     - 196.7
-   * - ``rt_valid[2]``, ``arrived_event[7]`` (tightest)
-     - 5.4
-     - 7
-     - 325.5
-     -
-     - 1.9
-     - 148.4
-   * - ``ahb_hrdata[5]`` (farthest)
-     - 14.0
-     - 2
-     - 83.1
-     - 75.8
-     - 2.6
-     - 247.5
-   * - ``ahb_htrans[1]``, ``address_q[5]`` (tightest)
-     - 3.6
-     - 9
-     - 300.0
+     - 129.3
      -
      - 2.2
-     - 72.1
+     - 183.5
+   * - ``ld_desc[3]``, ``stored_priority[20]`` (tightest)
+     - 2.2
+     - 8
+     - 280.8
+     -
+     - 1.9
+     - 42.2
+   * - ``pq_req[11]``, ``taken_saves[3]`` (farthest)
+     - 9.5
+     - 4
+     - 159.2
+     -
+     - 0.3
+     - 164.9
+   * - ``lc_cu[0]`` (farthest)
+     - 11.4
+     - 2
+     - 94.2
+     - 69.5
+     - 2.3
+     - 344.7
+   * - ``sv_cmd[2]`` (farthest)
+     - 12.3
+     - 3
+     - 136.9
+     - 63.3
+     - 2.9
+     - 305.6
+   * - ``rt_valid[2]``, ``arrived_event[20]`` (farthest)
+     - 15.2
+     - 4
+     - 207.0
+     -
+     - 2.8
+     - 264.3
+   * - ``rt_valid[3]``, ``arrived_event[1]`` (tightest)
+     - 6.0
+     - 7
+     - 333.7
+     -
+     - 2.4
+     - 142.0
+   * - ``ahb_hrdata[3]`` (farthest)
+     - 13.7
+     - 2
+     - 83.3
+     - 76.2
+     - 2.7
+     - 248.4
+   * - ``ahb_hsel``, ``address_q[1]`` (tightest)
+     - 6.9
+     - 10
+     - 302.0
+     -
+     - 2.2
+     - 64.2
 
-The wire to the farthest register costs at most 4.2 ps on the north inputs
-and 3.3 ps on the south outputs; in release 2.0 the farthest north inputs
+The wire to the farthest register costs at most 2.2 ps on the north inputs
+and 2.9 ps on the south outputs; in release 2.0 the farthest north inputs
 took 6.2 ps (``ld_desc[4]``, 53.8 um) and 15.1 ps (``pq_req[18]``,
 77.7 um) of wire. The tightest input paths are set by
-their gates, not by distance: ``ld_desc[0]`` loads the stored priority
-through eight gates with 66.0 ps to spare, and the AHB-Lite transfer
-controls reach the address register through nine with 72.1 ps.
+their gates, not by distance: ``ld_desc[3]`` loads the stored priority
+through eight gates with 42.2 ps to spare, the block's worst setup path, and
+``ahb_hsel`` reaches the address register through ten with 64.2 ps.
 

@@ -349,6 +349,18 @@ F1 to F4 are those of release 2.0 at 1.000 ns (``runs/speed-2.0.rst``).
      - 0
      - 81,244 (sign-off's count)
      - 16,263
+     - :doc:`wrc20-release-1.0` (first run)
+   * - wrc20 R2
+     - aa10be2 (wrc20 release 1.0)
+     - sign-off of wrc20 release 1.0 from a clean checkout, with the padded
+       preemption reads
+     - +42.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 80,002 (sign-off's count)
+     - 16,154
      - :doc:`wrc20-release-1.0`
 
 Report sessions

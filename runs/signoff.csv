@@ -77,17 +77,17 @@ wrc20,bench_launch_latency_cycles,7
 wrc20,bench_launches_per_cycle,1
 wrc20,bench_retires_per_cycle,4
 wrc20,bench_save_latency_cycles,6
-wrc20,cell_area_um2,10550.9
+wrc20,cell_area_um2,10442.4
 wrc20,core_area_um2,26957.8
 wrc20,die_area_um2,27716
 wrc20,die_aspect_ratio,2
 wrc20,excepted_endpoints,382
 wrc20,exceptions,10
-wrc20,hold_slack_ns,0.014528
+wrc20,hold_slack_ns,0.011842
 wrc20,max_delays_ns,1
 wrc20,period_ns,1
-wrc20,power_mw,76.0901
-wrc20,setup_slack_ns,0.053015
-wrc20,synth_cells,64029
+wrc20,power_mw,76.0724
+wrc20,setup_slack_ns,0.042246
+wrc20,synth_cells,62886
 wrc20,timed_endpoints,77854
-wrc20,wire_length_um,684119
+wrc20,wire_length_um,670152
