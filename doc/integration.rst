@@ -792,8 +792,9 @@ Known limitations and open items
   a few ps worse than the block alone.
 * The fclk register clock arrivals spread over 22.6 ps in release 2.0
   (40.7 ps in release 1.1, 26.0 ps in release 1.0).
-* ``ID`` reads as in release 1.1, so software cannot tell release 2.0 from
-  1.1 by the block alone.
+* In release 2.0, ``ID`` reads as in release 1.1, so software cannot tell
+  release 2.0 from 1.1 by the block alone. Release 2.1 and ``wrc20`` read
+  version 0x03.
 * A descriptor that waits in the port register keeps the intake's
   register file clocked, so the chip's command processor should not hold
   ``ld_valid`` high against a full queue while the engine is meant to idle.

@@ -68,7 +68,7 @@ Clocks and resets
        hold low for at least 4 ``fclk`` cycles
    * - ``tck``
      - in
-     - test clock, 50 MHz, asynchronous to ``fclk``
+     - test clock, at most 50 MHz, asynchronous to ``fclk``
    * - ``tap_trst_n``
      - in
      - active-low reset of the ``tck`` domain alone
@@ -347,7 +347,12 @@ Rules that hold at every moment:
   free counters cover the waiting need. A release alone, whatever its size,
   does not make it compete for picks unless the need is then covered. When
   the room freed covers the needs of several waiting contexts, the
-  highest-priority one is woken first.
+  highest-priority one is woken first. The block checks the waiting
+  contexts against the free counters one per cycle, highest priority first,
+  and each once in a round. A round starts when the previous one has ended
+  and a release or a ``CU_CAP`` write has come since. A lone waiting context
+  launches at most 11 cycles after the event that covers its need is
+  applied.
 * The block sustains one launch per cycle from a single context, and from
   several, while every head fits.
 
@@ -361,7 +366,8 @@ A descriptor whose context's queue already holds 16 descriptors stays in
 the port register, and ``ld_ready`` is low until that queue has room. A
 descriptor counts against its queue from its acceptance until its CU has
 been chosen, 2 cycles before its launch command. While that descriptor waits, no other descriptor is taken,
-whatever its context.
+whatever its context. When the full queue's head has its CU chosen,
+``ld_ready`` is high again at the edge of that head's launch command.
 
 Launch pause (release 2.1)
 --------------------------
@@ -532,8 +538,8 @@ is found at most 140 cycles after the last change on the masked CUs (a
 launch, an event or the handshake itself), also on an idle block. A
 request for 0 saves is complete at once. The block lifts in the first cycle
 in which the request is complete and the requesting context has no queued or
-waiting descriptor, or when ``PREEMPT_CLEAR`` is written. ``pq_ready`` rises
-after the block lifts.
+waiting descriptor, or when a ``PREEMPT_CLEAR`` write takes effect.
+``pq_ready`` is high from cycle 2 after the edge at which the block lifts.
 
 A shortfall is found early on CUs whose cheapest wave the block already
 knows. For every CU the block keeps its two cheapest resident waves, in the
@@ -569,10 +575,13 @@ release in the 70 cycles before the handshake, ``sv_valid`` is high at most
 6 cycles after the handshake, given ``sv_ready`` high.
 
 A save command held by a low ``sv_ready`` keeps its record allocated even if
-the record's retire is taken meanwhile. That retire's release is applied
-once the save is taken, so the record cannot be given to a new wave that the
-late save would hit. The CU array ignores a save for a wave that has already
-retired, and sends no event for it.
+the record's retire is taken meanwhile, so the record cannot be given to a
+new wave that the late save would hit. A retire that the lane takes at or
+before the edge at which its save is taken is held in this way. Its release
+is applied at cycle 1 after that edge, or at cycle 2 when the lane applies
+another event then. ``RELEASE`` counts a held retire when the lane takes
+it. The CU array ignores a save for a wave that has already retired, and
+sends no event for it.
 
 Registers
 ---------
@@ -581,12 +590,15 @@ The AHB-Lite subordinate decodes ``ahb_haddr[15:0]``. Every access is
 treated as a 32-bit access to the word at ``ahb_haddr[15:2]``, whatever
 ``ahb_hsize``. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a burst is a
 sequence of single transfers; BUSY and IDLE transfers do nothing. Reads of
-unmapped addresses return 0 and writes to them are ignored. ``ahb_hresp`` is
-always OKAY. The address phase is registered at the pins, so a write has no
+unmapped addresses return 0, and writes to them or to read-only registers
+are ignored. ``ahb_hresp`` is always OKAY. The address phase is registered at the pins, so a write has no
 wait state and a read has one. Reads of the CHARGE and RELEASE windows have
 more. A RELEASE read takes the lane's release bank for one cycle and has at
 most 6 wait states. A CHARGE read waits for a cycle in which no launch reads
-that charge bank, and then has at most 6 more. While the banks
+that charge bank, and then has at most 6 more. A read of either window
+whose address phase is at the edge at which a BIST start is judged, or in
+the hold that follows, waits for the start's second check and can take up
+to 9 wait states (see Memory BIST). While the banks
 are cleared after reset and during a BIST run, reads of both windows return 0
 after the one wait state of every read, because the macros then belong to the BIST controllers.
 
@@ -605,8 +617,11 @@ after the one wait state of every read, because the macros then belong to the BI
    * - 0x0004
      - ``STATUS``
      - R
-     - 0 BIST running, 1 BIST done, 2 BIST start refused, 3 BIST failed (a
-       macro failed), 4 request active, 5 block active, 6 shortfall,
+     - 0 BIST running (from the edge at which a start on a quiescent block
+       is judged, through the hold, until the run ends or the start is
+       refused), 1 BIST done, 2 BIST start refused, 3 BIST failed (set as
+       soon as a macro fails in a run, cleared when the next run starts),
+       4 request active, 5 block active, 6 shortfall,
        7 event error (release 1.1: the flag of ``EVENT_ERROR``; 0 in release
        1.0), 10:8 block level (request priority), 15:12 requesting context,
        16 quiescent, 17 launches stopped (release 2.1; see Launch pause)
@@ -622,8 +637,9 @@ after the one wait state of every read, because the macros then belong to the BI
    * - 0x0010
      - ``PREEMPT_CLEAR``
      - W
-     - writing 1 to bit 0 ends the active request and lifts the block;
-       saves already sent are still answered and counted as releases
+     - writing 1 to bit 0 ends the active request and lifts the block at
+       cycle 2 after the write's address phase; saves already sent are
+       still answered and counted as releases; reads 0
    * - 0x0014
      - ``PREEMPT_COUNT``
      - R
@@ -665,7 +681,9 @@ after the one wait state of every read, because the macros then belong to the BI
      - ``CU_FREE[c]``
      - R
      - free counters of CU *c*, each two's complement: 15:0 register
-       granules, 23:16 scratchpad granules, 31:24 wave slots
+       granules, 23:16 scratchpad granules, 31:24 wave slots; a launch's
+       charge shows from cycle 3 before its ``lc_valid``, and an event's
+       release from cycle 1 after the event is applied
    * - 0x0200 + 4c
      - ``CU_RESIDENT[c]``
      - R
@@ -721,8 +739,9 @@ Where requests meet
      - one BIST run starts; both sides see its status
    * - a BIST start while the block is not quiescent
      - refused: the ``STATUS`` refused bit is set and nothing else changes
-   * - ``PREEMPT_CLEAR`` and a request handshake in the same cycle
-     - cannot happen, since ``pq_ready`` is low while a request is active
+   * - a ``PREEMPT_CLEAR`` write near a request handshake
+     - a clear that takes effect at or before cycle 1 after the handshake
+       does not end that request; a later one does
    * - an event protocol error taken by ``EVENT_ERROR`` at the edge at which
        a clear takes effect (release 1.1)
      - the error is kept as the first one after the clear, and the count
@@ -761,8 +780,10 @@ Where requests meet
      - refused unless the block is quiescent; ``LAUNCH_PAUSE`` is kept
 
 Quiescent means that no descriptor is queued or held in the port register,
-no record is allocated on any CU, no request is active, no block is up and
-every lane's event buffer is empty.
+no record is allocated on any CU, no request is active, no block is up,
+every lane's event buffer is empty and the last event of every lane was
+applied at least 5 cycles before. A lane stays busy until the release of
+its last event has been written to its release bank.
 
 Idle clocks
 -----------
@@ -807,13 +828,19 @@ quiescent then, the start is refused and nothing else changes. If it is
 quiescent, the done, refused and pass bits clear, and the block holds its
 ports: ``ld_ready`` and ``pq_ready`` are still high in the cycle after that
 edge and low from cycle 2 after it.
-At cycle 4 after it (later while a ``CHARGE`` or ``RELEASE`` read is under
-way) the block checks quiescence again, starts the run, or refuses the
-start and releases the ports. A descriptor taken at the edge at which the
-start is judged, or at cycle 1 after it, is queued, makes the start refused
-at that second check, and launches after the hold: its launch command comes
-at most 11 cycles after its handshake. A preemption request taken at those
-edges likewise makes the start refused at the second check. All 20 macros run March C- at once: {up or down (w0); up (r0, w1);
+At cycle 4 after it the block checks quiescence again, starts the run, or
+refuses the start and releases the ports. Only a ``CHARGE`` or ``RELEASE``
+read whose address phase came before the edge at which the start is judged
+delays that check. A window read whose address phase is at that edge or in
+the hold waits for the check, and returns 0 if the run starts and the entry if the
+start is refused, with up to 9 wait states. A descriptor taken at the edge
+at which the start is judged, or at cycle 1 after it, is queued, makes the
+start refused at that second check, and launches after the hold: its
+launch command comes at most 11 cycles after its handshake. A preemption
+request taken at those edges makes the start refused at the second check
+if the request is still active, or its block still up, at that check. A
+start that comes while another start is held or running changes nothing.
+All 20 macros run March C- at once: {up or down (w0); up (r0, w1);
 up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)}, with all-zero
 and all-one words. A run takes at most 1,500 cycles from the ``BIST_START``
 write to the done bit. After it, every macro holds zeros, which leaves the
@@ -882,9 +909,12 @@ and captures 0001.
      - 1111 and every other code
      - 1 bit, captures 0
 
-Data registers shift least significant bit first. The status bits reach the
-TAP through synchronizers, so a capture shows the ``fclk`` state of at most
-4 ``tck`` cycles before.
+Data registers shift least significant bit first. Update-DR with 1 in
+BIST_START raises the request at the rising ``tck`` edge that leaves
+Update-DR, and the ``fclk`` side judges it at the third ``fclk`` edge after
+that edge (the fourth when the two edges nearly coincide). The status bits
+reach the TAP through synchronizers, so a capture shows the ``fclk`` state
+of at most 4 ``tck`` cycles before.
 
 Resets
 ------
@@ -916,6 +946,14 @@ after a reset. ``tap_trst_n`` and a BIST run leave it as it is.
 A BIST request from the TAP that the ``fclk`` side has not yet taken is
 withdrawn. A BIST start is taken by the ``fclk`` side only as a new request
 seen after its own reset ends, so neither reset alone can start a BIST run.
+A TAP request that is still raised when the ``fclk`` side leaves reset is
+refused then, so the refused bit reads 1 and no run starts.
+
+A start requested during the bank clear after reset is judged when the
+clear ends. ``ld_ready`` and ``pq_ready`` are then high for one cycle only,
+and a handshake in that cycle makes the start refused at the second check.
+When the run goes ahead, each lane returns 5 of its first 8 credits before
+the run and 3 after it.
 
 Test hooks of the memory models
 -------------------------------
@@ -1022,4 +1060,9 @@ steps through 128 addresses, and a wave table bank, which has 64 entries,
 takes part only at the first 64. A run takes at most 1,500 cycles from the
 ``BIST_START`` write to the done bit, and the bank clear after reset 128
 cycles, as in ``wrc``.
+
+The design also accepts ``NUM_CU`` = 12, and every figure then follows from
+``NUM_CU`` as it does for ``wrc20``: 3 CUs a lane, 18 macros (pass bits
+17:0), a 22-bit TAP ``BIST_STATUS`` and ``ID`` 0x5752_030C, with wave table
+banks 1 and 4 each shared by two lanes.
 
