@@ -148,8 +148,14 @@ endef
 
 # Hand-off reports: one laypnr session a mode and corner
 # $(call report_session,script,database,mode,corner,output,parasitics)
+# The layout stages time gates as the reports do, except in the metal-only
+# change of release 2.1 (METAL_ECO=1), which keeps the timer of its release.
+ifeq ($(METAL_ECO),1)
+TIMER_SETTINGS := tools/release_2.1_timer.tcl
+else
 TIMER_SETTINGS := tools/report_timer.tcl
-REPORT_TIMER_SETTINGS := $(TIMER_SETTINGS)
+endif
+REPORT_TIMER_SETTINGS := tools/report_timer.tcl
 
 define report_session
 	@mkdir -p $(dir $(5)) $(FLOW_DIR)/logs
@@ -214,6 +220,16 @@ define power_session
 	$(LAYOUT_TOOL) -exit scripts/idle_power.tcl > $(FLOW_DIR)/logs/power_$(3).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/power_$(3).log; exit 1; }
 	@$(let FLOW_SDC,$(POWER_SDC),$(call unmatched_constraints,$(FLOW_DIR)/logs/power_$(3).log))
+endef
+
+# BIST select paths: one laypnr session a mode and corner (scripts/checks.mk)
+# $(call select_paths,database,sdc,mode,corner,parasitics,output)
+define select_paths
+	@mkdir -p $(dir $(6))
+	FLOW_INPUT=$(1) FLOW_SDC=$(2) FLOW_MODE=$(3) FLOW_CORNER=$(4) FLOW_SPEF=$(5) FLOW_OUTPUT=$(6) \
+	FLOW_THREADS=$(SELECT_PATHS_THREADS) FLOW_TIMER_SETTINGS=$(REPORT_TIMER_SETTINGS) \
+	$(LAYOUT_TOOL) -exit flow/bist_select_paths.tcl > $(basename $(6)).log 2>&1 || { tail -20 $(basename $(6)).log; exit 1; }
+	@$(let FLOW_SDC,$(2),$(call unmatched_constraints,$(basename $(6)).log))
 endef
 
 # Port paths: one laypnr session at one corner (scripts/ports.mk)
