@@ -463,20 +463,25 @@ Modes
      - the block's SDC holds
    * - func
      - ``scan_en`` = 0, ``fclk`` at 1,000 MHz, ``tck`` at 50 MHz
-     - ``scan_en`` at 0 and the BIST muxes on the functional inputs
+     - ``scan_en`` at 0
    * - bist
      - as func, and the run is started over AHB-Lite or the TAP
-     - the select flop of each BIST controller (``select_q``) on the BIST
-       inputs, and nothing else
+     - nothing
    * - shift
      - ``scan_en`` = 1, the shift clock on ``fclk`` and ``tck``,
        ``rst_n`` and ``tap_trst_n`` high
      - the scan-enable pin of every scan flop at 1
 
-No mode's SDC holds a clock gate's enable or test enable, because the timer
-passes no edge through a gate whose enable is held at 1. In shift every root
-gate is transparent through its test enable, which is ``scan_en``.
-Chip-level timing should read the block's SDC of the same mode.
+No mode's SDC holds the select flops of the BIST controllers (``select_q``),
+which drive the macros' input muxes. They switch at the fabric clock in
+functional operation as well, at the start and end of the bank clear after
+every ``rst_n`` and of every BIST run, so func and bist time the BIST paths
+into the macros along with the functional paths. bist differs from func only
+in leaving ``scan_en`` free. No mode's SDC holds a clock gate's enable or
+test enable either, because the timer passes no edge through a gate whose
+enable is held at 1. In shift every root gate is transparent through its
+test enable, which is ``scan_en``. Chip-level timing should read the
+block's SDC of the same mode.
 
 Memory BIST
 -----------

@@ -427,24 +427,30 @@ traffic.
      - case analysis in the sign-off SDC
      - clocks
    * - func
-     - ``scan_en`` = 0, BIST mux selects on the functional inputs
+     - ``scan_en`` = 0
      - ``fclk`` 937.5 MHz, ``tck`` 50 MHz
    * - shift
      - the scan-enable pin of every scan flop held at 1
      - both at 100 MHz
    * - bist
-     - the select flop of each BIST controller (``select_q``) held on the
-       BIST inputs, nothing else
+     - none
      - as func
+
+No mode holds the select flop of a BIST controller (``select_q``). It
+switches the macro muxes at the fabric clock in functional operation too,
+at the start and end of the bank clear after each reset and of each BIST
+run, so func and bist both time the BIST paths into the macros along with
+the functional ones. The two modes differ only in ``scan_en``, which bist
+leaves free.
 
 No mode holds a clock gate's enable or test enable. The timer passes no
 clock edge through an ASAP7 clock gate whose enable is held at 1, so holding
 ``scan_en`` at the port in shift would leave the flops behind the root gates
 without a clock, and their shift hold unchecked. Holding the scan flops'
 own scan-enable pins keeps a propagated clock at each of them. The
-flow repairs with one SDC that leaves ``scan_en`` and the BIST selects free,
-so shift hold and the BIST paths into the macros are repaired along with
-the functional paths, and sign-off judges each mode separately.
+flow repairs with the constraints of bist, so shift hold and the BIST paths
+into the macros are repaired along with the functional paths, and sign-off
+judges each mode separately.
 
 Floorplan
 ---------

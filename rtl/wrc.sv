@@ -200,10 +200,10 @@ module wrc #(
   logic [SideMacros-1:0]       west_fail;
   logic [SideMacros-1:0]       east_fail;
 
-  // Root clock gates. Gates in front of macros also open for the BIST clear
-  // and runs. That term comes from the register block, never from a select_q
-  // flop, because the bist mode holds select_q by case analysis and would
-  // otherwise hold these enables at 1.
+  // Root clock gates
+  // Gates in front of macros also open for the BIST clear and runs. That
+  // term is bist_active from the register block, not a BIST controller's
+  // select flop.
   wrc_clock_gate u_gate_intake (
     .clk         (fclk),
     .enable      (intake_clock_enable || !reset_n || bist_active),

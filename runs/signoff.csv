@@ -59,14 +59,14 @@ wrc-eco2,core_area_um2,23094.7
 wrc-eco2,die_area_um2,23796.9
 wrc-eco2,die_aspect_ratio,2
 wrc-eco2,excepted_endpoints,362
-wrc-eco2,exceptions,10
+wrc-eco2,exceptions,8
 wrc-eco2,hold_slack_ns,0.014787
 wrc-eco2,max_delays_ns,1
 wrc-eco2,period_ns,1
 wrc-eco2,power_mw,72.4183
 wrc-eco2,setup_slack_ns,0.047581
 wrc-eco2,synth_cells,55221
-wrc-eco2,timed_endpoints,70354
+wrc-eco2,timed_endpoints,70556
 wrc-eco2,wire_length_um,558588
 wrc20,bench_bist_cycles,1293
 wrc20,bench_full_load_end_ns,20563
@@ -82,12 +82,12 @@ wrc20,core_area_um2,26957.8
 wrc20,die_area_um2,27716
 wrc20,die_aspect_ratio,2
 wrc20,excepted_endpoints,382
-wrc20,exceptions,10
+wrc20,exceptions,8
 wrc20,hold_slack_ns,0.011842
 wrc20,max_delays_ns,1
 wrc20,period_ns,1
 wrc20,power_mw,76.0724
 wrc20,setup_slack_ns,0.042246
 wrc20,synth_cells,62886
-wrc20,timed_endpoints,77854
+wrc20,timed_endpoints,78102
 wrc20,wire_length_um,670152

@@ -240,9 +240,44 @@ idle-power-noise: $(NOISE_FIGURES) $(POWER_FIGURES)
 	  --limit $(IDLE_LIMIT) --windows $(NOISE_ACTIVITY) --period-ns $(FCLK_PERIOD_NS) --stage $(POWER_STAGE) \
 	  --netlist $(POWER_NETLIST) --summary $(NOISE_DIR)/idle-power-noise.txt
 
+# BIST select paths
+# The worst paths from each BIST controller's select flop to the pins of its
+# macros, in every mode at the slow and fast corners, on sign-off's
+# parasitics of the final layout. Every macro pin that a select flop reaches
+# must end a timed path with positive slack.
+SELECT_MODES := func bist shift
+SELECT_CORNERS := SS FF
+SELECT_DIR := $(CHECK_DIR)/select_paths
+SELECT_TABLES := $(foreach mode,$(SELECT_MODES),$(foreach corner,$(SELECT_CORNERS),$(SELECT_DIR)/$(mode)_$(corner).tsv))
+SELECT_PATHS_THREADS := 2
+select_mode = $(word 1,$(subst _, ,$(1)))
+select_corner = $(word 2,$(subst _, ,$(1)))
+
+$(SELECT_DIR)/%.tsv: $(FINAL_DB) flow/bist_select_paths.tcl flow/setup.tcl constraints/$(TOP)_base.sdc \
+                     $(foreach mode,$(SELECT_MODES),constraints/$(TOP)_$(mode).sdc) \
+                     $(foreach corner,$(SELECT_CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef)
+	$(call select_paths,$(FINAL_DB),constraints/$(TOP)_$(call select_mode,$*).sdc,$(call select_mode,$*),$(call select_corner,$*),$(SIGNOFF_DIR)/parasitics/$(call select_corner,$*).spef,$@)
+
+.PHONY: check-bist-selects check-bist-selects-bad
+check-bist-selects: $(SELECT_TABLES) scripts/select_paths.py
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/check-bist-selects.txt
+	python3 scripts/select_paths.py $(SELECT_TABLES) --summary $(CHECK_DIR)/check-bist-selects.txt
+
+# The functional constraints with the select flops held by case analysis must
+# fail: their paths are then unconstrained.
+BAD_SELECT_TABLE := $(SELECT_DIR)/bad/func_SS.tsv
+check-bist-selects-bad: $(FINAL_DB) flow/bist_select_paths.tcl tests/cases/bist_selects_held.sdc $(SIGNOFF_DIR)/parasitics/SS.spef
+	$(call select_paths,$(FINAL_DB),tests/cases/bist_selects_held.sdc,func,SS,$(SIGNOFF_DIR)/parasitics/SS.spef,$(BAD_SELECT_TABLE))
+	@if python3 scripts/select_paths.py $(BAD_SELECT_TABLE) > $(BAD_SELECT_TABLE).verdict; then \
+	  cat $(BAD_SELECT_TABLE).verdict; echo "check-bist-selects-bad: the held selects passed"; exit 1; fi
+	@grep -m3 "unconstrained" $(BAD_SELECT_TABLE).verdict || { cat $(BAD_SELECT_TABLE).verdict; \
+	  echo "check-bist-selects-bad: failed, but not for unconstrained paths"; exit 1; }
+	@echo "check-bist-selects-bad: refused as expected"
+
 # Every check, then one summary line each in checks/summary.txt
 # wrc20 also holds its port registers to the distance bar (scripts/ports.mk).
-OWN_CHECKS := check-scan-shift check-x-reset check-slvt check-idle-power check-views \
+OWN_CHECKS := check-scan-shift check-x-reset check-slvt check-idle-power check-views check-bist-selects \
               $(if $(filter wrc20,$(BLOCK)),check-port-distance check-port-distance-final)
 checks:
 	@rm -f $(CHECK_DIR)/check-*.txt
@@ -257,4 +292,5 @@ checks:
 	test $$failed -eq 0
 
 # Every check refuses its bad input
-checks-bad: check-scan-shift-bad check-x-reset-bad check-slvt-bad check-idle-power-bad check-views-bad check-port-distance-bad
+checks-bad: check-scan-shift-bad check-x-reset-bad check-slvt-bad check-idle-power-bad check-views-bad check-port-distance-bad \
+            check-bist-selects-bad

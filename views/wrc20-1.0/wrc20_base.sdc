@@ -32,20 +32,16 @@ set_timing_derate -early -cell_delay 0.90 $register_files
 set_timing_derate -late -cell_delay 1.10 $register_files
 
 # Mode
-# Each BIST controller drives its macros' input muxes from select_q. The flop has
-# only an inverted output, so QN = 1 selects the functional inputs.
-set bist_selects [get_pins -hierarchical {u_core?u_mbist_north?select_q*/QN u_core?u_mbist_west?select_q*/QN u_core?u_mbist_east?select_q*/QN}]
-
 switch $wrc_mode {
     func {
-        # Functional mode: no scan shift and the macros on their functional inputs.
+        # Functional mode: no scan shift. The BIST select flops stay free, because
+        # they switch the macro muxes at fabric speed in functional operation, at
+        # the start and end of the bank clear after each reset and of each BIST run.
         set_case_analysis 0 [get_ports scan_en]
-        set_case_analysis 1 $bist_selects
     }
     bist {
-        # Memory BIST: only the mux selects are held. Holding a clock gate's enable
-        # would stop every edge through that gate in the timer.
-        set_case_analysis 0 $bist_selects
+        # Memory BIST: nothing is held. The selects switch as in func, and scan_en
+        # stays free, so this mode times the scan paths at the fabric clock as well.
     }
     shift {
         # Scan shift: the scan flops' own scan-enable pins are held, not scan_en at
@@ -54,8 +50,7 @@ switch $wrc_mode {
         set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
     }
     flow {
-        # Repair: scan_en and the BIST selects stay free, so shift hold and the BIST
-        # paths into the macros are repaired as well.
+        # Repair: scan_en stays free as in bist, so shift hold is repaired as well.
     }
 }
 
