@@ -328,6 +328,17 @@ F1 to F4 are those of release 2.0 at 1.000 ns (``runs/speed-2.0.rst``).
      - 69,606 (sign-off's count)
      - 14,034
      - :doc:`release-2.1`
+   * - R18
+     - 8e6b0ee (R17's layout, select flops timed)
+     - sign-off of release 2.1 with the release bars from a clean checkout
+     - +47.6
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 69,606 (sign-off's count)
+     - 14,034
+     - :doc:`signoff-03-bist-selects`
    * - wrc20 T1 to T8
      - 20-CU floorplan trials (T8: 9881c11)
      - final reports of the flow
@@ -362,6 +373,29 @@ F1 to F4 are those of release 2.0 at 1.000 ns (``runs/speed-2.0.rst``).
      - 80,002 (sign-off's count)
      - 16,154
      - :doc:`wrc20-release-1.0`
+   * - wrc20 R3
+     - 8e6b0ee (R2's layout, select flops timed)
+     - sign-off of wrc20 release 1.0 with the release bars from a clean
+       checkout
+     - +42.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 80,002 (sign-off's count)
+     - 16,154
+     - :doc:`signoff-03-bist-selects`
+
+Sign-off constraints
+--------------------
+
+:doc:`signoff-03-bist-selects` removes the case analysis on the BIST select
+flops from modes func and bist (commit 8e6b0ee), which had left every path
+from those flops into the macros untimed in sign-off, and adds
+``check-bist-selects``. Both delivered layouts, unchanged, pass sign-off
+with the release bars under the new constraints: every select path is
+timed, the worst at +22.5 ps of hold at FF (wrc20), and setup and hold of
+the blocks read as before.
 
 Report sessions
 ---------------
